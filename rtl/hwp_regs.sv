@@ -1,0 +1,207 @@
+// Register file
+
+module hwp_regs
+  import hwp_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+
+  input  logic                   xfer_req,
+  input  logic                   xfer_write,
+  input  logic [REG_ADDR_W-1:0]  xfer_addr,
+  input  logic [REG_DATA_W-1:0]  xfer_wdata,
+  output logic                   xfer_ack,
+  output logic [REG_DATA_W-1:0]  xfer_rdata,
+
+  output logic                   enable,
+  output logic [ADDR_W-1:0]      table_base,
+  output logic [STRIDE_W-1:0]    table_stride,
+  output logic [TIMEOUT_W-1:0]   bin_timeout,
+  output logic                   flush,
+
+  input  logic [LANES-1:0]       straddle,
+  input  logic [LANES-1:0]       lane_idle,
+  input  logic                   binner_idle,
+  input  logic                   staging_idle,
+  input  logic                   record_idle,
+  input  logic                   former_idle,
+  input  logic                   bist_done,
+  input  logic                   bist_fail,
+  input  logic [BIST_MACROS-1:0] bist_fail_mask
+);
+
+  localparam logic [3:0] TABLE_BASE_LO  = 4'h0;
+  localparam logic [3:0] TABLE_BASE_HI  = 4'h1;
+  localparam logic [3:0] TABLE_STRIDE   = 4'h2;
+  localparam logic [3:0] BIN_TIMEOUT    = 4'h3;
+  localparam logic [3:0] FLUSH          = 4'h4;
+  localparam logic [3:0] STATUS         = 4'h5;
+  localparam logic [3:0] BIST_RESULT    = 4'h6;
+  localparam logic [3:0] BIST_FAIL_MASK = 4'h7;
+  localparam logic [3:0] CONTROL        = 4'h8;
+  localparam logic [15:0] TIMEOUT_RESET = 16'h0100;
+
+  logic                  request;
+  logic                  performed;
+  logic                  access;
+  logic                  write;
+  logic                  mapped;
+  logic [3:0]            index;
+  logic [REG_DATA_W-1:0] read_data;
+
+  logic [25:0]           base_low_staged;
+  logic [25:0]           base_low;
+  logic [15:0]           base_high;
+  logic [7:0]            stride;
+  logic                  base_low_written;
+  logic                  base_high_written;
+  logic                  stride_written;
+  logic                  table_ready;
+
+  logic                  idle_seen;
+  logic                  straddle_seen;
+  logic                  straddle_status;
+  logic                  overlap_status;
+  logic                  refused_status;
+  logic [4:0]            status;
+
+  // synchronize the request
+  hwp_sync #(
+    .WIDTH (1)
+  ) u_request_sync (
+    .clk (clk),
+    .d   (xfer_req),
+    .q   (request)
+  );
+
+  // Keep the record of a performed access through reset while the request
+  // stays high, so a reset never repeats an access. The acknowledge itself
+  // is reset and rises again after reset while the request is still high.
+  always_ff @(posedge clk) begin
+    performed <= request && (performed || !rst);
+  end
+
+  assign access = !rst && request && !performed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      xfer_ack <= 1'b0;
+    end else begin
+      xfer_ack <= request;
+    end
+  end
+
+  // decode the register index
+  assign mapped = xfer_addr[REG_ADDR_W-1:6] == '0 && xfer_addr[1:0] == 2'b00 && xfer_addr[5:2] <= CONTROL;
+  assign index  = mapped ? xfer_addr[5:2] : 4'hF;
+  assign write  = access && xfer_write;
+
+  // table registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      base_low_staged   <= '0;
+      base_low          <= '0;
+      base_high         <= '0;
+      stride            <= '0;
+      base_low_written  <= 1'b0;
+      base_high_written <= 1'b0;
+      stride_written    <= 1'b0;
+    end else begin
+      if (write && index == TABLE_BASE_LO) begin
+        base_low_staged  <= xfer_wdata[31:6];
+        base_low_written <= 1'b1;
+      end
+      if (write && index == TABLE_BASE_HI) begin
+        base_low          <= base_low_staged;
+        base_high         <= xfer_wdata[15:0];
+        base_high_written <= 1'b1;
+      end
+      if (write && index == TABLE_STRIDE) begin
+        stride         <= xfer_wdata[12:5];
+        stride_written <= 1'b1;
+      end
+    end
+  end
+
+  assign table_ready  = base_low_written && base_high_written && stride_written;
+  assign table_base   = {base_high, base_low, 6'b0};
+  assign table_stride = {stride, 5'b0};
+
+  // timeout, flush and enable
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bin_timeout <= TIMEOUT_RESET;
+      flush       <= 1'b0;
+      enable      <= 1'b0;
+    end else begin
+      if (write && index == BIN_TIMEOUT) begin
+        bin_timeout <= xfer_wdata[15:0];
+      end
+      flush <= write && index == FLUSH && xfer_wdata[0];
+      if (write && index == CONTROL) begin
+        enable <= xfer_wdata[0] && table_ready;
+      end
+    end
+  end
+
+  // sticky status, a new event wins over a clear
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle_seen     <= 1'b0;
+      straddle_seen <= 1'b0;
+    end else begin
+      idle_seen     <= &lane_idle && binner_idle && staging_idle && record_idle && former_idle;
+      straddle_seen <= |straddle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      straddle_status <= 1'b0;
+      overlap_status  <= 1'b0;
+      refused_status  <= 1'b0;
+    end else begin
+      if (write && index == STATUS) begin
+        if (xfer_wdata[1]) straddle_status <= 1'b0;
+        if (xfer_wdata[2]) overlap_status  <= 1'b0;
+        if (xfer_wdata[3]) refused_status  <= 1'b0;
+      end
+      if (straddle_seen) begin
+        straddle_status <= 1'b1;
+      end
+      if (write && index == TABLE_STRIDE && xfer_wdata[12:6] == '0) begin
+        overlap_status <= 1'b1;
+      end
+      if (write && index == CONTROL && xfer_wdata[0] && !table_ready) begin
+        refused_status <= 1'b1;
+      end
+    end
+  end
+
+  assign status = {table_ready, refused_status, overlap_status, straddle_status, idle_seen};
+
+  // read multiplexer
+  always_comb begin
+    read_data = '0;
+    case (index)
+      TABLE_BASE_LO:  read_data = {base_low_staged, 6'b0};
+      TABLE_BASE_HI:  read_data = {16'b0, base_high};
+      TABLE_STRIDE:   read_data = {19'b0, stride, 5'b0};
+      BIN_TIMEOUT:    read_data = {16'b0, bin_timeout};
+      STATUS:         read_data = {27'b0, status};
+      BIST_RESULT:    read_data = {30'b0, bist_fail, bist_done};
+      BIST_FAIL_MASK: read_data = {4'b0, bist_fail_mask};
+      CONTROL:        read_data = {31'b0, enable};
+      default:        read_data = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (access) begin
+      xfer_rdata <= read_data;
+    end
+  end
+
+endmodule
