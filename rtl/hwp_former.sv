@@ -1,0 +1,545 @@
+// Wave former
+
+module hwp_former
+  import hwp_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic                             clk,
+  input  logic                             rst,
+  input  logic                             scan_en,
+  input  logic                             bist_en,
+
+  input  logic [NUM_BINS-1:0]              close_valid,
+  input  logic [NUM_BINS*COUNT_W-1:0]      bin_up_count,
+  input  logic [NUM_BINS*COUNT_W-1:0]      bin_down_count,
+  input  logic [NUM_BINS-1:0]              bin_line_valid,
+
+  output logic                             line_rd_valid,
+  output logic [BIN_W-1:0]                 line_rd_bin,
+  input  logic [LINE_BITS-1:0]             line_rd_data,
+
+  output logic                             row_rd_valid,
+  output logic [BIN_W-1:0]                 row_rd_bin,
+  output logic [beat_width(LANES)-1:0]     row_rd_beat,
+  input  logic [LANES*ATTR_W-1:0]          row_rd_attr,
+
+  output logic [BIN_W-1:0]                 gran_rd_bin,
+  input  logic [WAVE_LANES*GRANULE_W-1:0]  gran_rd_data,
+
+  output logic                             release_valid,
+  output logic [BIN_W-1:0]                 release_bin,
+
+  output logic                             wave_valid,
+  output logic                             wave_first,
+  output logic                             wave_last,
+  output logic [beat_width(LANES)-1:0]     wave_beat,
+  output logic [LANES-1:0]                 wave_lane_valid,
+  output logic [SHADER_ID_W-1:0]           wave_shader_id,
+  output logic [DWORDS-1:0]                wave_uniform,
+  output logic [LANES*ATTR_W-1:0]          wave_attr,
+  output logic [LANES*ARGS_W-1:0]          wave_args,
+  input  logic                             wave_credit,
+
+  output logic                             idle
+);
+
+  localparam int BEATS = beats(LANES);
+  localparam int BEAT_W = beat_width(LANES);
+  localparam int GRANULES_W = WAVE_LANES * GRANULE_W;
+
+  // close order
+  logic                   take;
+  logic                   pick_valid;
+  logic [BIN_W-1:0]       pick_bin;
+  logic                   order_empty;
+
+  // read stage
+  logic                   read_valid;
+  logic [BIN_W-1:0]       read_bin;
+  logic [NUM_BINS-1:0]    read_select;
+  logic [COUNT_W-1:0]     read_up;
+  logic [COUNT_W-1:0]     read_down;
+  logic [WAVE_LANES-1:0]  read_present;
+  logic [BEAT_W-1:0]      read_first_beat;
+  logic [6*DWORDS-1:0]    read_dword_equal;
+  logic [4*BEATS-1:0]     read_record_beats;
+
+  // group stage
+  logic                   group_valid;
+  logic [BIN_W-1:0]       group_bin;
+  logic                   group_empty;
+  logic [BEAT_W-1:0]      group_first_beat;
+  logic [WAVE_LANES-1:0]  group_present;
+  logic [GRANULES_W-1:0]  group_granule;
+  logic [4*BEATS-1:0]     group_record_beats;
+  logic [5:0]             group_id_equal;
+  logic [6*DWORDS-1:0]    group_dword_equal;
+  logic [LINE_BITS-1:0]   group_line;
+  logic                   group_clk;
+  logic [3:0]             leader;
+  logic [15:0]            member;
+  logic [4*BEATS-1:0]     group_beats;
+  logic [4*DWORDS-1:0]    uniform;
+  logic [3:0]             first_leader;
+  logic [1:0]             first_index;
+  logic [BEATS-1:0]       first_beats;
+  logic [BEATS-1:0]       first_rest;
+  logic                   first_hit;
+  logic [3:0]             later_leaders;
+  logic [3:0]             second_leader;
+  logic [1:0]             second_index;
+  logic                   launch;
+  logic                   launch_wave;
+
+  // send stage
+  logic                   send_valid;
+  logic [BIN_W-1:0]       send_bin;
+  logic [WAVE_LANES-1:0]  send_present;
+  logic [GRANULES_W-1:0]  send_granule;
+  logic [LINE_BITS-1:0]   send_line;
+  logic                   send_clk;
+  logic [15:0]            send_member;
+  logic [4*BEATS-1:0]     send_beats;
+  logic [4*DWORDS-1:0]    send_uniform;
+  logic [3:0]             send_leaders;
+  logic [1:0]             wave_index;
+  logic [BEATS-1:0]       wave_rest;
+  logic                   wave_started;
+  logic                   wave_credited;
+  logic [BEATS-1:0]       beat_onehot;
+  logic [BEAT_W-1:0]      beat;
+  logic [BEATS-1:0]       beat_rest;
+  logic                   wave_done;
+  logic [3:0]             next_leader;
+  logic [1:0]             next_index;
+  logic                   issue;
+
+  // credits
+  logic [7:0]             credit_count;
+  logic [7:0]             credit_next;
+  logic                   credit_held;
+  logic                   credit_take;
+
+  // beat stage
+  logic                   beat_valid;
+  logic                   beat_release;
+  logic [BIN_W-1:0]       beat_bin;
+  logic [BEAT_W-1:0]      beat_number;
+  logic                   beat_first;
+  logic                   beat_last;
+  logic [1:0]             beat_leader;
+  logic [3:0]             beat_member;
+  logic [DWORDS-1:0]      beat_uniform;
+  logic [LANES-1:0]       lane_present;
+  logic [1:0]             lane_granule [LANES];
+  logic [LANES-1:0]       beat_present;
+  logic [1:0]             beat_granule [LANES];
+  logic [LANES-1:0]       lane_valid;
+  logic [1:0]             lane_args [LANES];
+  logic                   output_clk;
+
+  // lowest set bit of a small mask
+  function automatic logic [3:0] lowest4(input logic [3:0] bits);
+    return bits & ~{bits[2:0] | {bits[1:0], 1'b0} | {bits[0], 2'b0}, 1'b0};
+  endfunction
+
+  function automatic logic [1:0] index4(input logic [3:0] onehot);
+    logic [1:0] index;
+    index = '0;
+    for (int g = 0; g < 4; g++) begin
+      if (onehot[g]) begin
+        index = index | 2'(g);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [BEATS-1:0] lowest_beat(input logic [BEATS-1:0] bits);
+    logic [BEATS-1:0] seen;
+    seen = '0;
+    for (int k = 1; k < BEATS; k++) begin
+      seen[k] = seen[k-1] | bits[k-1];
+    end
+    return bits & ~seen;
+  endfunction
+
+  function automatic logic [BEAT_W-1:0] beat_index(input logic [BEATS-1:0] onehot);
+    logic [BEAT_W-1:0] index;
+    index = '0;
+    for (int k = 0; k < BEATS; k++) begin
+      if (onehot[k]) begin
+        index = index | BEAT_W'(k);
+      end
+    end
+    return index;
+  endfunction
+
+  // pick a closed bin with its line resident
+  assign take = !bist_en && !read_valid && (!group_valid || launch);
+
+  hwp_former_order u_order (
+    .clk         (clk),
+    .rst         (rst),
+    .close_valid (close_valid),
+    .line_valid  (bin_line_valid),
+    .take        (take),
+    .pick_valid  (pick_valid),
+    .pick_bin    (pick_bin),
+    .empty       (order_empty)
+  );
+
+  assign line_rd_valid = pick_valid;
+  assign line_rd_bin = pick_bin;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_valid) begin
+      read_bin <= pick_bin;
+      read_select <= NUM_BINS'(1) << pick_bin;
+    end
+  end
+
+  // read granules and counters
+  assign gran_rd_bin = read_bin;
+  always_comb begin
+    read_up = '0;
+    read_down = '0;
+    for (int b = 0; b < NUM_BINS; b++) begin
+      read_up = read_up | (bin_up_count[COUNT_W*b +: COUNT_W] & {COUNT_W{read_select[b]}});
+      read_down = read_down | (bin_down_count[COUNT_W*b +: COUNT_W] & {COUNT_W{read_select[b]}});
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < WAVE_LANES; p++) begin
+      read_present[p] = (COUNT_W'(p) < read_up) || (COUNT_W'(WAVE_LANES - 1 - p) < read_down);
+    end
+  end
+
+  // beats of each record
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      for (int k = 0; k < BEATS; k++) begin
+        read_record_beats[BEATS*g+k] = 1'b0;
+        for (int j = 0; j < LANES; j++) begin
+          if (LANES * k + j < WAVE_LANES) begin
+            read_record_beats[BEATS*g+k] = read_record_beats[BEATS*g+k]
+                                           | (read_present[LANES*k+j] && (gran_rd_data[GRANULE_W*(LANES*k+j) +: GRANULE_W] == 2'(g)));
+          end
+        end
+      end
+    end
+  end
+
+  // first beat with a present position
+  always_comb begin
+    read_first_beat = '0;
+    if (read_up == '0) begin
+      for (int count = 1; count <= WAVE_LANES; count++) begin
+        if (read_down == COUNT_W'(count)) begin
+          read_first_beat = BEAT_W'((WAVE_LANES - count) / LANES);
+        end
+      end
+    end
+  end
+
+  // compare dwords of every pair of line granules
+  always_comb begin
+    int index;
+    index = 0;
+    for (int a = 0; a < 4; a++) begin
+      for (int b = a + 1; b < 4; b++) begin
+        for (int d = 0; d < DWORDS; d++) begin
+          read_dword_equal[DWORDS*index+d] = line_rd_data[GRANULE_BITS*a+32*d +: 32] == line_rd_data[GRANULE_BITS*b+32*d +: 32];
+        end
+        index = index + 1;
+      end
+    end
+  end
+
+  // group stage registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_valid <= 1'b0;
+    end else begin
+      group_valid <= read_valid || (group_valid && !launch);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      group_bin <= read_bin;
+      group_empty <= !(|read_present);
+      group_first_beat <= read_first_beat;
+      group_present <= read_present;
+      group_granule <= gran_rd_data;
+      group_record_beats <= read_record_beats;
+      group_dword_equal <= read_dword_equal;
+    end
+  end
+
+  hwp_clock_gate u_group_gate (
+    .clk      (clk),
+    .enable   (read_valid),
+    .scan_en  (scan_en),
+    .force_on (rst),
+    .gclk     (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    group_line <= line_rd_data;
+  end
+
+  // group records by shader identifier
+  always_comb begin
+    for (int index = 0; index < 6; index++) begin
+      group_id_equal[index] = &group_dword_equal[DWORDS*index +: DWORDS];
+    end
+  end
+
+  hwp_former_group #(
+    .LANES (LANES)
+  ) u_group (
+    .record_beats (group_record_beats),
+    .id_equal     (group_id_equal),
+    .dword_equal  (group_dword_equal),
+    .leader       (leader),
+    .member       (member),
+    .group_beats  (group_beats),
+    .uniform      (uniform)
+  );
+
+  // The first beat of the bin is read before the groups are known. It belongs
+  // to the first wave in most bins; otherwise the read is dropped and the
+  // first wave starts one cycle later.
+  assign first_leader = lowest4(leader);
+  assign first_index = index4(first_leader);
+  assign first_beats = group_beats[BEATS*first_index +: BEATS];
+  assign first_hit = first_beats[group_first_beat];
+  assign first_rest = first_hit ? (first_beats & ~(BEATS'(1) << group_first_beat)) : first_beats;
+  assign later_leaders = leader & ~first_leader;
+  assign second_leader = lowest4(later_leaders);
+  assign second_index = index4(second_leader);
+
+  // launch the bin when the send stage is free and a credit is held
+  assign launch = group_valid && !send_valid && (group_empty || credit_held);
+  assign launch_wave = launch && !group_empty;
+
+  // send stage
+  assign beat_onehot = lowest_beat(wave_rest);
+  assign beat = beat_index(beat_onehot);
+  assign beat_rest = wave_rest & ~beat_onehot;
+  assign wave_done = !(|beat_rest);
+  assign next_leader = lowest4(send_leaders);
+  assign next_index = index4(next_leader);
+  assign issue = send_valid && (wave_credited || credit_held);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      send_valid <= 1'b0;
+    end else if (launch_wave) begin
+      send_valid <= (|first_rest) || (|later_leaders);
+    end else if (issue && wave_done && !(|send_leaders)) begin
+      send_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch_wave) begin
+      send_bin <= group_bin;
+      send_present <= group_present;
+      send_granule <= group_granule;
+      send_member <= member;
+      send_beats <= group_beats;
+      send_uniform <= uniform;
+      if (|first_rest) begin
+        send_leaders <= later_leaders;
+        wave_index <= first_index;
+        wave_rest <= first_rest;
+        wave_started <= first_hit;
+        wave_credited <= 1'b1;
+      end else begin
+        send_leaders <= later_leaders & ~second_leader;
+        wave_index <= second_index;
+        wave_rest <= group_beats[BEATS*second_index +: BEATS];
+        wave_started <= 1'b0;
+        wave_credited <= 1'b0;
+      end
+    end else if (issue) begin
+      if (!wave_done) begin
+        wave_rest <= beat_rest;
+        wave_started <= 1'b1;
+        wave_credited <= 1'b1;
+      end else begin
+        send_leaders <= send_leaders & ~next_leader;
+        wave_index <= next_index;
+        wave_rest <= send_beats[BEATS*next_index +: BEATS];
+        wave_started <= 1'b0;
+        wave_credited <= 1'b0;
+      end
+    end
+  end
+
+  hwp_clock_gate u_send_gate (
+    .clk      (clk),
+    .enable   (launch_wave),
+    .scan_en  (scan_en),
+    .force_on (rst),
+    .gclk     (send_clk)
+  );
+
+  always_ff @(posedge send_clk) begin
+    send_line <= group_line;
+  end
+
+  // row reads
+  assign row_rd_valid = issue || launch_wave;
+  assign row_rd_bin = send_valid ? send_bin : group_bin;
+  assign row_rd_beat = send_valid ? beat : group_first_beat;
+
+  // count wave credits
+  assign credit_take = launch_wave || (issue && !wave_credited);
+
+  assign credit_next = credit_count + 8'(wave_credit) - 8'(credit_take);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_count <= '0;
+      credit_held <= 1'b0;
+    end else begin
+      credit_count <= credit_next;
+      credit_held <= credit_next != '0;
+    end
+  end
+
+  // beat stage
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_valid <= 1'b0;
+      beat_release <= 1'b0;
+    end else if (launch) begin
+      beat_valid <= !group_empty && first_hit;
+      beat_release <= group_empty || (first_hit && !(|first_rest) && !(|later_leaders));
+    end else begin
+      beat_valid <= issue;
+      beat_release <= issue && wave_done && !(|send_leaders);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      beat_bin <= group_bin;
+      beat_number <= group_first_beat;
+      beat_first <= 1'b1;
+      beat_last <= !(|first_rest);
+      beat_leader <= first_index;
+      beat_member <= member[4*first_index +: 4];
+      beat_uniform <= uniform[DWORDS*first_index +: DWORDS];
+    end else if (issue) begin
+      beat_bin <= send_bin;
+      beat_number <= beat;
+      beat_first <= !wave_started;
+      beat_last <= wave_done;
+      beat_leader <= wave_index;
+      beat_member <= send_member[4*wave_index +: 4];
+      beat_uniform <= send_uniform[DWORDS*wave_index +: DWORDS];
+    end
+  end
+
+  // lanes of the beat being read
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      lane_present[j] = 1'b0;
+      lane_granule[j] = '0;
+      for (int k = 0; k < BEATS; k++) begin
+        if (LANES * k + j < WAVE_LANES) begin
+          if (send_valid && (beat_onehot[k])) begin
+            lane_present[j] = lane_present[j] | send_present[LANES*k+j];
+            lane_granule[j] = lane_granule[j] | send_granule[GRANULE_W*(LANES*k+j) +: GRANULE_W];
+          end
+          if (!send_valid && (group_first_beat == BEAT_W'(k))) begin
+            lane_present[j] = lane_present[j] | group_present[LANES*k+j];
+            lane_granule[j] = lane_granule[j] | group_granule[GRANULE_W*(LANES*k+j) +: GRANULE_W];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch || issue) begin
+      beat_present <= lane_present;
+      for (int j = 0; j < LANES; j++) begin
+        beat_granule[j] <= lane_granule[j];
+      end
+    end
+  end
+
+  // lanes of the registered beat
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      lane_valid[j] = beat_present[j] && beat_member[beat_granule[j]];
+      lane_args[j] = beat_granule[j] + 2'd1;
+    end
+  end
+
+  // output registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wave_valid <= 1'b0;
+      release_valid <= 1'b0;
+    end else begin
+      wave_valid <= beat_valid && !bist_en;
+      release_valid <= beat_release;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_release) begin
+      release_bin <= beat_bin;
+    end
+  end
+
+  hwp_clock_gate u_output_gate (
+    .clk      (clk),
+    .enable   (beat_valid),
+    .scan_en  (scan_en),
+    .force_on (rst),
+    .gclk     (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    wave_first <= beat_first;
+    wave_last <= beat_last;
+    wave_beat <= beat_number;
+    wave_lane_valid <= lane_valid;
+    wave_shader_id <= send_line[GRANULE_BITS*beat_leader +: GRANULE_BITS];
+    wave_uniform <= beat_uniform;
+    wave_attr <= row_rd_attr;
+    for (int j = 0; j < LANES; j++) begin
+      wave_args[ARGS_W*j +: ARGS_W] <= send_line[GRANULE_BITS*lane_args[j] +: GRANULE_BITS];
+    end
+  end
+
+  assign idle = order_empty && !read_valid && !group_valid && !send_valid && !beat_valid && !beat_release;
+
+  // assertions
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!credit_take || (credit_count != '0));
+      assert (credit_held == (credit_count != '0));
+      assert (!(launch && send_valid));
+      assert (!issue || (|wave_rest));
+      assert (!(beat_valid && !beat_last) || (issue && wave_started));
+    end
+  end
+
+endmodule
