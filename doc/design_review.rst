@@ -1,0 +1,286 @@
+=====================================
+Hit-group wave packer: design review
+=====================================
+
+The architecture was reviewed twice before the RTL was written. Every finding
+came with a concrete case that fails, and each was checked against the
+architecture before it was accepted. The tables give the case, its severity,
+the fix (or the reason for none) and the test or run that covers it. The
+specification carries the fixes.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Four bins whose next positions are 8, 16, 24 and 24 each take a hit
+       on the same staging port in one cycle. The stop reads a registered
+       level that is still 0, so four more hits on that port follow the next
+       cycle and the queue reaches 6 entries against a depth of 4. Both ends
+       of one bin collide as well (positions 4 and 28).
+     - Serious
+     - The stop counts queued entries plus writes in the write stage of the
+       current cycle and holds above two. Depth 6 against a worst case of 5,
+       derived in the specification, with a no-overflow assertion.
+     - Testbench case that drives four hits a cycle onto one port, the
+       assertion, the sustained run.
+   * - R2
+     - A hit opens bin A in B2 while a second hit on the same line matches A
+       in B1. A times out or is flushed in that cycle and goes to the former
+       with one lane, and the second hit is added afterwards and never sent.
+     - Serious
+     - Every close is applied in B2 after that cycle's adds. A lane whose
+       bin has closed waits in a replay register and opens a new bin.
+     - Testbench run with the shortest timeout and flushes while hits are in
+       flight, whose scoreboard wants every hit exactly once.
+   * - R3
+     - Bin 3 misses, fetches its line and closes. Bin 5, resident, closes two
+       cycles later with the former idle, and close order makes it wait a
+       whole L1 round trip, far beyond 6 cycles.
+     - Serious
+     - The former takes the oldest closed bin whose line is valid.
+     - The latency run, with a filling bin closed ahead of a resident one.
+   * - R4
+     - Line X sits in slot 9 for open bin 4. Software rewrites the record and
+       flushes, but slot 9 is still in use, so a new hit on X opens bin 6,
+       finds slot 9 and sends the old identifier.
+     - Serious
+     - A flush marks all valid and filling slots stale. Lookups skip stale
+       slots, which become invalid when no bin uses them.
+     - Testbench case that rewrites a record and flushes with a closed bin
+       pending, and expects the new record for later hits.
+   * - R5
+     - The launcher has room for one wave and a bin splits into two one-beat
+       waves. The second starts before the lowered ready reaches the
+       packer's flop, and the launcher overruns.
+     - Serious
+     - Credits on ``wave_credit``. A wave starts only on a held credit.
+     - Testbench run with a one-slot launcher and split bins, whose launcher
+       model fails on an overrun.
+   * - R6
+     - Software has programmed base and stride, then ``rst_n`` pulses in
+       mid-traffic. In the first cycle after it ``hit_ready`` is high and a
+       hit is addressed with base 0.
+     - Serious
+     - CONTROL.ENABLE, cleared by the core reset, holds ``hit_ready`` low
+       until software sets it. The L1 side and the launcher share ``rst_n``.
+     - The reset run, with each reset alone in mid-traffic and an access in
+       the first cycle after each reset ends.
+   * - R7
+     - The bottom arm, 88 to 97 µm thick, must hold two 33.6 µm macro rows
+       with 14 µm tap margins on both sides, the former and lanes 2 and 3:
+       about 104 µm.
+     - Serious
+     - Rows flush with the bottom edge and the notch edge, the former and the
+       crossbar bus in the 30 µm channel between, lanes 2 and 3 pins near
+       the inner corner with their logic in the left arm. The specification
+       gives each arm's stack.
+     - The first placement, with its layout picture, a legal placement and
+       the floorplan check in CI.
+   * - R8
+     - The matcher waited for the resolve stage in the same cycle. Counter
+       select, rank and full test, in-order accept, the opened line's mux
+       and a 41-bit compare came to about 23 levels, or 840 ps at SS against
+       709.
+     - Serious
+     - B1 compares against B2's registered lines only. A held lane replays
+       in B2 with its match updated there. The room of each bin is
+       registered.
+     - Placed timing at SS, with the binner's worst paths in the run record,
+       within 5% of the period at placement.
+   * - R9
+     - One bump per 5,000 µm² of each rail at about 2 W/mm² scales the
+       reference grid's 1.3% to about 3.2% at the virus power, against 2.5%.
+     - Serious
+     - M8 and M9 at about three times the reference conductance, via arrays
+       to M7, denser straps over the binner, crossbar and staging field. IR
+       runs on the first placed design before the floorplan is frozen.
+     - The IR run on the first placed design, and a before-and-after table
+       for each grid change.
+   * - R10
+     - If four lanes synthesize to more than about 82k cells, three lanes lie
+       nearer 75,000, and three lanes cannot sustain 3 hits a cycle.
+     - Serious
+     - None. The requirements make the lane count the sizing parameter and
+       state the two-lane throughput, so the rule stays. The goal is 0.75
+       sustained hits per cycle per lane, and the estimate is about 81k at
+       four lanes.
+     - The first synthesis count, with the lane decision in the
+       specification, and the sustained run's figures.
+
+Minor findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - N1
+     - Read forwarding missed the entry written to the macro in the cycle of
+       the read and the hit still in the write stage.
+     - Minor
+     - Forwarding covers both. The second review extended it (S1).
+     - Latency run with full bins, and the scoreboard.
+   * - N2
+     - At two and three lanes a beat number of log2(32/L) bits loses lane
+       positions.
+     - Minor
+     - Beats carry L consecutive positions and a beat number of log2(32/L)
+       bits rounded up.
+     - Testbench at the lane count that synthesis selects.
+   * - N3
+     - A lane FIFO shorter than the ready round trip caps a lane below one
+       hit a cycle.
+     - Minor
+     - The depth is derived against the round trip in the specification.
+     - Sustained run.
+   * - N4
+     - With two counters a bin can be filled exactly only if fit and
+       position are ranked apart, or two hits share a position.
+     - Minor
+     - Fit by rank among all lanes of the bin, position by rank within the
+       direction.
+     - The duplicate-position assertion and the scoreboard.
+   * - N5
+     - A hit could see the new low half of the base with the old high half.
+     - Minor
+     - TABLE_BASE_LO is staged until TABLE_BASE_HI is written.
+     - Register case that changes the base while hits flow.
+   * - N6
+     - Leaving BIST in mid-run leaves lines that March C- overwrote marked
+       valid.
+     - Minor
+     - ``bist_en`` changes only while ``rst_n`` is asserted.
+     - BIST run, entered and left under reset, followed by normal traffic.
+   * - N7
+     - A clock gate that is off during reset keeps its flops from resetting.
+     - Minor
+     - Every clock gate is forced on while its domain is in reset.
+     - Four-state simulation, no control output unknown after reset.
+   * - N8
+     - With no free bin a new line waited for a timeout of up to 65,535
+       cycles.
+     - Minor
+     - The oldest open bin closes, and BIN_TIMEOUT is 16 bits. The second
+       review narrowed the rule (S3).
+     - Testbench case with more lines in flight than bins.
+   * - N9
+     - Bins that close together on a flush had no defined order.
+     - Minor
+     - They are queued in bin-index order.
+     - Flush case, checked by the scoreboard.
+   * - N10
+     - The kit's models of both macros cannot be simulated (a stub, and a
+       model with other pins).
+     - Minor
+     - Behavioural models written from the Liberty pins.
+     - All testbench runs, and the sign-off model check.
+   * - N11
+     - Strides under 64 make records overlap, and a record at granule 3
+       straddles its line.
+     - Minor
+     - Both set sticky status bits and are still handled.
+     - Testbench case with a 32-byte stride and granule 3 records.
+   * - N12
+     - The outline needs a cell area, and the storage alone came to about
+       25,000 scan flops.
+     - Minor
+     - About 15,000 µm² of cells and an L of about 47,000 µm², reset by the
+       first synthesis. The specification's own count of the storage is
+       higher.
+     - First synthesis and the floorplan check.
+   * - N13
+     - About 3,000 macro inputs need hold buffers, about 15k cells that the
+       size estimate left out.
+     - Minor
+     - Counted in the sign-off size, room at each macro pin edge.
+     - Hold at SS and FF in sign-off.
+   * - N14
+     - Record macros in a 2 x 2 block had no room for their pins.
+     - Minor
+     - A 25 µm pin channel between the two columns.
+     - First placement and routing.
+   * - N15
+     - The virus cannot access each record macro in each cycle.
+     - Minor
+     - The virus run reports each group's access rate, and IR charges the
+       full figures.
+     - Virus run and IR run.
+   * - N16
+     - At the far edges the port registers' window around the mean clock
+       arrival is tighter than the 60 ps skew target.
+     - Minor
+     - Port registers on leaves balanced to the mean arrival.
+     - Sign-off clock check.
+   * - N17
+     - A bump pad that overhangs the die was counted in full.
+     - Minor
+     - A pad feeds only through the part over the die.
+     - IR run, from its list of sources.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - A bin closes full in the cycle of its last add. The former reads that
+       row one cycle later, while the last hit is still in the write stage,
+       so the wave carries stale attributes for it.
+     - Serious
+     - Row reads forward from the write queues, the macro write of the cycle
+       and the write stage. The youngest write of a position wins.
+     - Latency run with full bins, and the scoreboard.
+   * - S2
+     - The launcher, reset with ``rst_n``, sends its credits at once. The
+       packer is still held in reset by its synchronizer and drops them, so
+       it never sends a wave.
+     - Serious
+     - The launcher sends no credit before the 8th rising ``clk`` edge after
+       ``rst_n`` rises. The packer leaves reset on the second.
+     - Reset run, with a launcher model that keeps the rule and a check that
+       every credit is used.
+   * - S3
+     - With some bins closed and waiting for a line or a credit, a lane that
+       found no free bin closed the oldest open bin every cycle, so every
+       open bin was cut short.
+     - Serious
+     - The oldest open bin closes only when all 32 bins are open, once for
+       that need. Otherwise the lane waits for a release.
+     - Testbench case with a credit-starved launcher and many lines.
+   * - S4
+     - The port of a position did not depend on its bin. Lanes that each fill
+       their own bin in step write the same port every cycle, and the stop
+       holds throughput near one hit a cycle.
+     - Serious
+     - Port (p + b) mod 8, so equal positions of different bins spread over
+       the ports.
+     - Sustained run with one line per lane.
+   * - S5
+     - After a core reset alone, software sets ENABLE without programming the
+       table again, and hits are addressed with base 0.
+     - Serious
+     - A write that sets ENABLE is refused until the three table registers
+       have been written since the core reset, and STATUS.ENABLE_REFUSED is
+       set.
+     - Reset run, with an ENABLE write right after the reset.
