@@ -1,0 +1,71 @@
+# Packer flow settings
+
+# design
+export DESIGN_NAME          = hwp
+export DESIGN_NICKNAME      = hwp
+export PLATFORM             = asap7
+export HWP_FLOW_DIR        := $(abspath $(dir $(DESIGN_CONFIG)))
+export HWP_ROOT            := $(abspath $(HWP_FLOW_DIR)/..)
+export WORK_HOME           ?= $(HWP_ROOT)/build/flow
+export SYNTH_NETLIST_FILES ?= $(HWP_ROOT)/build/hwp/synth/hwp.v
+export SDC_FILE             = $(HWP_ROOT)/constraints/hwp.sdc
+export HWP_SDC_FILE         = $(SDC_FILE)
+export ASAP7_USE_VT        ?= RVT LVT SLVT
+
+# macros, with run-time Liberty copies that carry no power
+HWP_MACROS                  = fakeregfile_128x64 fakeram7_64x256
+HWP_MACRO_DIR               = $(WORK_HOME)/macros
+export ADDITIONAL_LEFS     += $(foreach macro,$(HWP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS     += $(foreach macro,$(HWP_MACROS),$(HWP_MACRO_DIR)/$(macro).lib)
+$(foreach macro,$(HWP_MACROS),$(if $(wildcard $(HWP_MACRO_DIR)/$(macro).lib),,$(info \
+  $(shell mkdir -p $(HWP_MACRO_DIR) && tclsh $(HWP_FLOW_DIR)/macros/strip_power.tcl \
+    $(FLOW_HOME)/platforms/$(PLATFORM)/lib/NLDM/$(macro).lib $(HWP_MACRO_DIR)/$(macro).lib))))
+export GDS_ALLOW_EMPTY      = fake.*
+
+# corners: slow for setup, fast for hold, both with the macro views
+export CORNER               = WC
+export CORNERS              = slow fast
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan: outline from the netlist, notch keep-out, scan flops
+export PRE_FLOORPLAN_TCL    = $(HWP_FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(HWP_FLOW_DIR)/floorplan_post.tcl
+export REMOVE_ABC_BUFFERS   = 0
+
+# macros and pins
+export MACRO_PLACEMENT_TCL  = $(HWP_FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(HWP_FLOW_DIR)/pins.tcl
+export MACRO_PLACE_HALO     = 2 2
+
+# taps and power grid
+export TAPCELL_TCL          = $(HWP_FLOW_DIR)/tapcell.tcl
+export PDN_TCL              = $(HWP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(HWP_FLOW_DIR)/pdn_trim.tcl
+export HWP_TOP_STRAP_WIDTH ?= 2.0
+export HWP_TOP_STRAP_PITCH ?= 5.4
+
+# routing layers: M8 and M9 carry power only
+export MIN_ROUTING_LAYER    = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER    = M7
+
+# placement
+export PLACE_DENSITY        = 0.62
+export GPL_TIMING_DRIVEN    = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HWP_FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(HWP_FLOW_DIR)/place_report.tcl
+
+# clock tree and routing
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN   = 0
+export HOLD_SLACK_MARGIN    = 10
+export SKIP_REPORT_METRICS  = 1
+export PRE_FINAL_REPORT_TCL = $(HWP_FLOW_DIR)/layer_rc.tcl
+
+# IR analysis at the slow corner
+export PWR_NETS_VOLTAGES    = VDD 0.63
+export GND_NETS_VOLTAGES    = VSS 0.0

@@ -1,0 +1,6 @@
+# Top metal resistance
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+# These are the extraction rules' values in ohm per square micron of length.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
