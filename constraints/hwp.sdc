@@ -21,6 +21,17 @@ if {$mode eq "shift"} {
   set clk_period 5000.0
 }
 
+# interface budgets by mode
+# In shift mode every data port is held to half the shift clock instead.
+set hit_budget 285.0
+set l1_budget 320.0
+set wave_budget 390.0
+if {$mode eq "shift"} {
+  set hit_budget [expr {0.5 * $clk_period}]
+  set l1_budget [expr {0.5 * $clk_period}]
+  set wave_budget [expr {0.5 * $clk_period}]
+}
+
 # core clock
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 25.0 [get_clocks clk]
@@ -73,24 +84,24 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 # hit intake
 set core_edge [at_mean_arrival clk]
 set hit_inputs [get_ports {hit_valid* hit_attr* hit_terms*}]
-set_input_delay {*}$core_edge -max 285.0 $hit_inputs
+set_input_delay {*}$core_edge -max $hit_budget $hit_inputs
 set_input_delay {*}$core_edge -min 0.0 $hit_inputs
-set_output_delay {*}$core_edge -max 285.0 [get_ports hit_ready*]
+set_output_delay {*}$core_edge -max $hit_budget [get_ports hit_ready*]
 set_output_delay {*}$core_edge -min 0.0 [get_ports hit_ready*]
 
 # L1 link
 set l1_inputs [get_ports {l1_req_ready l1_rsp_valid l1_rsp_data*}]
 set l1_outputs [get_ports {l1_req_valid l1_req_addr* l1_rsp_ready}]
-set_input_delay {*}$core_edge -max 320.0 $l1_inputs
+set_input_delay {*}$core_edge -max $l1_budget $l1_inputs
 set_input_delay {*}$core_edge -min 0.0 $l1_inputs
-set_output_delay {*}$core_edge -max 320.0 $l1_outputs
+set_output_delay {*}$core_edge -max $l1_budget $l1_outputs
 set_output_delay {*}$core_edge -min 0.0 $l1_outputs
 
 # wave output
 set wave_outputs [get_ports {wave_valid wave_first wave_last wave_beat* wave_lane_valid* wave_shader_id* wave_uniform* wave_attr* wave_args*}]
-set_input_delay {*}$core_edge -max 390.0 [get_ports wave_credit]
+set_input_delay {*}$core_edge -max $wave_budget [get_ports wave_credit]
 set_input_delay {*}$core_edge -min 0.0 [get_ports wave_credit]
-set_output_delay {*}$core_edge -max 390.0 $wave_outputs
+set_output_delay {*}$core_edge -max $wave_budget $wave_outputs
 set_output_delay {*}$core_edge -min 0.0 $wave_outputs
 
 # register port
