@@ -40,6 +40,11 @@ module hwp_binner
   localparam logic [COUNT_W-1:0] FULL_ROOM = COUNT_W'(WAVE_LANES);
   localparam int SLOTS_PER_LANE = 3;
 
+  // The tag compare takes the offered line from one mux copy per group of
+  // TAG_SPAN bins, each with its own select flop, to keep the fan-out low.
+  localparam int TAG_COPIES = 4;
+  localparam int TAG_SPAN = NUM_BINS / TAG_COPIES;
+
   // count set bits over the lanes
   function automatic logic [COUNT_W-1:0] lane_count(input logic [LANES-1:0] bits);
     logic [COUNT_W-1:0] total;
@@ -96,6 +101,7 @@ module hwp_binner
 
   // skid entry in front of B1
   logic [LANES-1:0]     skid_valid;
+  logic [TAG_COPIES-1:0] skid_copy [LANES];
   logic [LINE_W-1:0]    skid_line [LANES];
   logic [GRANULE_W-1:0] skid_granule [LANES];
 
@@ -146,6 +152,16 @@ module hwp_binner
       skid_valid <= '0;
     end else begin
       skid_valid <= skid_valid | head_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rst || take) begin
+        skid_copy[lane] <= '0;
+      end else begin
+        skid_copy[lane] <= skid_copy[lane] | {TAG_COPIES{head_valid[lane]}};
+      end
     end
   end
 
@@ -406,7 +422,15 @@ module hwp_binner
   end
 
   // count age from the first hit and compare one cycle ahead
+  // The limit is the timeout less one, registered, so that the compare takes
+  // the present age and needs no increment. A new timeout applies one cycle
+  // after the register write.
+  logic [TIMEOUT_W-1:0] age_limit;
   logic [TIMEOUT_W-1:0] age_next [NUM_BINS];
+
+  always_ff @(posedge clk) begin
+    age_limit <= (bin_timeout == '0) ? '0 : bin_timeout - TIMEOUT_W'(1);
+  end
 
   always_comb begin
     for (int bin = 0; bin < NUM_BINS; bin++) begin
@@ -417,7 +441,7 @@ module hwp_binner
   always_ff @(posedge clk) begin
     for (int bin = 0; bin < NUM_BINS; bin++) begin
       bin_age[bin] <= age_next[bin];
-      bin_expired[bin] <= age_next[bin] >= bin_timeout;
+      bin_expired[bin] <= bin_open[bin] ? bin_age[bin] >= age_limit : age_limit == '0;
     end
   end
 
@@ -470,21 +494,29 @@ module hwp_binner
   end
 
   // compare the entries offered to B1 with the tags, B1 lines, each other and the line being opened
+  // The line being opened is matched through the B2 lines, which are flops,
+  // and the first needing lane is chosen after the compare.
+  logic [LINE_W-1:0]    tag_line [LANES][TAG_COPIES];
   logic [NUM_BINS-1:0]  incoming_match [LANES];
   logic [LANES-1:0]     incoming_same [LANES];
   logic [LANES-1:0]     incoming_cross [LANES];
+  logic [LANES-1:0]     incoming_held [LANES];
   logic [LANES-1:0]     incoming_new;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
+      for (int copy = 0; copy < TAG_COPIES; copy++) begin
+        tag_line[lane][copy] = skid_copy[lane][copy] ? skid_line[lane] : head_line[lane*LINE_W +: LINE_W];
+      end
       for (int bin = 0; bin < NUM_BINS; bin++) begin
-        incoming_match[lane][bin] = bin_open[bin] && (incoming_line[lane] == bin_tag[bin]);
+        incoming_match[lane][bin] = bin_open[bin] && (tag_line[lane][bin/TAG_SPAN] == bin_tag[bin]);
       end
       for (int other = 0; other < LANES; other++) begin
         incoming_same[lane][other] = (other != lane) && (incoming_line[lane] == incoming_line[other]);
         incoming_cross[lane][other] = incoming_line[lane] == b1_line[other];
+        incoming_held[lane][other] = incoming_line[lane] == b2_line[other];
       end
-      incoming_new[lane] = incoming_line[lane] == new_line;
+      incoming_new[lane] = |(incoming_held[lane] & first_need);
     end
   end
 

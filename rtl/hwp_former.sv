@@ -61,61 +61,74 @@ module hwp_former
   logic [COUNT_W-1:0]     read_up;
   logic [COUNT_W-1:0]     read_down;
   logic [WAVE_LANES-1:0]  read_present;
+  logic [WAVE_LANES-1:0]  read_first_position;
   logic [BEAT_W-1:0]      read_first_beat;
   logic [6*DWORDS-1:0]    read_dword_equal;
-  logic [4*BEATS-1:0]     read_record_beats;
 
   // group stage
   logic                   group_valid;
+  logic                   group_clk;
   logic [BIN_W-1:0]       group_bin;
   logic                   group_empty;
   logic [BEAT_W-1:0]      group_first_beat;
+  logic [BEATS-1:0]       group_first_onehot;
+  logic [WAVE_LANES-1:0]  group_first_position;
   logic [WAVE_LANES-1:0]  group_present;
   logic [GRANULES_W-1:0]  group_granule;
-  logic [4*BEATS-1:0]     group_record_beats;
-  logic [5:0]             group_id_equal;
   logic [6*DWORDS-1:0]    group_dword_equal;
   logic [LINE_BITS-1:0]   group_line;
-  logic                   group_clk;
-  logic [3:0]             leader;
+  logic [5:0]             group_id_equal;
+  logic [4*WAVE_LANES-1:0] record_positions;
+  logic [3:0]             record_present;
   logic [15:0]            member;
   logic [4*BEATS-1:0]     group_beats;
   logic [4*DWORDS-1:0]    uniform;
-  logic [3:0]             first_leader;
+  logic [3:0]             first_record;
   logic [1:0]             first_index;
+  logic [3:0]             first_member;
   logic [BEATS-1:0]       first_beats;
+  logic [DWORDS-1:0]      first_uniform;
   logic [BEATS-1:0]       first_rest;
-  logic                   first_hit;
-  logic [3:0]             later_leaders;
-  logic [3:0]             second_leader;
-  logic [1:0]             second_index;
+  logic [3:0]             rest_any;
+  logic                   first_more;
+  logic [3:0]             later_records;
   logic                   launch;
   logic                   launch_wave;
 
   // send stage
   logic                   send_valid;
+  logic                   send_clk;
   logic [BIN_W-1:0]       send_bin;
   logic [WAVE_LANES-1:0]  send_present;
   logic [GRANULES_W-1:0]  send_granule;
   logic [LINE_BITS-1:0]   send_line;
-  logic                   send_clk;
   logic [15:0]            send_member;
   logic [4*BEATS-1:0]     send_beats;
   logic [4*DWORDS-1:0]    send_uniform;
-  logic [3:0]             send_leaders;
+  logic [4*WAVE_LANES-1:0] send_positions;
+  logic [WAVE_LANES-1:0]  send_below [4];
+  logic [5:0]             send_earlier;
+  logic                   order_ready;
+  logic                   finish;
+  logic [3:0]             send_remaining;
   logic [1:0]             wave_index;
   logic [BEATS-1:0]       wave_rest;
+  logic                   wave_active;
   logic                   wave_started;
   logic                   wave_credited;
   logic [BEATS-1:0]       beat_onehot;
   logic [BEAT_W-1:0]      beat;
   logic [BEATS-1:0]       beat_rest;
   logic                   wave_done;
-  logic [3:0]             next_leader;
+  logic                   advance;
+  logic [3:0]             next_record;
   logic [1:0]             next_index;
+  logic [3:0]             next_member;
+  logic [BEATS-1:0]       next_beats;
   logic                   issue;
 
   // credits
+  logic                   credit_arrived;
   logic [7:0]             credit_count;
   logic [7:0]             credit_next;
   logic                   credit_held;
@@ -124,6 +137,7 @@ module hwp_former
   // beat stage
   logic                   beat_valid;
   logic                   beat_release;
+  logic                   beat_clk;
   logic [BIN_W-1:0]       beat_bin;
   logic [BEAT_W-1:0]      beat_number;
   logic                   beat_first;
@@ -139,9 +153,19 @@ module hwp_former
   logic [1:0]             lane_args [LANES];
   logic                   output_clk;
 
-  // lowest set bit of a small mask
-  function automatic logic [3:0] lowest4(input logic [3:0] bits);
-    return bits & ~{bits[2:0] | {bits[1:0], 1'b0} | {bits[0], 2'b0}, 1'b0};
+  // index of the compare between line granules a and b
+  function automatic int pair(input int a, input int b);
+    int low;
+    int high;
+    low = (a < b) ? a : b;
+    high = (a < b) ? b : a;
+    if (low == 0) begin
+      return high - 1;
+    end
+    if (low == 1) begin
+      return high + 1;
+    end
+    return 5;
   endfunction
 
   function automatic logic [1:0] index4(input logic [3:0] onehot);
@@ -209,6 +233,7 @@ module hwp_former
 
   // read granules and counters
   assign gran_rd_bin = read_bin;
+
   always_comb begin
     read_up = '0;
     read_down = '0;
@@ -224,24 +249,16 @@ module hwp_former
     end
   end
 
-  // beats of each record
-  always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      for (int k = 0; k < BEATS; k++) begin
-        read_record_beats[BEATS*g+k] = 1'b0;
-        for (int j = 0; j < LANES; j++) begin
-          if (LANES * k + j < WAVE_LANES) begin
-            read_record_beats[BEATS*g+k] = read_record_beats[BEATS*g+k]
-                                           | (read_present[LANES*k+j] && (gran_rd_data[GRANULE_W*(LANES*k+j) +: GRANULE_W] == 2'(g)));
-          end
-        end
-      end
-    end
-  end
-
-  // first beat with a present position
+  // lowest present position and its beat
   always_comb begin
     read_first_beat = '0;
+    for (int p = 0; p < WAVE_LANES; p++) begin
+      if (read_up != '0) begin
+        read_first_position[p] = p == 0;
+      end else begin
+        read_first_position[p] = read_down == COUNT_W'(WAVE_LANES - p);
+      end
+    end
     if (read_up == '0) begin
       for (int count = 1; count <= WAVE_LANES; count++) begin
         if (read_down == COUNT_W'(count)) begin
@@ -266,23 +283,13 @@ module hwp_former
   end
 
   // group stage registers
+  // The data registers take a gated clock rather than a load enable, which
+  // keeps a mux out of the macro and granule read paths.
   always_ff @(posedge clk) begin
     if (rst) begin
       group_valid <= 1'b0;
     end else begin
       group_valid <= read_valid || (group_valid && !launch);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      group_bin <= read_bin;
-      group_empty <= !(|read_present);
-      group_first_beat <= read_first_beat;
-      group_present <= read_present;
-      group_granule <= gran_rd_data;
-      group_record_beats <= read_record_beats;
-      group_dword_equal <= read_dword_equal;
     end
   end
 
@@ -295,7 +302,25 @@ module hwp_former
   );
 
   always_ff @(posedge group_clk) begin
+    group_bin <= read_bin;
+    group_empty <= !(|read_present);
+    group_first_beat <= read_first_beat;
+    group_first_onehot <= BEATS'(1) << read_first_beat;
+    group_first_position <= read_first_position;
+    group_present <= read_present;
+    group_granule <= gran_rd_data;
+    group_dword_equal <= read_dword_equal;
     group_line <= line_rd_data;
+  end
+
+  // positions of each record
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      for (int p = 0; p < WAVE_LANES; p++) begin
+        record_positions[WAVE_LANES*g+p] = group_present[p]
+                                           && group_granule[GRANULE_W*p +: GRANULE_W] == 2'(g);
+      end
+    end
   end
 
   // group records by shader identifier
@@ -308,83 +333,149 @@ module hwp_former
   hwp_former_group #(
     .LANES (LANES)
   ) u_group (
-    .record_beats (group_record_beats),
-    .id_equal     (group_id_equal),
-    .dword_equal  (group_dword_equal),
-    .leader       (leader),
-    .member       (member),
-    .group_beats  (group_beats),
-    .uniform      (uniform)
+    .record_positions (record_positions),
+    .id_equal         (group_id_equal),
+    .dword_equal      (group_dword_equal),
+    .record_present   (record_present),
+    .member           (member),
+    .group_beats      (group_beats),
+    .uniform          (uniform)
   );
 
-  // The first beat of the bin is read before the groups are known. It belongs
-  // to the first wave in most bins; otherwise the read is dropped and the
-  // first wave starts one cycle later.
-  assign first_leader = lowest4(leader);
-  assign first_index = index4(first_leader);
-  assign first_beats = group_beats[BEATS*first_index +: BEATS];
-  assign first_hit = first_beats[group_first_beat];
-  assign first_rest = first_hit ? (first_beats & ~(BEATS'(1) << group_first_beat)) : first_beats;
-  assign later_leaders = leader & ~first_leader;
-  assign second_leader = lowest4(later_leaders);
-  assign second_index = index4(second_leader);
+  // The first wave is the group of the lowest present position, so the beat
+  // read at the launch always belongs to it.
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      first_record[g] = |(group_first_position & record_positions[WAVE_LANES*g +: WAVE_LANES]);
+    end
+    first_member = '0;
+    first_beats = '0;
+    first_uniform = '0;
+    for (int g = 0; g < 4; g++) begin
+      first_member = first_member | ({4{first_record[g]}} & member[4*g +: 4]);
+      first_beats = first_beats | ({BEATS{first_record[g]}} & group_beats[BEATS*g +: BEATS]);
+      first_uniform = first_uniform | ({DWORDS{first_record[g]}} & uniform[DWORDS*g +: DWORDS]);
+    end
+  end
+
+  assign first_index = index4(first_record);
+  assign first_rest = first_beats & ~group_first_onehot;
+  assign later_records = record_present & ~first_member;
+
+  // last flag of the first beat, with the group choice at the end
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      rest_any[g] = |(group_beats[BEATS*g +: BEATS] & ~group_first_onehot);
+    end
+  end
+
+  assign first_more = |(first_record & rest_any);
 
   // launch the bin when the send stage is free and a credit is held
   assign launch = group_valid && !send_valid && (group_empty || credit_held);
   assign launch_wave = launch && !group_empty;
 
   // send stage
+  assign wave_active = |wave_rest;
   assign beat_onehot = lowest_beat(wave_rest);
   assign beat = beat_index(beat_onehot);
   assign beat_rest = wave_rest & ~beat_onehot;
   assign wave_done = !(|beat_rest);
-  assign next_leader = lowest4(send_leaders);
-  assign next_index = index4(next_leader);
-  assign issue = send_valid && (wave_credited || credit_held);
+  assign issue = send_valid && wave_active && (wave_credited || credit_held);
+
+  // order records by their first position
+  // Record a comes first when one of its positions has no position of b
+  // below it. Records never share a position, so this is a strict order.
+  // The order is worked out in the first cycle of the send stage and is
+  // needed only from the second wave on.
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      for (int p = 0; p < WAVE_LANES; p++) begin
+        send_positions[WAVE_LANES*g+p] = send_present[p]
+                                         && send_granule[GRANULE_W*p +: GRANULE_W] == 2'(g);
+      end
+      send_below[g] = send_positions[WAVE_LANES*g +: WAVE_LANES] << 1;
+      for (int shift = 1; shift < WAVE_LANES; shift = shift * 2) begin
+        send_below[g] = send_below[g] | (send_below[g] << shift);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || launch_wave) begin
+      order_ready <= 1'b0;
+    end else begin
+      order_ready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!order_ready) begin
+      for (int a = 0; a < 4; a++) begin
+        for (int b = a + 1; b < 4; b++) begin
+          send_earlier[pair(a, b)] <= |(send_positions[WAVE_LANES*a +: WAVE_LANES] & ~send_below[b]);
+        end
+      end
+    end
+  end
+
+  // next wave, the remaining group with the lowest first position
+  always_comb begin
+    for (int h = 0; h < 4; h++) begin
+      next_record[h] = send_remaining[h];
+      for (int g = 0; g < 4; g++) begin
+        if (g < h) begin
+          next_record[h] = next_record[h] && !(send_remaining[g] && send_earlier[pair(g, h)]);
+        end
+        if (g > h) begin
+          next_record[h] = next_record[h] && !(send_remaining[g] && !send_earlier[pair(h, g)]);
+        end
+      end
+    end
+    next_member = '0;
+    next_beats = '0;
+    for (int h = 0; h < 4; h++) begin
+      next_member = next_member | ({4{next_record[h]}} & send_member[4*h +: 4]);
+      next_beats = next_beats | ({BEATS{next_record[h]}} & send_beats[BEATS*h +: BEATS]);
+    end
+  end
+
+  assign next_index = index4(next_record);
+
+  // Every launched wave enters the send stage, which keeps the group
+  // decisions out of the launch. A first wave of one beat leaves the stage
+  // with no beat. The next wave is loaded without an issue once the order is
+  // known, one cycle before its first beat, or else the bin is released.
+  assign advance = send_valid && order_ready && (|send_remaining) && (!wave_active || (issue && wave_done));
+  assign finish = send_valid && !(|send_remaining) && (!wave_active || (issue && wave_done));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       send_valid <= 1'b0;
     end else if (launch_wave) begin
-      send_valid <= (|first_rest) || (|later_leaders);
-    end else if (issue && wave_done && !(|send_leaders)) begin
+      send_valid <= 1'b1;
+    end else if (finish) begin
       send_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (launch_wave) begin
-      send_bin <= group_bin;
-      send_present <= group_present;
-      send_granule <= group_granule;
-      send_member <= member;
-      send_beats <= group_beats;
-      send_uniform <= uniform;
-      if (|first_rest) begin
-        send_leaders <= later_leaders;
-        wave_index <= first_index;
-        wave_rest <= first_rest;
-        wave_started <= first_hit;
-        wave_credited <= 1'b1;
-      end else begin
-        send_leaders <= later_leaders & ~second_leader;
-        wave_index <= second_index;
-        wave_rest <= group_beats[BEATS*second_index +: BEATS];
-        wave_started <= 1'b0;
-        wave_credited <= 1'b0;
-      end
+      send_remaining <= later_records;
+      wave_index <= first_index;
+      wave_rest <= first_rest;
+      wave_started <= 1'b1;
+      wave_credited <= 1'b1;
+    end else if (advance) begin
+      send_remaining <= send_remaining & ~next_member;
+      wave_index <= next_index;
+      wave_rest <= next_beats;
+      wave_started <= 1'b0;
+      wave_credited <= 1'b0;
     end else if (issue) begin
-      if (!wave_done) begin
-        wave_rest <= beat_rest;
-        wave_started <= 1'b1;
-        wave_credited <= 1'b1;
-      end else begin
-        send_leaders <= send_leaders & ~next_leader;
-        wave_index <= next_index;
-        wave_rest <= send_beats[BEATS*next_index +: BEATS];
-        wave_started <= 1'b0;
-        wave_credited <= 1'b0;
-      end
+      wave_rest <= beat_rest;
+      wave_started <= 1'b1;
+      wave_credited <= 1'b1;
     end
   end
 
@@ -397,6 +488,12 @@ module hwp_former
   );
 
   always_ff @(posedge send_clk) begin
+    send_bin <= group_bin;
+    send_present <= group_present;
+    send_granule <= group_granule;
+    send_member <= member;
+    send_beats <= group_beats;
+    send_uniform <= uniform;
     send_line <= group_line;
   end
 
@@ -406,9 +503,19 @@ module hwp_former
   assign row_rd_beat = send_valid ? beat : group_first_beat;
 
   // count wave credits
+  // The credit input is registered at the port, so a credit counts one
+  // cycle after its pulse.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_arrived <= 1'b0;
+    end else begin
+      credit_arrived <= wave_credit;
+    end
+  end
+
   assign credit_take = launch_wave || (issue && !wave_credited);
 
-  assign credit_next = credit_count + 8'(wave_credit) - 8'(credit_take);
+  assign credit_next = credit_count + 8'(credit_arrived) - 8'(credit_take);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -426,24 +533,24 @@ module hwp_former
       beat_valid <= 1'b0;
       beat_release <= 1'b0;
     end else if (launch) begin
-      beat_valid <= !group_empty && first_hit;
-      beat_release <= group_empty || (first_hit && !(|first_rest) && !(|later_leaders));
+      beat_valid <= !group_empty;
+      beat_release <= group_empty;
     end else begin
       beat_valid <= issue;
-      beat_release <= issue && wave_done && !(|send_leaders);
+      beat_release <= finish;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (launch) begin
-      beat_bin <= group_bin;
-      beat_number <= group_first_beat;
-      beat_first <= 1'b1;
-      beat_last <= !(|first_rest);
-      beat_leader <= first_index;
-      beat_member <= member[4*first_index +: 4];
-      beat_uniform <= uniform[DWORDS*first_index +: DWORDS];
-    end else if (issue) begin
+  hwp_clock_gate u_beat_gate (
+    .clk      (clk),
+    .enable   (launch || issue),
+    .scan_en  (scan_en),
+    .force_on (rst),
+    .gclk     (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    if (send_valid) begin
       beat_bin <= send_bin;
       beat_number <= beat;
       beat_first <= !wave_started;
@@ -451,6 +558,14 @@ module hwp_former
       beat_leader <= wave_index;
       beat_member <= send_member[4*wave_index +: 4];
       beat_uniform <= send_uniform[DWORDS*wave_index +: DWORDS];
+    end else begin
+      beat_bin <= group_bin;
+      beat_number <= group_first_beat;
+      beat_first <= 1'b1;
+      beat_last <= !first_more;
+      beat_leader <= first_index;
+      beat_member <= first_member;
+      beat_uniform <= first_uniform;
     end
   end
 
@@ -465,7 +580,7 @@ module hwp_former
             lane_present[j] = lane_present[j] | send_present[LANES*k+j];
             lane_granule[j] = lane_granule[j] | send_granule[GRANULE_W*(LANES*k+j) +: GRANULE_W];
           end
-          if (!send_valid && (group_first_beat == BEAT_W'(k))) begin
+          if (!send_valid && group_first_onehot[k]) begin
             lane_present[j] = lane_present[j] | group_present[LANES*k+j];
             lane_granule[j] = lane_granule[j] | group_granule[GRANULE_W*(LANES*k+j) +: GRANULE_W];
           end
@@ -474,12 +589,10 @@ module hwp_former
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (launch || issue) begin
-      beat_present <= lane_present;
-      for (int j = 0; j < LANES; j++) begin
-        beat_granule[j] <= lane_granule[j];
-      end
+  always_ff @(posedge beat_clk) begin
+    beat_present <= lane_present;
+    for (int j = 0; j < LANES; j++) begin
+      beat_granule[j] <= lane_granule[j];
     end
   end
 
@@ -537,7 +650,10 @@ module hwp_former
       assert (!credit_take || (credit_count != '0));
       assert (credit_held == (credit_count != '0));
       assert (!(launch && send_valid));
-      assert (!issue || (|wave_rest));
+      assert (!launch_wave || ((first_beats & group_first_onehot) != '0));
+      assert (!launch_wave || $onehot(first_record));
+      assert (!launch_wave || (first_more == (first_rest != '0)));
+      assert (!advance || $onehot(next_record));
       assert (!(beat_valid && !beat_last) || (issue && wave_started));
     end
   end

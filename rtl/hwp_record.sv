@@ -83,6 +83,8 @@ module hwp_record
   logic [SLOTS-1:0]        slot_unused;
   logic [SLOTS-1:0]        slot_drop;
   logic [SLOTS-1:0]        slot_done;
+  logic                    fill_marked;
+  logic [SLOT_W-1:0]       marked_slot;
   logic [LINE_W-1:0]       slot_tag [SLOTS];
 
   // bins
@@ -97,6 +99,12 @@ module hwp_record
   logic [FILL_W:0]         write_pointer;
   logic [FILL_W:0]         request_pointer;
   logic [FILLS-1:0]        request_select;
+  logic [FILLS-1:0]        request_select_next;
+  logic [SLOT_W-1:0]       queue_next;
+  logic                    request_empty;
+  logic                    request_last;
+  logic [SLOT_W-1:0]       slot_on_load;
+  logic [SLOT_W-1:0]       slot_on_hold;
   logic [FILL_W:0]         receive_pointer;
   logic                    request_pending;
   logic                    request_load;
@@ -123,6 +131,9 @@ module hwp_record
   logic                    high_clk;
   logic                    write_low;
   logic                    write_high;
+  logic                    low_room;
+  logic                    high_room;
+  logic                    ready_next;
 
   // macros
   logic [GRANULES-1:0]     macro_ce;
@@ -188,7 +199,7 @@ module hwp_record
   assign miss = lookup_valid && !found;
   assign take_slot = !lookup_valid ? '0 : lookup_same ? last_slot : hit_match;
   assign hit_index = lookup_same ? last_index : match_index;
-  assign hit_resident = |(take_slot & (slot_resident | slot_done));
+  assign hit_resident = |(take_slot & slot_resident);
 
   // pick a free slot, a cached line only when nothing else is free
   hwp_record_first #(
@@ -269,8 +280,21 @@ module hwp_record
     end
   end
 
-  // A fill that completes marks every bin on its slot, including a bin that
-  // joins the slot in the same cycle.
+  // A fill marks the bins on its slot one cycle after the write, which keeps
+  // the line read that can hold the write out of the 32 bin flags. A bin that
+  // joins the slot in the write cycle is active by then and is marked too.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_marked <= 1'b0;
+    end else begin
+      fill_marked <= write_high;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    marked_slot <= high_slot;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       bin_active <= '0;
@@ -283,7 +307,7 @@ module hwp_record
         end else if (lookup_valid && lookup_bin == BIN_W'(bin)) begin
           bin_active[bin] <= 1'b1;
           bin_line_valid[bin] <= hit_resident;
-        end else if (write_high && bin_active[bin] && bin_slot[bin] == high_slot) begin
+        end else if (fill_marked && bin_active[bin] && bin_slot[bin] == marked_slot) begin
           bin_line_valid[bin] <= 1'b1;
         end
       end
@@ -306,16 +330,30 @@ module hwp_record
   end
 
   // request register, the line read from the slot tag
-  // A one-hot copy of the request pointer selects the queue entry, which
-  // shortens the queue and tag read ahead of the request register.
+  // The slot of the next request is read from the queue a cycle ahead, with
+  // a one-hot copy of the request pointer, so that only the tag read is left
+  // in front of the request register.
   assign request_pending = request_pointer != write_pointer && !bist_en;
   assign request_load = (!l1_req_valid || l1_req_ready) && request_pending;
+  assign request_select_next = {request_select[FILLS-2:0], request_select[FILLS-1]};
+  assign request_empty = write_pointer == request_pointer;
+  assign request_last = write_pointer == request_pointer + 1'b1;
 
   always_comb begin
-    request_slot = '0;
+    queue_next = '0;
     for (int entry = 0; entry < FILLS; entry++) begin
-      request_slot |= request_select[entry] ? fill_queue[entry] : '0;
+      queue_next |= request_select_next[entry] ? fill_queue[entry] : '0;
     end
+  end
+
+  // take a new fill straight into the request slot when it is next
+  // Both outcomes are formed first and the load, which follows the request
+  // ready input, only selects between them.
+  assign slot_on_load = (miss && request_last) ? free_index : queue_next;
+  assign slot_on_hold = (miss && request_empty) ? free_index : request_slot;
+
+  always_ff @(posedge clk) begin
+    request_slot <= request_load ? slot_on_load : slot_on_hold;
   end
 
   always_ff @(posedge clk) begin
@@ -327,7 +365,7 @@ module hwp_record
       if (request_load) begin
         l1_req_valid <= 1'b1;
         request_pointer <= request_pointer + 1'b1;
-        request_select <= {request_select[FILLS-2:0], request_select[FILLS-1]};
+        request_select <= request_select_next;
       end else if (l1_req_ready) begin
         l1_req_valid <= 1'b0;
       end
@@ -375,6 +413,11 @@ module hwp_record
   assign low_valid_next = (low_valid && !write_low) || arrive_low;
   assign high_valid_next = (high_valid && !write_high) || arrive_high;
 
+  // take the next beat when its half is free, with the input valid last
+  assign low_room = !(low_valid && !write_low);
+  assign high_room = !(high_valid && !write_high);
+  assign ready_next = (arrive ^ receive_beat) ? high_room : low_room;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       low_valid <= 1'b0;
@@ -383,7 +426,7 @@ module hwp_record
     end else begin
       low_valid <= low_valid_next;
       high_valid <= high_valid_next;
-      l1_rsp_ready <= !bist_en && (receive_beat_next ? !high_valid_next : !low_valid_next);
+      l1_rsp_ready <= !bist_en && ready_next;
     end
   end
 
