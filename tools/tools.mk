@@ -16,3 +16,17 @@ PNR_EXE := $(shell command -v $(PNR_TOOL))
 
 # four-state simulation: $(call sim_run,FILE_LIST,TOP,PLUSARGS)
 sim_run = $(SIM_TOOL) sim -f $(1) --top $(2) $(3)
+
+# four-state simulation of a netlist with the kit's cell models, timing off
+sim_gate_run = $(SIM_TOOL) sim -nospecify --threads 3 --build-threads 3 -f $(1) --top $(2) $(3)
+
+# equivalence of a netlist with the RTL: $(call equiv_run,KIND,SYNTH_DIR,INPUT,WORK_DIR)
+# KIND synth takes the synthesized netlist, KIND layout a placed or routed DEF
+# with its scan chains, checked with scan and test mode held off.
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S  ?= 300
+equiv_args_synth  = --netlist $(3) --vt "$(VT_LIST)"
+equiv_args_layout = --def $(3) --vt "$(VT_LIST) SLVT" --remove-port scan_out \
+  --constant scan_en=0 --constant test_mode=0
+equiv_run = python3 tools/equiv.py $(1) --synth $(2) --work $(4) $(equiv_args_$(1)) \
+  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) --tool $(EQUIV_TOOL)
