@@ -34,8 +34,10 @@ export POST_FLOORPLAN_TCL   = $(HWP_FLOW_DIR)/floorplan_post.tcl
 export REMOVE_ABC_BUFFERS   = 0
 
 # macros and pins
-export MACRO_PLACEMENT_TCL  = $(HWP_FLOW_DIR)/macros.tcl
-export POST_MACRO_PLACE_TCL = $(HWP_FLOW_DIR)/pins.tcl
+# staging ports regrouped for routing (see macros_route.tcl)
+export MACRO_PLACEMENT_TCL  = $(HWP_FLOW_DIR)/macros_route.tcl
+# the wave outputs move under the wave former for routing (see pins_route.tcl)
+export POST_MACRO_PLACE_TCL = $(HWP_FLOW_DIR)/pins_route.tcl
 export MACRO_PLACE_HALO     = 2 2
 
 # taps and power grid
@@ -59,12 +61,30 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HWP_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(HWP_FLOW_DIR)/place_report.tcl
 
-# clock tree and routing
+# clock tree
+# The macro clock pins come off before the tree and hang on its register leaves
+# after it. Timing repair waits for the post-tree hook, which reads the SDC again
+# so that the port budgets follow the tree.
+export PRE_CTS_TCL          = $(HWP_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL         = $(HWP_FLOW_DIR)/cts_post.tcl
+export HWP_CLOCK_CELLS      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ARGS             = -buf_list {$(HWP_CLOCK_CELLS)} -root_buf BUFx12_ASAP7_75t_L \
+                              -max_skew 40 -max_slew 60
+export HWP_CLOCK_SMALL_TREE_CELL = BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN   = 0
-export HOLD_SLACK_MARGIN    = 10
+export HOLD_SLACK_MARGIN    = 15
 export SKIP_REPORT_METRICS  = 1
+
+# global and detailed routing
+export FASTROUTE_TCL        = $(HWP_FLOW_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HWP_FLOW_DIR)/route_global_post.tcl
+export POST_DETAIL_ROUTE_TCL = $(HWP_FLOW_DIR)/route_post.tcl
+
+# finishing: the platform has no antenna rules and no density rules, so fill is
+# filler and decap cells alone
 export PRE_FINAL_REPORT_TCL = $(HWP_FLOW_DIR)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(HWP_FLOW_DIR)/final_post.tcl
 
 # IR analysis at the slow corner
 export PWR_NETS_VOLTAGES    = VDD 0.63

@@ -32,10 +32,11 @@ tee -append -file $report {report_worst_slack -max}
 tee -append -file $report {report_tns -max}
 tee -append -file $report {report_worst_slack -min}
 
-# The flow's constraints leave scan_en, test_mode and bist_en free, so their
-# paths lead the report. Show the functional paths between registers apart.
-tee -append -file $report {report_checks -path_delay max -corner slow -from [all_registers -clock_pins] -to [all_registers -data_pins] -format end -group_path_count 10}
-tee -append -file $report {report_checks -path_delay max -corner slow -from [all_registers -clock_pins] -to [all_registers -data_pins] -fields {slew cap fanout}}
+# show the paths between registers apart from the port paths
+set register_clocks [all_registers -clock_pins]
+set register_data [all_registers -data_pins]
+report_checks -path_delay max -corner slow -from $register_clocks -to $register_data -format end -group_path_count 10 >> $report
+report_checks -path_delay max -corner slow -from $register_clocks -to $register_data -fields {slew cap fanout} >> $report
 tee -append -file $report {report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}}
 tee -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 

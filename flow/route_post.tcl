@@ -1,0 +1,23 @@
+# Detailed route report
+
+# count the violations that the router left
+set violations 0
+set drc [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
+if {[file exists $drc]} {
+  set handle [open $drc r]
+  foreach line [split [read $handle] \n] {
+    if {[string match violation* [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $handle
+}
+set report [file join $::env(REPORTS_DIR) 5_2_route_hwp.rpt]
+set handle [open $report w]
+puts $handle "router violations $violations"
+close $handle
+tee -append -file $report {check_antennas}
+puts "Route: $violations violations left, report $report"
+
+# layout for pictures and the checks
+write_def [file join $::env(RESULTS_DIR) 5_route.def]

@@ -1,0 +1,102 @@
+# Abstract, pin order, netlist and parasitics
+
+set outline [hwp_outline]
+dict with outline {}
+
+# write the abstract with every used layer blocked
+set lef [file join $views hwp.lef]
+write_abstract_lef -bloat_occupied_layers $lef
+
+# The writer blocks the whole box, notch included, but the notch belongs to the
+# neighbour: cut every obstruction back to the L.
+set handle [open $lef r]
+set lines [split [read $handle] \n]
+close $handle
+set out {}
+set in_obstruction 0
+set cut 0
+foreach line $lines {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set in_obstruction 1
+  } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+    set in_obstruction 0
+  }
+  if {!$in_obstruction || ![regexp {^(\s*)RECT\s+(?:MASK\s+\d+\s+)?([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;} $line -> indent x0 y0 x1 y1]} {
+    lappend out $line
+    continue
+  }
+  if {$x1 <= $notch_x || $y1 <= $notch_y} {
+    lappend out $line
+    continue
+  }
+  incr cut
+  if {$y0 < $notch_y} {
+    lappend out [format "%sRECT %.4f %.4f %.4f %.4f ;" $indent $x0 $y0 $x1 $notch_y]
+  }
+  if {$x0 < $notch_x} {
+    lappend out [format "%sRECT %.4f %.4f %.4f %.4f ;" $indent $x0 [expr {max($y0, $notch_y)}] $notch_x $y1]
+  }
+}
+set handle [open $lef w]
+puts -nonewline $handle [join $out \n]
+close $handle
+puts "Views: abstract $lef, $cut obstructions cut back from the notch"
+
+# no pin may lie in the notch
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[hwp_um [$box xMax]] > $notch_x && [hwp_um [$box yMax]] > $notch_y \
+          && [hwp_um [$box xMin]] >= $notch_x - 1e-3 && [hwp_um [$box yMin]] >= $notch_y - 1e-3} {
+        error "views: pin [$bterm getName] lies in the notch"
+      }
+    }
+  }
+}
+
+# pin order, edge by edge
+set rows {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    set box [lindex [$bpin getBoxes] 0]
+    set x [expr {([hwp_um [$box xMin]] + [hwp_um [$box xMax]]) / 2.0}]
+    set y [expr {([hwp_um [$box yMin]] + [hwp_um [$box yMax]]) / 2.0}]
+    set layer [[$box getTechLayer] getName]
+    if {$x < $core_x0} {
+      lappend rows [list left $y $layer [$bterm getName]]
+    } elseif {$y < $core_y0} {
+      lappend rows [list bottom $x $layer [$bterm getName]]
+    } elseif {abs($x - $notch_x) < 1.0 && $y > $notch_y} {
+      lappend rows [list notch_vertical $y $layer [$bterm getName]]
+    } elseif {abs($y - $notch_y) < 1.0 && $x > $notch_x} {
+      lappend rows [list notch_horizontal $x $layer [$bterm getName]]
+    } elseif {$y > $core_y1} {
+      lappend rows [list top $x $layer [$bterm getName]]
+    } else {
+      lappend rows [list right $y $layer [$bterm getName]]
+    }
+  }
+}
+set order [file join $views hwp_pins.tsv]
+set handle [open $order w]
+puts $handle "edge\tposition_um\tlayer\tport"
+foreach edge {left bottom right notch_horizontal notch_vertical top} {
+  foreach row [lsort -real -index 1 [lsearch -all -inline -index 0 $rows $edge]] {
+    lassign $row edge position layer name
+    puts $handle [format "%s\t%.3f\t%s\t%s" $edge $position $layer [string map {\\ {}} $name]]
+  }
+}
+close $handle
+puts "Views: [llength $rows] pins in $order"
+
+# netlist and parasitics
+if {$stage eq "6_final"} {
+  file copy -force [file join $::env(RESULTS_DIR) 6_final.v] [file join $views hwp.v]
+  foreach corner {slow fast} {
+    file copy -force [file join $::env(RESULTS_DIR) 6_final_$corner.spef] [file join $views hwp_$corner.spef]
+  }
+} else {
+  write_verilog -remove_cells [find_physical_only_masters] [file join $views hwp.v]
+  puts "Views: no parasitics before routing"
+}
