@@ -84,15 +84,17 @@ module hwp
   logic                        release_valid;
   logic [BIN_W-1:0]            release_bin;
   logic [NUM_BINS-1:0]         bin_line_valid;
+  logic [NUM_BINS*SLOT_W-1:0]  bin_slot;
 
   logic                        line_rd_valid;
-  logic [BIN_W-1:0]            line_rd_bin;
+  logic [SLOT_W-1:0]           line_rd_slot;
   logic [LINE_BITS-1:0]        line_rd_data;
   logic                        row_rd_valid;
   logic [BIN_W-1:0]            row_rd_bin;
   logic [BEAT_W-1:0]           row_rd_beat;
   logic [LANES*ATTR_W-1:0]     row_rd_attr;
   logic [BIN_W-1:0]            gran_rd_bin;
+  logic [NUM_BINS-1:0]         gran_rd_select;
   logic [WAVE_LANES*GRANULE_W-1:0] gran_rd_data;
 
   logic                        binner_idle;
@@ -227,6 +229,7 @@ module hwp
     .row_rd_beat    (row_rd_beat),
     .row_rd_attr    (row_rd_attr),
     .gran_rd_bin    (gran_rd_bin),
+    .gran_rd_select (gran_rd_select),
     .gran_rd_data   (gran_rd_data),
     .bist_en        (bist_en),
     .bist_cmd_valid (bist_cmd_valid),
@@ -249,8 +252,9 @@ module hwp
     .release_valid  (release_valid),
     .release_bin    (release_bin),
     .bin_line_valid (bin_line_valid),
+    .bin_slot       (bin_slot),
     .line_rd_valid  (line_rd_valid),
-    .line_rd_bin    (line_rd_bin),
+    .line_rd_slot   (line_rd_slot),
     .line_rd_data   (line_rd_data),
     .l1_req_valid   (l1_req_valid),
     .l1_req_ready   (l1_req_ready),
@@ -279,14 +283,16 @@ module hwp
     .bin_up_count    (bin_up_count),
     .bin_down_count  (bin_down_count),
     .bin_line_valid  (bin_line_valid),
+    .bin_slot        (bin_slot),
     .line_rd_valid   (line_rd_valid),
-    .line_rd_bin     (line_rd_bin),
+    .line_rd_slot    (line_rd_slot),
     .line_rd_data    (line_rd_data),
     .row_rd_valid    (row_rd_valid),
     .row_rd_bin      (row_rd_bin),
     .row_rd_beat     (row_rd_beat),
     .row_rd_attr     (row_rd_attr),
     .gran_rd_bin     (gran_rd_bin),
+    .gran_rd_select  (gran_rd_select),
     .gran_rd_data    (gran_rd_data),
     .release_valid   (release_valid),
     .release_bin     (release_bin),

@@ -33,6 +33,7 @@ module hwp_address
   logic [19:0]          scaled_geometry;
   logic [3:0]           stride_low;
   logic [3:0]           stride_high;
+  logic [UPPER_W-1:0]   base_upper;
 
   logic                 index_valid;
   logic [ATTR_W-1:0]    index_attr;
@@ -52,8 +53,16 @@ module hwp_address
   assign multiplier  = in_terms[7:4];
   assign instance_term    = in_terms[31:8];
   assign geometry    = in_attr[39:24];
-  assign stride_low  = table_stride[8:5];
-  assign stride_high = table_stride[12:9];
+
+  // copy the table registers into the lane
+  // The copies keep the long wires from the register file out of the
+  // multiply and add stages. A register write reaches the lane one cycle
+  // later.
+  always_ff @(posedge clk) begin
+    stride_low  <= table_stride[8:5];
+    stride_high <= table_stride[12:9];
+    base_upper  <= table_base[ADDR_W-1:5];
+  end
 
   assign scaled_geometry = 20'(multiplier) * 20'(geometry);
 
@@ -95,7 +104,7 @@ module hwp_address
     end
   end
 
-  assign address_sum = table_base[ADDR_W-1:5] + UPPER_W'(product_low) + (UPPER_W'(product_high) << 4);
+  assign address_sum = base_upper + UPPER_W'(product_low) + (UPPER_W'(product_high) << 4);
 
   always_ff @(posedge clk) begin
     out_attr <= product_attr;

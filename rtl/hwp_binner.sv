@@ -38,10 +38,10 @@ module hwp_binner
 );
 
   localparam logic [COUNT_W-1:0] FULL_ROOM = COUNT_W'(WAVE_LANES);
-  localparam int SLOTS_PER_LANE = 3;
+  localparam int SLOTS_PER_LANE = 4;
 
-  // The tag compare takes the offered line from one mux copy per group of
-  // TAG_SPAN bins, each with its own select flop, to keep the fan-out low.
+  // The tag compare takes the offered line from one flop copy per group of
+  // TAG_SPAN bins, to keep the fan-out low.
   localparam int TAG_COPIES = 4;
   localparam int TAG_SPAN = NUM_BINS / TAG_COPIES;
 
@@ -99,11 +99,13 @@ module hwp_binner
   logic [NUM_BINS-1:0]  bin_expired;
   logic                 free_any;
 
-  // skid entry in front of B1
-  logic [LANES-1:0]     skid_valid;
-  logic [TAG_COPIES-1:0] skid_copy [LANES];
-  logic [LINE_W-1:0]    skid_line [LANES];
-  logic [GRANULE_W-1:0] skid_granule [LANES];
+  // input buffer in front of B1
+  logic [LANES-1:0]     front_valid;
+  logic [LINE_W-1:0]    front_line [LANES][TAG_COPIES];
+  logic [GRANULE_W-1:0] front_granule [LANES];
+  logic [LANES-1:0]     back_valid;
+  logic [LINE_W-1:0]    back_line [LANES];
+  logic [GRANULE_W-1:0] back_granule [LANES];
 
   // B1 lanes with their registered matches
   logic [LANES-1:0]     b1_valid;
@@ -129,47 +131,49 @@ module hwp_binner
   logic                 take;
   logic [LANES-1:0]     accept;
 
-  // pop a head whenever the skid entry is empty, so the pop comes from flops
-  assign head_pop = head_valid & ~skid_valid;
-
-  // entries offered to B1: the skid entry first, else the head
+  // Each lane offers B1 its front entry, which a back entry refills. A head
+  // is popped while the back entry is empty, so the pop comes from flops and
+  // a lane still moves one hit a cycle. B1 compares only flops then, at the
+  // cost of one cycle from the FIFO head to B1.
   logic [LANES-1:0]     incoming_valid;
   logic [LINE_W-1:0]    incoming_line [LANES];
   logic [GRANULE_W-1:0] incoming_granule [LANES];
 
+  assign head_pop = head_valid & ~back_valid;
+
   always_comb begin
-    incoming_valid = skid_valid | head_valid;
+    incoming_valid = front_valid;
     for (int lane = 0; lane < LANES; lane++) begin
-      incoming_line[lane] = skid_valid[lane] ? skid_line[lane] : head_line[lane*LINE_W +: LINE_W];
-      incoming_granule[lane] = skid_valid[lane] ? skid_granule[lane] : head_granule[lane*GRANULE_W +: GRANULE_W];
+      incoming_line[lane] = front_line[lane][0];
+      incoming_granule[lane] = front_granule[lane];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      skid_valid <= '0;
+      front_valid <= '0;
+      back_valid <= '0;
     end else if (take) begin
-      skid_valid <= '0;
+      front_valid <= back_valid | head_pop;
+      back_valid <= '0;
     end else begin
-      skid_valid <= skid_valid | head_valid;
+      front_valid <= front_valid | head_pop;
+      back_valid <= back_valid | (front_valid & head_pop);
     end
   end
 
+  // refill the front from the back entry, else from the head
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (rst || take) begin
-        skid_copy[lane] <= '0;
-      end else begin
-        skid_copy[lane] <= skid_copy[lane] | {TAG_COPIES{head_valid[lane]}};
+      if (take || !front_valid[lane]) begin
+        for (int copy = 0; copy < TAG_COPIES; copy++) begin
+          front_line[lane][copy] <= (take && back_valid[lane]) ? back_line[lane] : head_line[lane*LINE_W +: LINE_W];
+        end
+        front_granule[lane] <= (take && back_valid[lane]) ? back_granule[lane] : head_granule[lane*GRANULE_W +: GRANULE_W];
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (head_pop[lane]) begin
-        skid_line[lane] <= head_line[lane*LINE_W +: LINE_W];
-        skid_granule[lane] <= head_granule[lane*GRANULE_W +: GRANULE_W];
+      if (!back_valid[lane]) begin
+        back_line[lane] <= head_line[lane*LINE_W +: LINE_W];
+        back_granule[lane] <= head_granule[lane*GRANULE_W +: GRANULE_W];
       end
     end
   end
@@ -496,7 +500,6 @@ module hwp_binner
   // compare the entries offered to B1 with the tags, B1 lines, each other and the line being opened
   // The line being opened is matched through the B2 lines, which are flops,
   // and the first needing lane is chosen after the compare.
-  logic [LINE_W-1:0]    tag_line [LANES][TAG_COPIES];
   logic [NUM_BINS-1:0]  incoming_match [LANES];
   logic [LANES-1:0]     incoming_same [LANES];
   logic [LANES-1:0]     incoming_cross [LANES];
@@ -505,11 +508,8 @@ module hwp_binner
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int copy = 0; copy < TAG_COPIES; copy++) begin
-        tag_line[lane][copy] = skid_copy[lane][copy] ? skid_line[lane] : head_line[lane*LINE_W +: LINE_W];
-      end
       for (int bin = 0; bin < NUM_BINS; bin++) begin
-        incoming_match[lane][bin] = bin_open[bin] && (tag_line[lane][bin/TAG_SPAN] == bin_tag[bin]);
+        incoming_match[lane][bin] = bin_open[bin] && (front_line[lane][bin/TAG_SPAN] == bin_tag[bin]);
       end
       for (int other = 0; other < LANES; other++) begin
         incoming_same[lane][other] = (other != lane) && (incoming_line[lane] == incoming_line[other]);
@@ -712,7 +712,7 @@ module hwp_binner
     assign bin_down_count[bin*COUNT_W +: COUNT_W] = bin_down[bin];
   end
 
-  assign idle = !(|skid_valid) && !(|b1_valid) && !(|b2_valid) && !(|bin_open) && !(|bin_closed);
+  assign idle = !(|front_valid) && !(|back_valid) && !(|b1_valid) && !(|b2_valid) && !(|bin_open) && !(|bin_closed);
 
   // assertions
   always_ff @(posedge clk) begin

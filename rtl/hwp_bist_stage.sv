@@ -32,9 +32,9 @@ module hwp_bist_stage #(
 
   logic                     in_range;
   logic [ADDR_W-1:0]        pin_addr;
-  logic                     pin_data;
+  logic [CHUNKS-1:0]        pin_data;
   logic                     check_valid;
-  logic                     expected;
+  logic [CHUNKS-1:0]        expected;
   logic                     compare_valid;
   logic [MACROS*CHUNKS-1:0] mismatch_next;
   logic [MACROS*CHUNKS-1:0] mismatch;
@@ -52,15 +52,22 @@ module hwp_bist_stage #(
     end
   end
 
+  // The pattern bit is held once per chunk of 16 data bits, which keeps the
+  // fan-out to the write data pins and compares of every macro low.
   always_ff @(posedge clk) begin
     pin_addr <= cmd_addr[ADDR_W-1:0];
-    pin_data <= cmd_data;
+    pin_data <= {CHUNKS{cmd_data}};
     expected <= pin_data;
   end
 
   assign mem_wr_addr = pin_addr;
   assign mem_rd_addr = pin_addr;
-  assign mem_wr_data = {DATA_W{pin_data}};
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < DATA_W; bit_index++) begin
+      mem_wr_data[bit_index] = pin_data[bit_index / CHUNK];
+    end
+  end
 
   // follow the expected value through the read latency
   always_ff @(posedge clk) begin
@@ -78,7 +85,7 @@ module hwp_bist_stage #(
     mismatch_next = '0;
     for (int macro = 0; macro < MACROS; macro++) begin
       for (int bit_index = 0; bit_index < DATA_W; bit_index++) begin
-        if (mem_rd_data[macro * DATA_W + bit_index] != expected) begin
+        if (mem_rd_data[macro * DATA_W + bit_index] != expected[bit_index / CHUNK]) begin
           mismatch_next[macro * CHUNKS + bit_index / CHUNK] = check_valid;
         end
       end

@@ -14,9 +14,10 @@ module hwp_former
   input  logic [NUM_BINS*COUNT_W-1:0]      bin_up_count,
   input  logic [NUM_BINS*COUNT_W-1:0]      bin_down_count,
   input  logic [NUM_BINS-1:0]              bin_line_valid,
+  input  logic [NUM_BINS*SLOT_W-1:0]       bin_slot,
 
   output logic                             line_rd_valid,
-  output logic [BIN_W-1:0]                 line_rd_bin,
+  output logic [SLOT_W-1:0]                line_rd_slot,
   input  logic [LINE_BITS-1:0]             line_rd_data,
 
   output logic                             row_rd_valid,
@@ -25,6 +26,7 @@ module hwp_former
   input  logic [LANES*ATTR_W-1:0]          row_rd_attr,
 
   output logic [BIN_W-1:0]                 gran_rd_bin,
+  output logic [NUM_BINS-1:0]              gran_rd_select,
   input  logic [WAVE_LANES*GRANULE_W-1:0]  gran_rd_data,
 
   output logic                             release_valid,
@@ -52,6 +54,8 @@ module hwp_former
   logic                   take;
   logic                   pick_valid;
   logic [BIN_W-1:0]       pick_bin;
+  logic [NUM_BINS-1:0]    pick_select;
+  logic [SLOT_W-1:0]      pick_slot;
   logic                   order_empty;
 
   // read stage
@@ -153,6 +157,20 @@ module hwp_former
   logic [1:0]             lane_args [LANES];
   logic                   output_clk;
 
+  // output stage
+  logic                   out_valid;
+  logic                   out_release;
+  logic [BIN_W-1:0]       out_release_bin;
+  logic                   out_first;
+  logic                   out_last;
+  logic [BEAT_W-1:0]      out_beat;
+  logic [LANES-1:0]       out_lane_valid;
+  logic [SHADER_ID_W-1:0] out_shader_id;
+  logic [DWORDS-1:0]      out_uniform;
+  logic [LANES*ATTR_W-1:0] out_attr;
+  logic [LANES*ARGS_W-1:0] out_args;
+  logic                   port_clk;
+
   // index of the compare between line granules a and b
   function automatic int pair(input int a, input int b);
     int low;
@@ -207,14 +225,17 @@ module hwp_former
     .rst         (rst),
     .close_valid (close_valid),
     .line_valid  (bin_line_valid),
+    .bin_slot    (bin_slot),
     .take        (take),
     .pick_valid  (pick_valid),
     .pick_bin    (pick_bin),
+    .pick_select (pick_select),
+    .pick_slot   (pick_slot),
     .empty       (order_empty)
   );
 
   assign line_rd_valid = pick_valid;
-  assign line_rd_bin = pick_bin;
+  assign line_rd_slot = pick_slot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -227,12 +248,13 @@ module hwp_former
   always_ff @(posedge clk) begin
     if (pick_valid) begin
       read_bin <= pick_bin;
-      read_select <= NUM_BINS'(1) << pick_bin;
+      read_select <= pick_select;
     end
   end
 
   // read granules and counters
   assign gran_rd_bin = read_bin;
+  assign gran_rd_select = read_select;
 
   always_comb begin
     read_up = '0;
@@ -604,20 +626,20 @@ module hwp_former
     end
   end
 
-  // output registers
+  // output stage
   always_ff @(posedge clk) begin
     if (rst) begin
-      wave_valid <= 1'b0;
-      release_valid <= 1'b0;
+      out_valid <= 1'b0;
+      out_release <= 1'b0;
     end else begin
-      wave_valid <= beat_valid && !bist_en;
-      release_valid <= beat_release;
+      out_valid <= beat_valid && !bist_en;
+      out_release <= beat_release;
     end
   end
 
   always_ff @(posedge clk) begin
     if (beat_release) begin
-      release_bin <= beat_bin;
+      out_release_bin <= beat_bin;
     end
   end
 
@@ -630,19 +652,59 @@ module hwp_former
   );
 
   always_ff @(posedge output_clk) begin
-    wave_first <= beat_first;
-    wave_last <= beat_last;
-    wave_beat <= beat_number;
-    wave_lane_valid <= lane_valid;
-    wave_shader_id <= send_line[GRANULE_BITS*beat_leader +: GRANULE_BITS];
-    wave_uniform <= beat_uniform;
-    wave_attr <= row_rd_attr;
+    out_first <= beat_first;
+    out_last <= beat_last;
+    out_beat <= beat_number;
+    out_lane_valid <= lane_valid;
+    out_shader_id <= send_line[GRANULE_BITS*beat_leader +: GRANULE_BITS];
+    out_uniform <= beat_uniform;
+    out_attr <= row_rd_attr;
     for (int j = 0; j < LANES; j++) begin
-      wave_args[ARGS_W*j +: ARGS_W] <= send_line[GRANULE_BITS*lane_args[j] +: GRANULE_BITS];
+      out_args[ARGS_W*j +: ARGS_W] <= send_line[GRANULE_BITS*lane_args[j] +: GRANULE_BITS];
     end
   end
 
-  assign idle = order_empty && !read_valid && !group_valid && !send_valid && !beat_valid && !beat_release;
+  // port registers
+  // The beat takes one more register on its way to the ports, so that the
+  // output stage can sit beside the staging macros and this one beside the
+  // pins. The release follows with the last beat.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wave_valid <= 1'b0;
+      release_valid <= 1'b0;
+    end else begin
+      wave_valid <= out_valid;
+      release_valid <= out_release;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_release) begin
+      release_bin <= out_release_bin;
+    end
+  end
+
+  hwp_clock_gate u_port_gate (
+    .clk      (clk),
+    .enable   (out_valid),
+    .scan_en  (scan_en),
+    .force_on (rst),
+    .gclk     (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    wave_first <= out_first;
+    wave_last <= out_last;
+    wave_beat <= out_beat;
+    wave_lane_valid <= out_lane_valid;
+    wave_shader_id <= out_shader_id;
+    wave_uniform <= out_uniform;
+    wave_attr <= out_attr;
+    wave_args <= out_args;
+  end
+
+  assign idle = order_empty && !read_valid && !group_valid && !send_valid && !beat_valid && !beat_release
+                && !out_valid && !out_release;
 
   // assertions
   always_ff @(posedge clk) begin
@@ -650,6 +712,7 @@ module hwp_former
       assert (!credit_take || (credit_count != '0));
       assert (credit_held == (credit_count != '0));
       assert (!(launch && send_valid));
+      assert (!read_valid || (read_select == (NUM_BINS'(1) << read_bin)));
       assert (!launch_wave || ((first_beats & group_first_onehot) != '0));
       assert (!launch_wave || $onehot(first_record));
       assert (!launch_wave || (first_more == (first_rest != '0)));

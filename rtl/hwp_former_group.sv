@@ -65,9 +65,10 @@ module hwp_former_group
       for (int b = 0; b < 4; b++) begin
         member[4*h+b] = (b == h) || (record_present[b] && same[h][b]);
       end
+      // An absent record has no beats, so the beats need no presence term.
       group_beats[BEATS*h +: BEATS] = '0;
       for (int b = 0; b < 4; b++) begin
-        if (member[4*h+b]) begin
+        if (same[h][b]) begin
           group_beats[BEATS*h +: BEATS] = group_beats[BEATS*h +: BEATS] | record_beats[b];
         end
       end

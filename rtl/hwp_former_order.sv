@@ -8,9 +8,12 @@ module hwp_former_order
 
   input  logic [NUM_BINS-1:0]  close_valid,
   input  logic [NUM_BINS-1:0]  line_valid,
+  input  logic [NUM_BINS*SLOT_W-1:0] bin_slot,
   input  logic                 take,
   output logic                 pick_valid,
   output logic [BIN_W-1:0]     pick_bin,
+  output logic [NUM_BINS-1:0]  pick_select,
+  output logic [SLOT_W-1:0]    pick_slot,
   output logic                 empty
 );
 
@@ -45,6 +48,8 @@ module hwp_former_order
   logic                         fresh_more;
   logic [BIN_W-1:0]             ahead_bin;
   logic [BIN_W-1:0]             fresh_bin;
+  logic [SLOT_W-1:0]            ahead_slot;
+  logic [SLOT_W-1:0]            fresh_slot;
 
   // position of the pair i < j in the order flags
   function automatic int pair(input int i, input int j);
@@ -87,6 +92,36 @@ module hwp_former_order
   assign choice = ahead_valid ? ahead : (recent ? '0 : fresh_first);
   assign taken = take ? choice : '0;
   assign fresh_more = |(fresh & ~fresh_first);
+  assign pick_select = choice;
+
+  // slot of the pick for the line read
+  // The slot of the lowest fresh close comes from a priority tree over the
+  // bin slots, which keeps the prefix, the encoder and a decoder out of the
+  // macro address.
+  always_comb begin
+    ahead_slot = '0;
+    for (int bin = 0; bin < NUM_BINS; bin++) begin
+      ahead_slot = ahead_slot | ({SLOT_W{ahead[bin]}} & bin_slot[SLOT_W*bin +: SLOT_W]);
+    end
+  end
+
+  always_comb begin
+    logic [NUM_BINS-1:0] found;
+    logic [SLOT_W-1:0]   slot [NUM_BINS];
+    found = fresh;
+    for (int bin = 0; bin < NUM_BINS; bin++) begin
+      slot[bin] = bin_slot[SLOT_W*bin +: SLOT_W];
+    end
+    for (int width = NUM_BINS / 2; width >= 1; width = width / 2) begin
+      for (int node = 0; node < width; node++) begin
+        slot[node] = found[2*node] ? slot[2*node] : slot[2*node+1];
+        found[node] = found[2*node] | found[2*node+1];
+      end
+    end
+    fresh_slot = slot[0];
+  end
+
+  assign pick_slot = ahead_valid ? ahead_slot : fresh_slot;
 
   // order after this cycle's closes, which are younger than every pending
   // bin and ordered by index among themselves
@@ -145,6 +180,8 @@ module hwp_former_order
       assert ((close_valid & pending) == '0);
       assert (!take_ahead || ((ahead & ~pending) == '0));
       assert (!pick_valid || line_valid[pick_bin]);
+      assert (!pick_valid || pick_slot == bin_slot[SLOT_W*pick_bin +: SLOT_W]);
+      assert (!pick_valid || pick_select == (NUM_BINS'(1) << pick_bin));
     end
   end
 

@@ -14,9 +14,10 @@ module hwp_record
   input  logic                   release_valid,
   input  logic [BIN_W-1:0]       release_bin,
   output logic [NUM_BINS-1:0]    bin_line_valid,
+  output logic [NUM_BINS*SLOT_W-1:0] bin_slot,
 
   input  logic                   line_rd_valid,
-  input  logic [BIN_W-1:0]       line_rd_bin,
+  input  logic [SLOT_W-1:0]      line_rd_slot,
   output logic [LINE_BITS-1:0]   line_rd_data,
 
   output logic                   l1_req_valid,
@@ -89,7 +90,7 @@ module hwp_record
 
   // bins
   logic [NUM_BINS-1:0]     bin_active;
-  logic [SLOT_W-1:0]       bin_slot [NUM_BINS];
+  logic [SLOT_W-1:0]       slot_map [NUM_BINS];
   logic                    release_pending;
   logic [SLOT_W-1:0]       release_slot;
   logic [SLOT_W-1:0]       read_slot;
@@ -106,6 +107,8 @@ module hwp_record
   logic [SLOT_W-1:0]       slot_on_load;
   logic [SLOT_W-1:0]       slot_on_hold;
   logic [FILL_W:0]         receive_pointer;
+  logic                    high_arrived;
+  logic [FILL_W:0]         receive_done;
   logic                    request_pending;
   logic                    request_load;
   logic [SLOT_W-1:0]       request_slot;
@@ -245,7 +248,7 @@ module hwp_record
   end
 
   always_ff @(posedge clk) begin
-    release_slot <= bin_slot[release_bin];
+    release_slot <= slot_map[release_bin];
   end
 
   // slot array
@@ -276,7 +279,7 @@ module hwp_record
   // map bins to slots
   always_ff @(posedge clk) begin
     if (lookup_valid) begin
-      bin_slot[lookup_bin] <= slot_index;
+      slot_map[lookup_bin] <= slot_index;
     end
   end
 
@@ -307,7 +310,7 @@ module hwp_record
         end else if (lookup_valid && lookup_bin == BIN_W'(bin)) begin
           bin_active[bin] <= 1'b1;
           bin_line_valid[bin] <= hit_resident;
-        end else if (fill_marked && bin_active[bin] && bin_slot[bin] == marked_slot) begin
+        end else if (fill_marked && bin_active[bin] && slot_map[bin] == marked_slot) begin
           bin_line_valid[bin] <= 1'b1;
         end
       end
@@ -333,8 +336,11 @@ module hwp_record
   // The slot of the next request is read from the queue a cycle ahead, with
   // a one-hot copy of the request pointer, so that only the tag read is left
   // in front of the request register.
+  // A request is loaded only into an empty request register, so the ready
+  // input reaches the valid flop alone. Requests leave at most every other
+  // cycle then, which still matches the two response beats of a line.
   assign request_pending = request_pointer != write_pointer && !bist_en;
-  assign request_load = (!l1_req_valid || l1_req_ready) && request_pending;
+  assign request_load = !l1_req_valid && request_pending;
   assign request_select_next = {request_select[FILLS-2:0], request_select[FILLS-1]};
   assign request_empty = write_pointer == request_pointer;
   assign request_last = write_pointer == request_pointer + 1'b1;
@@ -390,18 +396,23 @@ module hwp_record
   assign arrive = l1_rsp_valid && l1_rsp_ready;
   assign arrive_low = arrive && !receive_beat;
   assign arrive_high = arrive && receive_beat;
-  assign receive_slot = fill_queue[receive_pointer[FILL_W-1:0]];
   assign receive_beat_next = receive_beat ^ arrive;
+
+  // The pointer counts a completed line one cycle after its high beat, which
+  // keeps the response valid input out of the pointer. The slot of the next
+  // beat adds that pending step back.
+  assign receive_done = receive_pointer + (FILL_W + 1)'(high_arrived);
+  assign receive_slot = fill_queue[receive_done[FILL_W-1:0]];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       receive_beat <= 1'b0;
+      high_arrived <= 1'b0;
       receive_pointer <= '0;
     end else begin
       receive_beat <= receive_beat_next;
-      if (arrive_high) begin
-        receive_pointer <= receive_pointer + 1'b1;
-      end
+      high_arrived <= arrive_high;
+      receive_pointer <= receive_done;
     end
   end
 
@@ -413,10 +424,13 @@ module hwp_record
   assign low_valid_next = (low_valid && !write_low) || arrive_low;
   assign high_valid_next = (high_valid && !write_high) || arrive_high;
 
-  // take the next beat when its half is free, with the input valid last
+  // take the next beat only when both halves are free
+  // The half of the next beat depends on a beat arriving in this cycle, so
+  // both halves are asked for, which keeps the response valid input out of
+  // the ready flop.
   assign low_room = !(low_valid && !write_low);
   assign high_room = !(high_valid && !write_high);
-  assign ready_next = (arrive ^ receive_beat) ? high_room : low_room;
+  assign ready_next = low_room && high_room;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -457,7 +471,12 @@ module hwp_record
   end
 
   // line macros, granule g in macro g
-  assign read_slot = bin_slot[line_rd_bin];
+  // The former looks up the slot of the bin it reads, from the map below.
+  assign read_slot = line_rd_slot;
+
+  for (genvar bin = 0; bin < NUM_BINS; bin++) begin : g_map
+    assign bin_slot[SLOT_W*bin +: SLOT_W] = slot_map[bin];
+  end
 
   for (genvar granule = 0; granule < GRANULES; granule++) begin : g_macro
     localparam bit HIGH = granule >= GRANULES / 2;
@@ -511,14 +530,14 @@ module hwp_record
 
   // idle when no lookup, request or fill is left
   assign idle = !open_valid && !lookup_valid && !release_pending
-              && write_pointer == receive_pointer && !low_valid && !high_valid;
+              && write_pointer == receive_done && !low_valid && !high_valid;
 
   // assertions
   logic [FILL_W:0] fills_waiting;
   logic [FILL_W:0] fills_accepted;
 
-  assign fills_waiting = write_pointer - receive_pointer;
-  assign fills_accepted = request_pointer - receive_pointer - (FILL_W + 1)'(l1_req_valid);
+  assign fills_waiting = write_pointer - receive_done;
+  assign fills_accepted = request_pointer - receive_done - (FILL_W + 1)'(l1_req_valid);
 
   assert property (@(posedge clk) disable iff (rst) miss |-> spare_any || unused_any);
   assert property (@(posedge clk) disable iff (rst) miss |-> fills_waiting < (FILL_W + 1)'(FILLS));

@@ -66,6 +66,20 @@ module hwp_regs
   logic                  overlap_status;
   logic                  refused_status;
   logic [4:0]            status;
+  logic                  held_write;
+  logic [REG_ADDR_W-1:0] held_addr;
+  logic [REG_DATA_W-1:0] held_wdata;
+
+  // copy the bridge holding registers
+  // The copies are taken every cycle. The bridge holds its registers stable
+  // from before the request rises, so the copies are settled by the time the
+  // synchronized request starts the access, and the crossing paths end in
+  // flops with no logic in between.
+  always_ff @(posedge clk) begin
+    held_write <= xfer_write;
+    held_addr  <= xfer_addr;
+    held_wdata <= xfer_wdata;
+  end
 
   // synchronize the request
   hwp_sync #(
@@ -94,9 +108,9 @@ module hwp_regs
   end
 
   // decode the register index
-  assign mapped = xfer_addr[REG_ADDR_W-1:6] == '0 && xfer_addr[1:0] == 2'b00 && xfer_addr[5:2] <= CONTROL;
-  assign index  = mapped ? xfer_addr[5:2] : 4'hF;
-  assign write  = access && xfer_write;
+  assign mapped = held_addr[REG_ADDR_W-1:6] == '0 && held_addr[1:0] == 2'b00 && held_addr[5:2] <= CONTROL;
+  assign index  = mapped ? held_addr[5:2] : 4'hF;
+  assign write  = access && held_write;
 
   // table registers
   always_ff @(posedge clk) begin
@@ -110,16 +124,16 @@ module hwp_regs
       stride_written    <= 1'b0;
     end else begin
       if (write && index == TABLE_BASE_LO) begin
-        base_low_staged  <= xfer_wdata[31:6];
+        base_low_staged  <= held_wdata[31:6];
         base_low_written <= 1'b1;
       end
       if (write && index == TABLE_BASE_HI) begin
         base_low          <= base_low_staged;
-        base_high         <= xfer_wdata[15:0];
+        base_high         <= held_wdata[15:0];
         base_high_written <= 1'b1;
       end
       if (write && index == TABLE_STRIDE) begin
-        stride         <= xfer_wdata[12:5];
+        stride         <= held_wdata[12:5];
         stride_written <= 1'b1;
       end
     end
@@ -137,11 +151,11 @@ module hwp_regs
       enable      <= 1'b0;
     end else begin
       if (write && index == BIN_TIMEOUT) begin
-        bin_timeout <= xfer_wdata[15:0];
+        bin_timeout <= held_wdata[15:0];
       end
-      flush <= write && index == FLUSH && xfer_wdata[0];
+      flush <= write && index == FLUSH && held_wdata[0];
       if (write && index == CONTROL) begin
-        enable <= xfer_wdata[0] && table_ready;
+        enable <= held_wdata[0] && table_ready;
       end
     end
   end
@@ -164,17 +178,17 @@ module hwp_regs
       refused_status  <= 1'b0;
     end else begin
       if (write && index == STATUS) begin
-        if (xfer_wdata[1]) straddle_status <= 1'b0;
-        if (xfer_wdata[2]) overlap_status  <= 1'b0;
-        if (xfer_wdata[3]) refused_status  <= 1'b0;
+        if (held_wdata[1]) straddle_status <= 1'b0;
+        if (held_wdata[2]) overlap_status  <= 1'b0;
+        if (held_wdata[3]) refused_status  <= 1'b0;
       end
       if (straddle_seen) begin
         straddle_status <= 1'b1;
       end
-      if (write && index == TABLE_STRIDE && xfer_wdata[12:6] == '0) begin
+      if (write && index == TABLE_STRIDE && held_wdata[12:6] == '0) begin
         overlap_status <= 1'b1;
       end
-      if (write && index == CONTROL && xfer_wdata[0] && !table_ready) begin
+      if (write && index == CONTROL && held_wdata[0] && !table_ready) begin
         refused_status <= 1'b1;
       end
     end

@@ -22,6 +22,7 @@ module hwp_staging
   output logic [LANES*ATTR_W-1:0]             row_rd_attr,
 
   input  logic [BIN_W-1:0]                    gran_rd_bin,
+  input  logic [NUM_BINS-1:0]                 gran_rd_select,
   output logic [WAVE_LANES*GRANULE_W-1:0]     gran_rd_data,
 
   input  logic                                bist_en,
@@ -180,6 +181,7 @@ module hwp_staging
       .read_hit_arrival (read_hit_arrival[port]),
       .read_attr        (port_attr[port]),
       .granule_bin      (gran_rd_bin),
+      .granule_select   (gran_rd_select),
       .granule_rows     (granule_rows[port]),
       .bist_en          (bist_en),
       .bist_cmd_valid   (bist_cmd_valid),

@@ -23,6 +23,7 @@ module hwp_staging_port
   output logic [ATTR_W-1:0]           read_attr,
 
   input  logic [BIN_W-1:0]            granule_bin,
+  input  logic [NUM_BINS-1:0]         granule_select,
   output logic [BIN_ROWS*GRANULE_W-1:0] granule_rows,
 
   input  logic                        bist_en,
@@ -65,10 +66,11 @@ module hwp_staging_port
   logic                            pick_head_next;
   logic [LANES-1:0]                pick_wait_next;
   logic                            pick_last_next;
-  logic                            pick_head;
-  logic [LANES-1:0]                pick_wait;
-  logic                            pick_last;
-  logic [ATTR_W-1:0]               forward_attr;
+  logic                            pick_any_next;
+  logic [STAGE_SLICES-1:0]         pick_head;
+  logic [LANES-1:0]                pick_wait [STAGE_SLICES];
+  logic [STAGE_SLICES-1:0]         pick_last;
+  logic [STAGE_SLICES-1:0]         pick_any;
 
   logic [STAGE_SLICES*SLICE_W-1:0] macro_data;
   logic                            bist_wr_en;
@@ -178,16 +180,23 @@ module hwp_staging_port
                           & ((read_hit_arrival & ~head_from_arrival)
                              | ({LANES{!arrival_hit}} & wait_hit & ~wait_oldest));
   assign pick_last_next = read_valid && !arrival_hit && (wait_hit == '0) && head_hit;
+  assign pick_any_next = pick_head_next || (pick_wait_next != '0) || pick_last_next;
 
+  // The pick flops are copied once per macro slice, so that each copy
+  // selects 64 bits of forwarded data rather than all 192.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      pick_head <= 1'b0;
-      pick_wait <= '0;
-      pick_last <= 1'b0;
-    end else begin
-      pick_head <= pick_head_next;
-      pick_wait <= pick_wait_next;
-      pick_last <= pick_last_next;
+    for (int slice = 0; slice < STAGE_SLICES; slice++) begin
+      if (rst) begin
+        pick_head[slice] <= 1'b0;
+        pick_wait[slice] <= '0;
+        pick_last[slice] <= 1'b0;
+        pick_any[slice] <= 1'b0;
+      end else begin
+        pick_head[slice] <= pick_head_next;
+        pick_wait[slice] <= pick_wait_next;
+        pick_last[slice] <= pick_last_next;
+        pick_any[slice] <= pick_any_next;
+      end
     end
   end
 
@@ -206,13 +215,16 @@ module hwp_staging_port
 
   // forward over the macro data
   always_comb begin
-    forward_attr = ({ATTR_W{pick_head}} & head_attr) | ({ATTR_W{pick_last}} & last_attr);
-    for (int lane = 0; lane < LANES; lane++) begin
-      forward_attr |= {ATTR_W{pick_wait[lane]}} & wait_attr[lane];
+    for (int slice = 0; slice < STAGE_SLICES; slice++) begin
+      logic [SLICE_W-1:0] forward;
+      forward = ({SLICE_W{pick_head[slice]}} & head_attr[slice*SLICE_W +: SLICE_W])
+              | ({SLICE_W{pick_last[slice]}} & last_attr[slice*SLICE_W +: SLICE_W]);
+      for (int lane = 0; lane < LANES; lane++) begin
+        forward |= {SLICE_W{pick_wait[slice][lane]}} & wait_attr[lane][slice*SLICE_W +: SLICE_W];
+      end
+      read_attr[slice*SLICE_W +: SLICE_W] = pick_any[slice] ? forward : macro_data[slice*SLICE_W +: SLICE_W];
     end
   end
-
-  assign read_attr = (pick_head || pick_last || (pick_wait != '0)) ? forward_attr : macro_data;
 
   // attribute macros
   for (genvar slice = 0; slice < STAGE_SLICES; slice++) begin : g_slice
@@ -263,10 +275,15 @@ module hwp_staging_port
   end
 
   // read the rows of one bin, head and waiting entries forwarded
+  // The store is read with the one-hot bin select, and the forwarding
+  // compares take the bin number.
   always_comb begin
     for (int row = 0; row < BIN_ROWS; row++) begin
-      granule_rows[row*GRANULE_W +: GRANULE_W] =
-        granule_store[{granule_bin, ROW_SELECT_W'(row)}];
+      granule_rows[row*GRANULE_W +: GRANULE_W] = '0;
+      for (int bin = 0; bin < NUM_BINS; bin++) begin
+        granule_rows[row*GRANULE_W +: GRANULE_W] |=
+          {GRANULE_W{granule_select[bin]}} & granule_store[{BIN_W'(bin), ROW_SELECT_W'(row)}];
+      end
       if (head_valid && head_row == {granule_bin, ROW_SELECT_W'(row)}) begin
         granule_rows[row*GRANULE_W +: GRANULE_W] = head_granule;
       end
