@@ -6,7 +6,13 @@ The architecture was reviewed twice before the RTL was written. Every finding
 came with a concrete case that fails, and each was checked against the
 architecture before it was accepted. The tables give the case, its severity,
 the fix (or the reason for none) and the test or run that covers it. The
-specification carries the fixes.
+specification carries the fixes. The last table holds the findings of
+synthesis and layout.
+
+The testbench runs named below are smoke, sustained, latency, virus, resets,
+flush_timeout, backpressure, registers, bist, eviction, strides and random.
+Each run checks every hit against the reference model's scoreboard, and the
+RTL's assertions are on in all of them.
 
 First review
 ============
@@ -27,11 +33,12 @@ First review
        cycle and the queue reaches 6 entries against a depth of 4. Both ends
        of one bin collide as well (positions 4 and 28).
      - Serious
-     - The stop counts queued entries plus writes in the write stage of the
-       current cycle and holds above two. Depth 6 against a worst case of 5,
-       derived in the specification, with a no-overflow assertion.
-     - Testbench case that drives four hits a cycle onto one port, the
-       assertion, the sustained run.
+     - The stop counts waiting entries plus writes in the write stage of the
+       current cycle and holds above two. Each port keeps a head register
+       and one waiting register for each lane, L + 1 entries, which the
+       specification shows to be enough, with assertions.
+     - The backpressure run (eight bins on one staging port), the
+       assertions, the sustained run.
    * - R2
      - A hit opens bin A in B2 while a second hit on the same line matches A
        in B1. A times out or is flushed in that cycle and goes to the former
@@ -39,8 +46,8 @@ First review
      - Serious
      - Every close is applied in B2 after that cycle's adds. A lane whose
        bin has closed waits in a replay register and opens a new bin.
-     - Testbench run with the shortest timeout and flushes while hits are in
-       flight, whose scoreboard wants every hit exactly once.
+     - The flush_timeout run (timeouts of 1 and 0, flushes in flight),
+       whose scoreboard wants every hit exactly once.
    * - R3
      - Bin 3 misses, fetches its line and closes. Bin 5, resident, closes two
        cycles later with the former idle, and close order makes it wait a
@@ -55,15 +62,15 @@ First review
      - Serious
      - A flush marks all valid and filling slots stale. Lookups skip stale
        slots, which become invalid when no bin uses them.
-     - Testbench case that rewrites a record and flushes with a closed bin
-       pending, and expects the new record for later hits.
+     - The flush_timeout run, which rewrites a record and flushes with a
+       closed bin pending, and expects the new record for later hits.
    * - R5
      - The launcher has room for one wave and a bin splits into two one-beat
        waves. The second starts before the lowered ready reaches the
        packer's flop, and the launcher overruns.
      - Serious
      - Credits on ``wave_credit``. A wave starts only on a held credit.
-     - Testbench run with a one-slot launcher and split bins, whose launcher
+     - The backpressure run (one-slot launcher, split bins), whose launcher
        model fails on an overrun.
    * - R6
      - Software has programmed base and stride, then ``rst_n`` pulses in
@@ -72,7 +79,7 @@ First review
      - Serious
      - CONTROL.ENABLE, cleared by the core reset, holds ``hit_ready`` low
        until software sets it. The L1 side and the launcher share ``rst_n``.
-     - The reset run, with each reset alone in mid-traffic and an access in
+     - The resets run, with each reset alone in mid-traffic and an access in
        the first cycle after each reset ends.
    * - R7
      - The bottom arm, 88 to 97 µm thick, must hold two 33.6 µm macro rows
@@ -84,7 +91,7 @@ First review
        the inner corner with their logic in the left arm. The specification
        gives each arm's stack.
      - The first placement, with its layout picture, a legal placement and
-       the floorplan check in CI.
+       the floorplan check in CI. The routing of this arm is row I1.
    * - R8
      - The matcher waited for the resolve stage in the same cycle. Counter
        select, rank and full test, in-order accept, the opened line's mux
@@ -94,8 +101,8 @@ First review
      - B1 compares against B2's registered lines only. A held lane replays
        in B2 with its match updated there. The room of each bin is
        registered.
-     - Placed timing at SS, with the binner's worst paths in the run record,
-       within 5% of the period at placement.
+     - Placed timing at SS in the placed run of the timing round, with the
+       binner's worst paths in the run record, within 5% of the period.
    * - R9
      - One bump per 5,000 µm² of each rail at about 2 W/mm² scales the
        reference grid's 1.3% to about 3.2% at the virus power, against 2.5%.
@@ -103,18 +110,20 @@ First review
      - M8 and M9 at about three times the reference conductance, via arrays
        to M7, denser straps over the binner, crossbar and staging field. IR
        runs on the first placed design before the floorplan is frozen.
-     - The IR run on the first placed design, and a before-and-after table
-       for each grid change.
+     - The IR analyses of the placed run and the clock-tree run, with the
+       before-and-after table in the specification, section Power grid and
+       bumps.
    * - R10
      - If four lanes synthesize to more than about 82k cells, three lanes lie
        nearer 75,000, and three lanes cannot sustain 3 hits a cycle.
      - Serious
      - None. The requirements make the lane count the sizing parameter and
        state the two-lane throughput, so the rule stays. The goal is 0.75
-       sustained hits per cycle per lane, and the estimate is about 81k at
-       four lanes.
+       sustained hits per cycle per lane. The first synthesis counted far
+       more than the estimate at four lanes, and two lanes were set (row
+       I2).
      - The first synthesis count, with the lane decision in the
-       specification, and the sustained run's figures.
+       specification, and the sustained run.
 
 Minor findings
 --------------
@@ -133,55 +142,57 @@ Minor findings
        the read and the hit still in the write stage.
      - Minor
      - Forwarding covers both. The second review extended it (S1).
-     - Latency run with full bins, and the scoreboard.
+     - The latency run with full bins, and the scoreboard.
    * - N2
      - At two and three lanes a beat number of log2(32/L) bits loses lane
        positions.
      - Minor
      - Beats carry L consecutive positions and a beat number of log2(32/L)
        bits rounded up.
-     - Testbench at the lane count that synthesis selects.
+     - All runs, at the two lanes that synthesis selected.
    * - N3
      - A lane FIFO shorter than the ready round trip caps a lane below one
        hit a cycle.
      - Minor
      - The depth is derived against the round trip in the specification.
-     - Sustained run.
+     - The sustained run.
    * - N4
      - With two counters a bin can be filled exactly only if fit and
        position are ranked apart, or two hits share a position.
      - Minor
      - Fit by rank among all lanes of the bin, position by rank within the
        direction.
-     - The duplicate-position assertion and the scoreboard.
+     - The duplicate-position assertion, and the scoreboard of the random
+       run.
    * - N5
      - A hit could see the new low half of the base with the old high half.
      - Minor
      - TABLE_BASE_LO is staged until TABLE_BASE_HI is written.
-     - Register case that changes the base while hits flow.
+     - The registers run, which changes the base while hits flow.
    * - N6
      - Leaving BIST in mid-run leaves lines that March C- overwrote marked
        valid.
      - Minor
      - ``bist_en`` changes only while ``rst_n`` is asserted.
-     - BIST run, entered and left under reset, followed by normal traffic.
+     - The bist run, entered and left under reset, followed by normal
+       traffic.
    * - N7
      - A clock gate that is off during reset keeps its flops from resetting.
      - Minor
      - Every clock gate is forced on while its domain is in reset.
-     - Four-state simulation, no control output unknown after reset.
+     - The four-state reset check, no control output unknown after reset.
    * - N8
      - With no free bin a new line waited for a timeout of up to 65,535
        cycles.
      - Minor
      - The oldest open bin closes, and BIN_TIMEOUT is 16 bits. The second
        review narrowed the rule (S3).
-     - Testbench case with more lines in flight than bins.
+     - The eviction run, with more lines in flight than bins.
    * - N9
      - Bins that close together on a flush had no defined order.
      - Minor
      - They are queued in bin-index order.
-     - Flush case, checked by the scoreboard.
+     - The flush_timeout run, checked by the scoreboard.
    * - N10
      - The kit's models of both macros cannot be simulated (a stub, and a
        model with other pins).
@@ -193,15 +204,15 @@ Minor findings
        straddles its line.
      - Minor
      - Both set sticky status bits and are still handled.
-     - Testbench case with a 32-byte stride and granule 3 records.
+     - The strides run, with a 32-byte stride and granule 3 records.
    * - N12
      - The outline needs a cell area, and the storage alone came to about
        25,000 scan flops.
      - Minor
      - About 15,000 µm² of cells and an L of about 47,000 µm², reset by the
-       first synthesis. The specification's own count of the storage is
-       higher.
-     - First synthesis and the floorplan check.
+       first synthesis. The outline is now sized from the two-lane netlist.
+     - The first synthesis, the placed run of the timing round and the
+       floorplan check.
    * - N13
      - About 3,000 macro inputs need hold buffers, about 15k cells that the
        size estimate left out.
@@ -218,18 +229,19 @@ Minor findings
      - Minor
      - The virus run reports each group's access rate, and IR charges the
        full figures.
-     - Virus run and IR run.
+     - The virus run and the IR analysis.
    * - N16
      - At the far edges the port registers' window around the mean clock
        arrival is tighter than the 60 ps skew target.
      - Minor
-     - Port registers on leaves balanced to the mean arrival.
-     - Sign-off clock check.
+     - The tree is built to one skew bound over all registers, which meets
+       the window.
+     - The clock-tree run and the skew check.
    * - N17
      - A bump pad that overhangs the die was counted in full.
      - Minor
      - A pad feeds only through the part over the die.
-     - IR run, from its list of sources.
+     - The IR analysis, from its list of sources.
 
 Second review
 =============
@@ -241,46 +253,84 @@ Second review
    * - Row
      - Failing case
      - Severity
-     - Fix or reason for none
+     - Outcome
      - Covered by
    * - S1
      - A bin closes full in the cycle of its last add. The former reads that
        row one cycle later, while the last hit is still in the write stage,
        so the wave carries stale attributes for it.
      - Serious
-     - Row reads forward from the write queues, the macro write of the cycle
-       and the write stage. The youngest write of a position wins.
-     - Latency run with full bins, and the scoreboard.
+     - Fixed. Row and granule reads forward from the write stage, the
+       waiting registers and the head, including the head written to the
+       macro in the cycle of the read. The youngest write of a position
+       wins.
+     - The latency run with full bins, the backpressure run, and the
+       scoreboard.
    * - S2
      - The launcher, reset with ``rst_n``, sends its credits at once. The
        packer is still held in reset by its synchronizer and drops them, so
        it never sends a wave.
      - Serious
-     - The launcher sends no credit before the 8th rising ``clk`` edge after
-       ``rst_n`` rises. The packer leaves reset on the second.
-     - Reset run, with a launcher model that keeps the rule and a check that
-       every credit is used.
+     - Fixed by specification. The launcher sends no credit before the 8th
+       rising ``clk`` edge after ``rst_n`` rises, and the packer leaves
+       reset after 2 edges.
+     - The resets run, with a launcher model that keeps the rule and a
+       check that every credit is used.
    * - S3
      - With some bins closed and waiting for a line or a credit, a lane that
        found no free bin closed the oldest open bin every cycle, so every
        open bin was cut short.
      - Serious
-     - The oldest open bin closes only when all 32 bins are open, once for
-       that need. Otherwise the lane waits for a release.
-     - Testbench case with a credit-starved launcher and many lines.
+     - Fixed. The oldest open bin closes for lack of space only when all 32
+       bins are open. Otherwise the lane waits for a release.
+     - The eviction run, with all 32 bins open and then new lines.
    * - S4
      - The port of a position did not depend on its bin. Lanes that each fill
        their own bin in step write the same port every cycle, and the stop
        holds throughput near one hit a cycle.
      - Serious
-     - Port (p + b) mod 8, so equal positions of different bins spread over
-       the ports.
-     - Sustained run with one line per lane.
+     - Fixed. Position p of bin b goes to port (p + b) mod 8, so equal
+       positions of different bins spread over the ports.
+     - The sustained run (its section of bins filling in step) and the
+       backpressure run.
    * - S5
      - After a core reset alone, software sets ENABLE without programming the
        table again, and hits are addressed with base 0.
      - Serious
-     - A write that sets ENABLE is refused until the three table registers
-       have been written since the core reset, and STATUS.ENABLE_REFUSED is
-       set.
-     - Reset run, with an ENABLE write right after the reset.
+     - Fixed. A write that sets ENABLE is refused until the three table
+       registers have been written since the core reset, and
+       STATUS.ENABLE_REFUSED is set.
+     - The resets run, with an ENABLE write pending across a core reset,
+       and the registers run.
+
+Synthesis and layout
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - I1
+     - The first global route of the placed design overflowed in the thin
+       bottom arm. About 2,500 nets cross it where the router counted about
+       1,900 tracks. This is a fault of the floorplan, not of the RTL.
+     - Serious
+     - Open. The floorplan is being reworked for routability. The outline
+       and utilization stay, and the arrangement of the arms is to be
+       confirmed by the first routed layout.
+     - The global route and the first routed layout.
+   * - I2
+     - Following R10, the first synthesis counted four lanes far above the
+       planned cell count, and four lanes with their hold buffers would
+       exceed what the sign-off machine holds in one level.
+     - Serious
+     - Decided. ``LANES`` is set to 2, the lane count nearest the plan, and
+       the throughput goal scales with it. The specification, section Size
+       and lane count, gives the counts.
+     - The first synthesis, the synthesis of the timing round, and the
+       sustained run.

@@ -4,78 +4,66 @@ Hit-group wave packer: integration notes
 
 The packer is delivered as one hard block, ``hwp``, an L-shaped outline
 whose top-right quarter is left free for the traversal unit's ray-state
-storage. It has two clocks, two resets, 3,661 signal pins on five edge
-segments and 18 supply bumps. The outline and the macro placement are given
+storage. It has two clocks, two resets, 2,312 signal pins on five edge
+segments and 20 supply bumps. The outline and the macro placement are given
 in the specification, section Floorplan, and the LEF abstract is the
-reference for exact pin positions. Everything in these notes is given for
-four hit lanes and the starting outline.
+reference for exact pin positions and layers. Everything in these notes is
+given for two hit lanes and the current outline.
 
 Pins
 ====
 
-Pins sit on the edges below, in the order given, at two routing tracks a pin
-(0.096 µm on M4 and M5, 0.128 µm on M6). Bits of a bus run in ascending
-index order. A lane's pins run in this order: ``hit_valid``, ``hit_ready``,
-``hit_terms`` (32 bits), ``hit_attr`` (192 bits).
+Pins sit on the edges below, in the order given. Bits of a bus run in
+ascending index order. A lane's pins run in this order: ``hit_valid``,
+``hit_ready``, ``hit_terms`` (32 bits), ``hit_attr`` (192 bits).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 8 8 12 52
+   :widths: 28 10 62
 
    * - Edge
-     - Layer
      - Pins
-     - Span
      - Order
    * - notch vertical edge, upward from the inner corner
-     - M4
-     - 454
-     - 43.6 µm
-     - ``clk``, ``rst_n``, lane 0, lane 1
+     - 228
+     - ``clk``, ``rst_n``, lane 0
    * - notch horizontal edge, rightward from the inner corner
-     - M5
-     - 452
-     - 43.4 µm
-     - lane 2, lane 3
+     - 226
+     - lane 1
    * - left edge, level with the record block
-     - M6
      - 564
-     - 72.2 µm
-     - upward: ``l1_req_valid``, ``l1_req_ready``, ``l1_req_addr``,
-       ``l1_rsp_valid``, ``l1_rsp_ready``, ``l1_rsp_data``
+     - upward: ``l1_req_valid``, ``l1_req_ready``, ``l1_rsp_valid``,
+       ``l1_rsp_ready``, ``l1_req_addr``, ``l1_rsp_data``
    * - bottom edge
-     - M5
-     - 2,067
-     - 198.4 µm
-     - rightward: ``wave_credit``, ``wave_valid``, ``wave_first``,
-       ``wave_last``, ``wave_beat``, ``wave_lane_valid``, ``wave_uniform``,
-       ``wave_shader_id``, then for each lane j in turn ``wave_attr`` and
-       ``wave_args`` of lane j
+     - 1,170
+     - rightward: ``wave_valid``, ``wave_first``, ``wave_last``,
+       ``wave_beat``, ``wave_lane_valid``, ``wave_credit``,
+       ``wave_shader_id``, ``wave_uniform``, ``wave_attr``, ``wave_args``
    * - top edge of the left arm
-     - M5
      - 124
-     - 11.9 µm
      - rightward: ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``,
        ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``,
-       ``test_mode``, ``scan_en``, ``bist_en``, ``bist_done``,
-       ``bist_fail``, ``scan_in``, ``scan_out``
+       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``bist_en``,
+       ``bist_done``, ``bist_fail``
 
-The hit pins face the traversal unit in the notch, and lanes 2 and 3 stay
-within 45 µm of the inner corner. The L1 and wave pins run over macros, on
-layers that the macros leave free. The block uses every layer up to M9 over
-the L, so no signal of the top level crosses it.
+The hit pins face the traversal unit in the notch. The L1 and wave pins run
+over macros, on layers that the macros leave free. The layers and the span
+of each edge come with the floorplan's arrangement of the arms, which the
+first routed layout confirms. The block uses every layer up to M9 over the
+L, so no signal of the top level crosses it.
 
 Clocks
 ======
 
 The two clocks are asynchronous to each other, and the table under Test modes
 gives their frequencies in each mode. The block has no generated or divided
-clock and drives no clock out. Expect about 300 ps of insertion delay on
-``clk`` at SS. The Liberty view carries the real figure for balancing at the
-top.
+clock and drives no clock out. The specification, section Clock tree, gives
+the insertion delay of ``clk`` that the clock-tree run measured. The Liberty
+view carries the figure of the routed block for balancing at the top.
 
-``clk`` enters near the inner corner because that is nearest the centroid of
-the L, and ``reg_clk`` enters on the top edge beside the register port.
+``clk`` enters near the inner corner, where the root of its tree sits,
+because that is close to the centroid of the L. ``reg_clk`` enters on the top
+edge beside the register port.
 
 Resets
 ======
@@ -113,8 +101,9 @@ Memory BIST
 The memory BIST runs March C- over all 28 macros at full speed.
 
 #. Assert ``rst_n``, set ``bist_en`` to 1 and release ``rst_n``.
-#. Wait for ``bist_done``, which rises after the 1,280 commands of the test
-   and the drain of the macro stages.
+#. Wait for ``bist_done``, which rises after the commands of the test and the
+   drain of the macro stages. The specification, section Memory BIST, gives
+   the cycle count.
 #. Read ``bist_fail``. To find a failing macro, read BIST_FAIL_MASK over the
    register port, which works in this mode.
 #. Assert ``rst_n``, set ``bist_en`` to 0 and release ``rst_n``. The core reset
@@ -145,25 +134,23 @@ Power
 =====
 
 VDD and VSS bumps alternate on a 50 µm checkerboard aligned to the lower-left
-corner of the block. Each is a 16 µm pad. Only the 18 bumps whose centres
+corner of the block. Each is a 16 µm pad. Only the 20 bumps whose centres
 lie over the L feed the block. The bumps over the notch belong to the
 neighbour. Coordinates are in µm from the lower-left corner.
 
 ====  ====  ====    ====  ====  ====
 x     y     Rail    x     y     Rail
 ====  ====  ====    ====  ====  ====
-25    25    VDD     25    125   VDD
-75    25    VSS     75    125   VSS
-125   25    VDD     125   125   VDD
-175   25    VSS     25    175   VSS
-225   25    VDD     75    175   VDD
-275   25    VSS     125   175   VSS
-25    75    VSS
-75    75    VDD
-125   75    VSS
-175   75    VDD
-225   75    VSS
-275   75    VDD
+25    25    VDD     25    75    VSS
+75    25    VSS     75    75    VDD
+125   25    VDD     125   75    VSS
+175   25    VSS     175   75    VDD
+225   25    VDD     225   75    VSS
+275   25    VSS     275   75    VDD
+325   25    VDD     325   75    VSS
+25    125   VDD     25    175   VSS
+75    125   VSS     75    175   VDD
+125   125   VDD     125   175   VSS
 ====  ====  ====    ====  ====  ====
 
 Each pad feeds the M9 straps of its rail under it. The block is signed off at

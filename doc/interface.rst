@@ -4,9 +4,9 @@ Hit-group wave packer: interface
 
 The packer takes hits from the traversal unit on L lanes, fetches record
 lines from the L1 cache and sends waves to the launcher. Software programs it
-over a register port with a clock of its own. L is the parameter ``LANES``
-(2 to 4, planned 4), and the widths below are given for any L with the
-four-lane figure in parentheses.
+over a register port with a clock of its own. L is the parameter ``LANES``,
+accepted from 2 to 4 and set to 2. The widths below are given for any L with
+the two-lane figure in parentheses.
 
 The register port and scan chain 16 are timed on ``reg_clk``, and the other
 synchronous ports on ``clk``. A budget is the time that the logic outside the
@@ -39,10 +39,10 @@ Hit intake
 ===========  ===  ===============  =====  ======  ===========================================
 Port         Dir  Width            Clock  Budget  Description
 ===========  ===  ===============  =====  ======  ===========================================
-hit_valid    in   L (4)            clk    285 ps  lane i offers a hit
-hit_ready    out  L (4)            clk    285 ps  lane i takes a hit this cycle, from a flop
-hit_attr     in   192 L (768)      clk    285 ps  lane i at bits [192i+191:192i]
-hit_terms    in   32 L (128)       clk    285 ps  lane i at bits [32i+31:32i]
+hit_valid    in   L (2)            clk    285 ps  lane i offers a hit
+hit_ready    out  L (2)            clk    285 ps  lane i takes a hit this cycle, from a flop
+hit_attr     in   192 L (384)      clk    285 ps  lane i at bits [192i+191:192i]
+hit_terms    in   32 L (64)        clk    285 ps  lane i at bits [32i+31:32i]
 ===========  ===  ===============  =====  ======  ===========================================
 
 A hit is transferred on lane i at a rising edge of ``clk`` where
@@ -97,17 +97,18 @@ Port             Dir  Width             Clock  Budget  Description
 wave_valid       out  1                 clk    390 ps  a beat is on the port
 wave_first       out  1                 clk    390 ps  first beat of a wave
 wave_last        out  1                 clk    390 ps  last beat of a wave
-wave_beat        out  B (3)             clk    390 ps  beat number k
-wave_lane_valid  out  L (4)             clk    390 ps  lane j holds a hit of this wave
+wave_beat        out  B (4)             clk    390 ps  beat number k
+wave_lane_valid  out  L (2)             clk    390 ps  lane j holds a hit of this wave
 wave_shader_id   out  256               clk    390 ps  shader identifier of the wave
 wave_uniform     out  8                 clk    390 ps  bit d is 1 when argument dword d is uniform
-wave_attr        out  192 L (768)       clk    390 ps  lane j at bits [192j+191:192j]
-wave_args        out  256 L (1024)      clk    390 ps  lane j at bits [256j+255:256j]
+wave_attr        out  192 L (384)       clk    390 ps  lane j at bits [192j+191:192j]
+wave_args        out  256 L (512)       clk    390 ps  lane j at bits [256j+255:256j]
 wave_credit      in   1                 clk    390 ps  one pulse per free launcher slot
 ===============  ===  ================  =====  ======  ==========================================
 
 The wave outputs come from flops. B is the width of the beat number,
-ceil(log2(ceil(32 / L))), which is 3 at four lanes and 4 at two or three.
+ceil(log2(ceil(32 / L))), which is 4 at two or three lanes and 3 at four. At
+two lanes a full wave is 16 beats of 2 positions.
 
 Credits
 -------
@@ -115,10 +116,11 @@ Credits
 The launcher takes waves on credit. After reset it sends one
 ``wave_credit`` pulse (one cycle high) for each wave slot it has, and one more
 each time it frees a slot. Pulses on consecutive cycles count separately.
-The packer counts credits in an 8-bit counter, so the launcher has at most
-255 slots. A wave starts only while the count is above 0, and its first beat
-takes one credit. A pulse in the cycle in which a wave takes a credit is
-counted too.
+``wave_credit`` is registered at the port, so a pulse counts one cycle after
+it arrives. The packer counts credits in an 8-bit counter, so the launcher
+has at most 255 slots. A wave starts only while the count is above 0, and its
+first beat takes one credit. A pulse that is counted in the cycle in which a
+wave takes a credit is counted too.
 
 Beats
 -----
@@ -147,23 +149,26 @@ of the line take positions 31, 30, 29 and so on. Hits that were binned in the
 same cycle are taken in lane order. The hits of one lane are binned in the
 order in which they were transferred.
 
-As an example at four lanes, take a bin that holds 10 hits on the record at
-granule 0 (positions 0 to 9) and 6 hits on the record at granule 2 (positions
-26 to 31). If the two identifiers differ, the bin is sent as two waves.
+As an example at two lanes, take a bin that holds 9 hits on the record at
+granule 0 (positions 0 to 8) and 5 hits on the record at granule 2 (positions
+27 to 31). If the two identifiers differ, the bin is sent as two waves.
 
 ======  ==========  ===========  ====  ===============  ==============
 Wave    wave_first  wave_last    beat  wave_lane_valid  positions
 ======  ==========  ===========  ====  ===============  ==============
-1       1           0            0     4'b1111          0 to 3
-1       0           0            1     4'b1111          4 to 7
-1       0           1            2     4'b0011          8, 9
-2       1           0            6     4'b1100          26, 27
-2       0           1            7     4'b1111          28 to 31
+1       1           0            0     2'b11            0, 1
+1       0           0            1     2'b11            2, 3
+1       0           0            2     2'b11            4, 5
+1       0           0            3     2'b11            6, 7
+1       0           1            4     2'b01            8
+2       1           0            13    2'b10            27
+2       0           0            14    2'b11            28, 29
+2       0           1            15    2'b11            30, 31
 ======  ==========  ===========  ====  ===============  ==============
 
 The beats of each wave are on consecutive cycles, and wave 2 may follow wave 1
 after any gap. If the identifiers are equal, the bin is one wave of the same
-five beats on five consecutive cycles.
+eight beats on eight consecutive cycles.
 
 Identifier, arguments and uniform flags
 ---------------------------------------
@@ -183,14 +188,16 @@ its first hit was binned, on a flush, or when all 32 bins are open and a hit
 needs a bin for a new line (the oldest open bin closes). The packer sends the
 oldest closed bin whose line is in its record buffer, so a bin whose line is
 still being fetched does not hold back later ones. Bins that close in the
-same cycle are taken in bin-index order. The waves of one bin go out in
-the order of the lowest record granule of each wave.
+same cycle are taken in bin-index order. The first wave of a bin is the one
+that holds the bin's lowest position, and the other waves follow in the
+order of their lowest position.
 
-When a bin closes with its line resident, a credit held and no other bin in
-progress, its first beat appears at most 6 cycles after the cycle in which
-the binner closed it. A full bin closes in the cycle in which its 32nd hit is
-binned. The specification, section Units and pipeline, gives the depth from
-the hit port to that cycle.
+When a bin closes with its line resident and no other bin in progress, and a
+credit pulse arrives no later than the cycle after the close, its first beat
+appears 6 cycles after the cycle in which the binner closed it, which is the
+limit. A full bin closes in the cycle in which its 32nd hit is binned. The
+specification, section Units and pipeline, gives the depth from the hit port
+to that cycle.
 
 Every transferred hit appears in exactly one wave.
 
@@ -210,14 +217,19 @@ l1_rsp_data    in   512    clk    320 ps  half a line
 
 A request is transferred at a rising edge where ``l1_req_valid`` and
 ``l1_req_ready`` are both 1. Once the packer raises ``l1_req_valid`` it keeps it
-and ``l1_req_addr`` unchanged until the request is transferred.
+and ``l1_req_addr`` unchanged until the request is transferred. After each
+transfer ``l1_req_valid`` is 0 for at least one cycle, so requests come at
+most every other cycle.
 
 Each request gets two response beats, low half first. Beat 0 carries bytes
 0 to 63 of the line (granules 0 and 1), and beat 1 bytes 64 to 127. Byte n of
 a beat is bits [8n+7:8n] of ``l1_rsp_data``. A beat is transferred where
-``l1_rsp_valid`` and ``l1_rsp_ready`` are both 1, and the L1 side keeps both
-unchanged until then. Responses come in request order, and the two beats of
-a line may have any gap between them.
+``l1_rsp_valid`` and ``l1_rsp_ready`` are both 1, and the L1 side keeps
+``l1_rsp_valid`` and ``l1_rsp_data`` unchanged until then. ``l1_rsp_ready``
+comes from a flop and is 1 only while both halves of the packer's response
+buffer have room, so it drops while a line read for a wave holds a fill
+back. Responses come in request order, and the two beats of a line may have
+any gap between them.
 
 The packer requests a line when a bin opens for a line that its record buffer
 neither holds nor is fetching. Lines held or fetched at a flush no longer
@@ -454,8 +466,8 @@ Where requests meet
        A hit in flight at the write may use any mix of the old and new base
        and stride, but never half of a base.
    * - BIN_TIMEOUT is written while bins are open
-     - The new value applies to all open bins at once. A bin whose age has
-       reached it closes.
+     - The new value applies to all open bins from the cycle after the
+       write. A bin whose age has reached it closes.
    * - A status event and a write that clears its bit in one cycle
      - The bit stays set.
    * - A credit pulse in the cycle in which a wave takes a credit

@@ -3,11 +3,11 @@ Hit-group wave packer: specification
 =====================================
 
 The hit-group wave packer sits between the traversal unit and the launcher
-of a ray-tracing core. It takes up to four hits a cycle, works out the address
+of a ray-tracing core. It takes up to two hits a cycle, works out the address
 of each hit's shader record, and sorts the hits into 32 bins by the 128-byte
 record line that holds their record. When a bin closes, the packer reads the
 line once, groups the bin's hits by shader identifier and sends each group to
-the launcher as a 32-lane wave, four lanes a cycle, with each lane's local
+the launcher as a 32-lane wave, two lanes a cycle, with each lane's local
 arguments and a flag for each argument dword that is the same across the
 wave.
 
@@ -15,8 +15,9 @@ The block is one flat level, ``hwp``, in ASAP7. The core clock runs at
 1.41 GHz (709 ps). The design holds 24 register-file macros
 (fakeregfile_128x64) for staged hits and four SRAM macros (fakeram7_64x256)
 for record lines. The number of hit lanes ``L`` is the parameter ``LANES``,
-planned at 4 and accepted from 2 to 4. At four lanes the packer takes 4 hits
-a cycle and sends one full wave every 8 cycles.
+accepted from 2 to 4 and set to 2. At two lanes the packer takes 2 hits a
+cycle and sends one full wave every 16 cycles, as 16 beats of 2 positions.
+Section Size and lane count gives the reason for the setting.
 
 You will find the ports, the wave format, the L1 link and the register map
 in the interface document. This specification gives the design behind them
@@ -36,14 +37,14 @@ Units and pipeline
    * - Intake
      - ``g_lane[i].u_intake``
      - input register, ready control, lane FIFO
-     - FIFO of 235-bit entries
+     - head register and 6 entries of 235 bits
    * - Record address
      - ``g_lane[i].u_address``
      - index, address, line and granule
-     - three pipeline stages
+     - three pipeline stages, table copies
    * - Binner
      - ``u_binner``
-     - match, merge, position, open, close
+     - input buffer, match, merge, position, open, close
      - 32 bins with tag, counters, room and age
    * - Staging buffer
      - ``u_staging``
@@ -52,11 +53,11 @@ Units and pipeline
    * - Record buffer
      - ``u_record``
      - line slots, L1 requests and fills
-     - 4 SRAMs, 64 slot tags
+     - 4 SRAMs, 64 slot tags, fill queue
    * - Wave former
      - ``u_former``
-     - grouping, uniform flags, beats, credits
-     - line register, output registers
+     - close order, grouping, uniform flags, beats, credits
+     - line register, output and port registers
    * - Registers
      - ``u_regs``
      - register file in the core domain
@@ -75,11 +76,28 @@ Units and pipeline
      - two flops each
 
 A hit passes these stages, one clock cycle each when nothing waits: input
-register, three address stages, lane FIFO head, match (B1), resolve (B2),
-write stage, write queue or macro write. The depth from the hit port to B2 is
-7 cycles (input register, three address stages, FIFO head, B1, B2), so a hit
-transferred in cycle T is resolved in cycle T + 7 when no lane is held. This
-figure is to be confirmed against the RTL.
+register, three address stages, FIFO head, the binner's input buffer, B1, B2,
+write stage, then a staging queue or the macro write. A hit transferred at
+the port in cycle T is in B2 in cycle T + 8 when its lane FIFO is empty and
+nothing stalls. That is the depth from the hit port to B2, and B2 is the
+cycle in which a bin closes when the hit fills it.
+
+The units exchange these nets besides the hit path.
+
+====================  ===========================  ========================================
+Net                   From, to                     Content
+====================  ===========================  ========================================
+``head_pop``          binner, intake               takes the FIFO head of each lane
+``wq_stop``           staging, binner              no add in B2 this cycle
+``open_*``            binner, record               bin and line of the bin opened
+``close_valid``       binner, former               one bit per bin closed in B2
+``release_*``         former, binner and record    bin sent and free again
+``bin_line_valid``    record, former               one bit per bin whose line is resident
+``bin_slot``          record, former               slot of each bin, 6 bits per bin
+``line_rd_slot``      former, record               slot of the line read
+``gran_rd_select``    former, staging              one-hot bin of the granule read
+``row_rd_*``          former, staging              bin and beat of the row read
+====================  ===========================  ========================================
 
 Lanes
 =====
@@ -89,49 +107,63 @@ hit in its FIFO. The address unit never stalls. Its three stages compute:
 
 #. the record index, ray contribution + multiplier x geometry index +
    instance contribution (up to 25 bits),
-#. the index times the low and high halves of the stride,
+#. the index times the low and high four bits of the stride (bits 8:5 and
+   12:9),
 #. the byte address, the shifted products plus the table base, modulo 2^48.
 
 Because the base is 64-byte aligned and the stride is a multiple of 32 bytes,
 the sum is formed on address bits 47:5 only. The line is address bits 47:7
 (41 bits) and the granule is bits 6:5. A granule of 3 raises a one-cycle
-straddle pulse that the registers keep as a sticky status bit.
+straddle pulse that the registers keep as a sticky status bit. Each lane
+keeps its own copy of the stride and base, taken from the register file every
+cycle, so a table write reaches the lanes one cycle after it.
 
-The FIFO head comes from flops and shows ahead, and the binner takes it with
-``head_pop``. ``hit_ready`` is a flop. The intake sets it for the next cycle
-only while the count of hits it has promised room for is below the FIFO depth
-D. That count holds the FIFO entries, the hits in the input register and the
-address stages, and a hit transferred in the current cycle. The intake never
+The FIFO is a head register, which shows ahead, and six body entries behind
+their own clock gates. ``hit_ready`` is a flop. The intake sets it for the
+next cycle only while the count of hits it has promised room for, plus a hit
+transferred in the current cycle, is below the depth D of 7. The count holds
+every hit from its transfer to its pop at the FIFO head, so it covers the
+input register, the address stages, the head and the body. The intake never
 overflows, whatever the binner does.
 
 FIFO depth
 ----------
 
-A lane sustains one hit a cycle only if a freed entry is refilled before the
-binner needs it. The round trip from the pop of an entry to the arrival of the
-hit that takes its place at the FIFO head is 7 cycles. The pop lowers the
-count (1), ``hit_ready`` rises (1), and the new hit passes the input register
-(1), three address stages (3) and the FIFO write (1). In steady flow the count
-is 6 (one FIFO entry, four hits in flight, one transfer), and after a stall
-that filled the lane the binner drains D entries before the first new hit can
-arrive. Both cases need D of at least 7. Every entry above 7 lets the lane
-ride through one more cycle of binner stall without a gap at its port. The
-RTL takes the minimum, so each stall cycle of the binner costs a cycle at the
-port, and the sustained run measures the effect. The depth is recorded in
-section Figures set by the RTL and the flow.
+A lane sustains one hit a cycle only while the count plus the transfer stays
+below D. In steady flow the count is 5 (the input register, three address
+stages and the head) and the transfer adds 1, so D must be at least 7.
+
+After a stall that filled the lane, the first pop lowers the count in the
+next cycle, ``hit_ready`` rises one cycle later, and the new hit passes the
+input register, three address stages and the FIFO write. It reaches the head
+7 cycles after the pop, while the binner pops the 7 hits that were waiting.
+The lane therefore runs without a gap at D = 7, and the RTL takes that
+minimum. Each cycle in which the binner does not pop a lane's head therefore
+costs that lane a cycle at its port, and the sustained run measures the
+effect.
 
 Binner
 ======
 
 The binner holds 32 bins. Each bin has a state (free, open or closed), a tag
 (the line), the granule of its first hit, an up counter, a down counter, a
-registered room (32 minus both counters) and an age. It works in two stages.
+registered room (32 minus both counters) and an age.
 
-B1 takes the FIFO heads and compares each lane's line with the 32 bin tags,
-with the lines that sit in B2, and with the lines of the other lanes. It
-registers the one-hot matches. B2's outcome never reaches B1's compare in the
-same cycle, because that path comes to about 23 gate levels (about 840 ps
-at SS), far over the period.
+Each lane has a two-entry input buffer in front of B1, a front and a back
+entry. The FIFO head is popped whenever the back entry is empty, so
+``head_pop`` comes from flops, and the lane still moves one hit a cycle. The
+front entry is compared with the 32 bin tags, with the lines in B1 and B2 and
+with the front entries of the other lanes. The compare takes flops only (the
+front line is held in four copies, one for each group of eight bins), and
+its one-hot matches are registered in B1. That cycle's closes and the bin
+opened for the same line are merged into the registered match after the
+compare, never in series with it.
+
+B1 takes the counters and room of its matched bin and ranks the lane against
+the B2 lanes and the lower B1 lanes on the same line. It registers the lane's
+direction, offset, slack, fit and whether it fills the bin. B2's outcome never
+reaches the tag compare, because that path came to about 23 gate levels (about
+840 ps at SS), far over the period. The design review lists this case as R8.
 
 B2 is the one-cycle loop. It adds each lane to its bin and gives it a
 position:
@@ -144,33 +176,38 @@ position:
   in lane order, against the room. Its position is decided by its rank
   within its direction.
 * Lanes are taken in lane order. A lane that cannot be added holds the
-  higher lanes and all later hits. A held lane waits in a B2 replay register,
-  where that cycle's open and closes update its match. A lane whose line
-  was just opened takes that bin, and a lane whose bin just closed opens a
-  new one.
+  higher lanes and all later hits. A held lane waits in B2, where that
+  cycle's open and closes update its match. A lane whose line was just
+  opened takes that bin, and a lane whose bin just closed opens a new one.
 
-At most one bin opens a cycle. A lane with no matching open bin opens one
-(tag, first granule, counters and age cleared). Lanes of the same line in the
-same cycle join it, and lanes that need a bin for another line wait. A lane
-whose bin is full waits and opens a new bin for the same line.
+At most one bin opens a cycle, the lowest free one. A lane with no matching
+open bin opens it (tag, first granule, counters and age cleared). Lanes of
+the same line in the same cycle join it, and lanes that need a bin for
+another line wait. A lane whose bin is full waits and opens a new bin for the
+same line.
 
 Every close is applied in B2 after that cycle's adds, so no hit is ever added
 to a bin that the former has taken. A bin closes when:
 
 * its counters meet (up + down = 32),
-* its age, counted in cycles from the B2 cycle that opened it, is at least
+* its age, counted in cycles from the B2 cycle that opened it, reaches
   BIN_TIMEOUT (a value of 0 counts as 1), so lowering the timeout closes
   older bins at once,
 * a flush arrives, which closes all open bins,
-* a lane needs a new bin, none is free and all 32 are open. The oldest open
-  bin then closes, once for that need. If any bin is closed (waiting for its
-  line or its credit, or being sent), the lane waits for a release instead.
+* a lane needs a new bin, none is free and all 32 bins are open. The oldest
+  open bin then closes. This close is skipped in a cycle with a flush or a
+  timeout close, and it happens once for that need, because the closed bin
+  must be sent and released before the lane can open it. If any bin is
+  already closed (waiting for its line or its credit, or being sent), the
+  lane waits for a release instead.
 
-Bins that close in one cycle enter the former's list in bin-index order. A
-bin becomes free in the cycle after the former releases it.
+The timeout compare takes a registered copy of BIN_TIMEOUT less one, so a new
+timeout takes effect one cycle after its write. Bins that close in one cycle
+enter the former's list in bin-index order. A bin becomes free in the cycle
+after the former releases it.
 
-When the staging buffer raises ``wq_stop``, B2 adds no lane that cycle. Closes
-by timeout and flush still happen.
+When the staging buffer raises ``wq_stop``, B2 adds no lane that cycle.
+Closes by timeout and flush still happen.
 
 Staging buffer
 ==============
@@ -185,48 +222,61 @@ The rotation by the bin index spreads hits of different bins at the same
 position over different ports. Bins that fill in step, the usual case when
 each lane works on its own line, would otherwise write one port every cycle.
 Within a row the eight positions of a bin fall on eight different ports, so
-a beat of up to four consecutive positions reads four different ports, each
-at its own row.
+a beat of consecutive positions reads a different port for each lane, each at
+its own row.
 
-The write stage is the binner's registered add. Each write goes to its
-port's write queue, or straight to the macro when that queue is empty. A
-macro write always comes from flops. The 2-bit granule of each position is
-kept in a 1024-entry flop array beside the queues, written from the write
-stage.
+The write stage is the binner's registered add. Each port has a head
+register, which writes the macros in the cycle after it is loaded, and one
+waiting register for each lane. A write in the write stage goes to the head
+when nothing waits at its port, and otherwise to the waiting register of its
+lane. The oldest waiting entry moves to the head each cycle. A macro write
+therefore always comes from flops. The 2-bit granule of each position is kept
+in a flop array split by port (128 entries of 2 bits beside each port),
+written from the head register together with the macros.
 
-Write-queue depth and stop level
---------------------------------
+Queue size and stop level
+-------------------------
 
 Up to L writes can reach one port in a cycle, from different bins or from
-both ends of one bin, and each port drains one write a cycle. ``wq_stop`` is
-raised in cycle t when, at any port, the entries queued in cycle t plus the
-writes in the write stage in cycle t exceed 2. It is formed from those flops
-in the same cycle, so it stays shallow enough for B2.
+both ends of one bin, and each port drains one entry a cycle into its head.
+``wq_stop`` is raised in cycle t when, at any port, the entries waiting in
+cycle t plus the writes in the write stage in cycle t exceed two. It is formed
+from those flops in the same cycle, so it stays shallow enough for B2.
 
-Take a port with 2 pending writes in cycle t, both in the write stage and the
-queue empty, so nothing drains in t. The stop is low, so B2 adds L = 4 more
-writes for this port. In cycle t + 1 the queue holds 2 and the write stage 4,
-the stop is high, and one entry drains. In cycle t + 2 the queue holds
-2 - 1 + 4 = 5. That is the worst case, stop level plus L minus one drain.
-Writing the write stage straight to an idle macro only lowers it. The queue
-depth is 6, one entry above the bound, and an assertion checks that no queue
-overflows.
+Take a port in cycle t with the stop low, so at most two entries wait there
+or sit in the write stage. One of them is loaded into the head at the end of
+cycle t, and at most one waits in cycle t + 1. B2 adds up to L writes for this port in
+cycle t, which reach it in cycle t + 1. The waiting entry moves to the head
+then, and all L arrivals wait, so at most L entries wait in cycle t + 2. The
+stop is high in cycle t + 1, and nothing arrives in cycle t + 2. Writes
+therefore reach a port only while at most one entry waits there, and that
+entry leaves in the same cycle, so each lane's waiting register is free for
+its own arrival. The port holds at most the head and one waiting entry for
+each lane, L + 1 entries, which is 3 at two lanes. Assertions check that no
+arrival meets a waiting entry of its lane that stays.
 
 The stop must read the current cycle. A stop registered from cycle t - 1
-lets a second group of four writes in, and the same case reaches 8 entries.
-The design review lists this case as R1.
+lets a second group of L writes in before it rises, and the waiting
+registers would overflow. The design review lists this case as R1.
 
 Read forwarding
 ---------------
 
-The former reads the positions of one beat at a time. A read in cycle C returns its data in
-cycle C + 1 from the macro output and the forwarding muxes, with no further
-register. It reflects each add whose B2 cycle came before C, whether the
-entry is still in a write queue, is written to the macro in cycle C, or is in
-the write stage in cycle C. The youngest write of a position wins, which
-matters when a released bin is reused before its old writes have drained. A
-closing bin therefore never waits for its own writes. The granule array is
-read in the same way, combinationally in cycle C, including the write stage.
+The former reads the positions of one beat at a time. A row read in cycle C
+returns its data in cycle C + 1 from the macro output and a forwarding mux,
+with no further register. It reflects each add whose B2 cycle came before C,
+whether the entry is in the write stage in cycle C, waits at its port, is the
+head being written to the macro in cycle C, or has been written already. The
+head written in the read cycle is kept in a register for the cycle after, so
+the read never depends on the macro's read-during-write behaviour. The
+youngest write of a position wins (write stage, then waiting, then head),
+which matters when a released bin is reused before its old writes have
+drained. A closing bin therefore never waits for its own writes.
+
+The granule read takes the 32 positions of one bin in the cycle of the read,
+selected by the one-hot ``gran_rd_select``. It forwards the head and the
+waiting entries of each port and the writes in the write stage in the same
+way.
 
 Record buffer
 =============
@@ -236,20 +286,40 @@ filling or valid), a stale bit and a count of the bins that use it, and maps
 each bin to a slot. Granule g of a line lives in SRAM g at the slot's
 address, so one read gives the whole line.
 
-When a bin opens, its line is looked up among slots that are neither stale
-nor invalid. A hit maps the bin to that slot and raises its count. A miss
-takes a free slot, a slot whose count is 0 and which is not filling, with
-invalid slots first. The choice among free slots is free. The miss marks the
-slot filling, sets its count to 1 and queues one L1 request. The record buffer
-tells the former which bins have a valid line.
+When a bin opens, the record buffer compares its line with the tags of the
+slots that are filling or valid and not stale, and registers the matches.
+In the next cycle a hit maps the bin to that slot and raises its count. A
+miss takes a free slot in this order:
 
-Responses come back in request order, two beats a line. The SRAMs are single
-port, and a line read for the former wins over a fill write. The fill then
-waits in a two-beat response buffer, so ``l1_rsp_ready`` comes from a flop.
+#. a slot with count 0 that is not filling and is invalid or stale, the
+   lowest index first,
+#. otherwise a valid slot with count 0, the lowest index first.
+
+The miss marks the slot filling, sets its count to 1 and queues one L1
+request. Two opens of the same line in consecutive cycles share the slot
+through a forward from the first lookup.
+
+The request register is loaded only while it is empty, so the L1 ready input
+reaches the valid flop alone. Requests leave at most one every other cycle,
+which matches the two response beats of a line. The queue holds 32 fills,
+and a filling slot always has a count, so at most 32 requests are queued or
+outstanding.
+
+Responses come back in request order, two beats a line. The low beat is
+written to SRAMs 0 and 1 and the high beat to SRAMs 2 and 3, each half from
+its own buffer register. The SRAMs are single port, and a line read for the
+former wins over a fill write, which then waits in its buffer.
+``l1_rsp_ready`` is a flop and is high only when both halves will be free,
+because the half of the next beat is not known in time for the flop. The
+bins on a slot are marked as having a valid line two cycles after the high
+beat is written, and a bin that finds its line valid at its lookup is marked
+at the end of that lookup.
 
 A flush marks all valid and filling slots stale. Lookups skip stale slots,
 and a stale slot becomes invalid once its count is 0 and its fill is done.
-A bin opened after a flush therefore sees records fetched after it.
+A bin opened after a flush therefore sees records fetched after it. An open
+in the same cycle as a flush is taken as the older event, so its lookup sees
+the slots as they were and a slot it takes starts stale.
 
 At most 32 bins are open or closed, and each maps one slot, so at most 32
 slots have a non-zero count. A filling slot always has a count, because a bin
@@ -262,43 +332,61 @@ Wave former
 ===========
 
 The former takes the oldest closed bin whose line is valid, so a bin whose
-line is still filling never holds back a resident one. It starts only while
-it holds a credit and no other bin is in progress. It reads the line into a
-1024-bit register, reads the granule row and the bin's counters, and finds
-the present positions (0 to up - 1 and 32 - down to 31).
+line is still filling never holds back a resident one. The choice is made one
+cycle ahead from the close list, and a bin that closes with its line valid
+while nothing is chosen is taken at once. The former picks a bin when its
+read stage is empty and its group stage is free or launching, so the next
+bin is read while the current one is sent. It reads the line at the bin's
+slot, the granules of the bin and its counters, and finds the present
+positions (0 to up - 1 and 32 - down to 31). A bin launches from the group
+stage when the send stage is free and a credit is counted.
 
 A record is a granule with at least one present position. Its shader
 identifier is that granule of the line, and its local arguments are granule
 (g + 1) mod 4. Records with equal identifiers form one group, and each group
-is one wave. The waves of a bin go out in the order of the lowest granule in
-each group. Dword d of a wave is flagged uniform when every record of its
+is one wave. Dword d of a wave is flagged uniform when every record of its
 group has the same dword d.
 
-A wave covers the beats that hold at least one of its positions. Beat k
-carries positions Lk to Lk + L - 1, so lanes keep their bin positions. The
-wave takes one credit with its first beat and then sends all its beats on
-consecutive cycles. After the last beat of the bin's last wave the former
-releases the bin, and its slot's count drops.
+The first wave of a bin is the group that holds the bin's lowest present
+position, so the beat read at the launch always belongs to it. The other
+groups follow in the order of their first position. A wave covers the beats
+that hold at least one of its positions. Beat k carries positions Lk to
+Lk + L - 1, so lanes keep their bin positions. The wave takes one credit with
+its first beat and then sends all its beats on consecutive cycles. After the
+last beat of the bin's last wave the former releases the bin, and its slot's
+count drops one cycle later.
+
+``wave_credit`` is registered at the port, so a pulse counts one cycle after
+it arrives. The count is 8 bits.
 
 Close-to-beat latency
 ---------------------
 
-Let C0 be the cycle in which B2 closes a bin whose line is valid, while a
-credit is held and the former is idle.
+Let C0 be the cycle in which B2 closes a bin whose line is valid, while the
+former is idle and a credit is counted by C3 (a pulse no later than C1).
 
-=====  ==============================================================
+=====  ==================================================================
 Cycle  Work
-=====  ==============================================================
-C1     close visible, line read, granule row and first row read
-C2     SRAM and register-file data at the macro outputs and forwarding
-C3     grouping and uniform flags
-C4     first beat registered and shown at the ports
-=====  ==============================================================
+=====  ==================================================================
+C0     B2 adds the last hit or closes the bin by timeout or flush
+C1     close visible to the former, bin picked, line read at its slot
+C2     read stage. Line at the SRAM outputs, granule read with
+       forwarding, counters read, present positions, first beat and
+       dword compares registered
+C3     group stage. Records grouped, uniform flags, first wave chosen,
+       credit taken, row read of the first beat
+C4     beat stage. Row data at the macro outputs and forwarding, lane
+       valids
+C5     output stage. Identifier, arguments and attributes registered
+C6     first beat at the ports from the port registers
+=====  ==================================================================
 
-The first beat leaves at C4 against a limit of 6 cycles, a margin of two
-cycles for a stage that does not fit in one period. The read in C1 must see
-the adds of C0, which are in the write stage then, and the read forwarding
-above covers them.
+The first beat leaves in C6, which is the limit of 6 cycles, with no cycle of
+margin. A hit that fills a bin and was transferred in cycle T is therefore
+on the wave port in cycle T + 14 when nothing stalls. The granule read in C2
+and the row read in C3 must see the adds of C0. These sit in the write stage
+in C1 and at their port's head or waiting register after that, and the read
+forwarding above covers them.
 
 Registers and bridge
 ====================
@@ -307,30 +395,37 @@ The register file lives in the core domain. The bridge, on ``reg_clk``,
 turns the four-phase handshake at the port into a request level toward the
 core. It captures the access into holding registers, raises the request and
 waits for the core's acknowledge through a two-flop synchronizer. The core
-synchronizes the request, performs the access once and raises its
-acknowledge from a flop that its reset clears, so the core never acknowledges
-while it is in reset. The holding registers have no reset, so a reset of the
-register port never changes an address or data that the core may be using.
+copies the held words into its own registers every cycle, synchronizes the
+request, performs the access once and raises its acknowledge from a flop that
+its reset clears, so the core never acknowledges while it is in reset. The
+held words are stable from before the request rises, so the copies are
+settled when the access starts. The holding registers have no reset, so a
+reset of the register port never changes an address or data that the core
+may be using.
 
 TABLE_BASE_LO is staged and takes effect with the write of TABLE_BASE_HI, so
-a hit never sees half of a new base. CONTROL.ENABLE gates ``hit_ready``. A
-write that sets ENABLE is refused until all three table registers have been
-written since the last core reset, so a core reset alone cannot reopen the
-hit port with a table at its reset values. The interface document gives the
-full map.
+a hit never sees half of a new base. CONTROL.ENABLE gates ``hit_ready``. A write that sets ENABLE is
+refused until all three table registers have been written since the last
+core reset, and STATUS.ENABLE_REFUSED is then set, so a core reset alone
+cannot reopen the hit port with a table at its reset values. The interface
+document gives the full map.
 
 Memory BIST
 ===========
 
 The BIST controller runs March C- (up(w0), up(r0,w1), up(r1,w0),
-down(r0,w1), down(r1,w0), up(r0)) over addresses 0 to 127. It broadcasts one
-command a cycle (write or read, address, and the pattern bit, all zeros or
-all ones). One register stage next to each macro group takes the command,
-drives its macros' test pins, delays the expected value through the read
-latency and keeps a sticky fail bit for each macro. The record group ignores
-addresses 64 and up. The run takes 1,280 command cycles plus the drain of
-the stages. ``bist_done`` then stays set until the core reset, and
-``bist_fail`` is the OR of the 28-bit fail mask.
+down(r0,w1), down(r1,w0), up(r0)) over addresses 0 to 127, which makes 1,280
+commands. It broadcasts one command a cycle (write or read, address, and the
+pattern bit, all zeros or all ones). One register stage next to each macro
+group takes the command, drives its macros' test pins, delays the expected
+value through the read latency and keeps a sticky fail bit for each macro. A
+stage reports a mismatch four cycles after it takes the command. The record
+group ignores addresses 64 and up.
+
+The controller starts in the first cycle after the core reset when
+``bist_en`` is 1, and drains for 8 cycles after the last command. ``bist_done``
+rises 1,288 cycles after the core leaves reset and stays set until the next
+core reset, and ``bist_fail`` is the OR of the 28-bit fail mask.
 
 While ``bist_en`` is 1 the test owns all macros, the functional reads and
 writes are ignored, and the wave and L1 ports stay quiet. March C- overwrites
@@ -390,45 +485,32 @@ synchronizer. There is no other false path.
 Size and lane count
 ===================
 
-At four lanes the unit estimates are 14k cells for the intake and address
-units, 11k for the lane FIFOs, 14k for the binner, 18k for the staging
-logic, 8k for the record buffer, 10k for the wave former and 6k for the
-registers, bridge and BIST, about 81k in all before hold buffers. Each macro
-input needs about 50 ps of hold at each corner. The macros have 2,976 data,
-address and enable inputs (24 x 80 + 4 x 264, the write masks are tied), so
-about 15k hold buffers are expected at sign-off and the design runs near
-110k cells there.
+The lane count is the sizing parameter, and the plan is about 75,000 cells.
+The first synthesis (slow corner, LVT and RVT cells, registers kept by name)
+counted the design at each lane count.
 
-The lane count is the sizing parameter. The first synthesis counts cells at
-four lanes, and LANES is then set within 2 to 4 to come nearest 75,000
-cells. The throughput goal scales with the lanes, at least 0.75 sustained
-hits per cycle per lane (3 hits a cycle at four lanes). If four lanes
-synthesize to more than about 82k cells, three lanes lie nearer 75,000. The
-rule stays even then, because the requirements make the lane count the
-sizing parameter. The decision is recorded in section Figures set by the RTL
-and the flow.
+=====  =========  =========
+Lanes  Cells      Registers
+=====  =========  =========
+4      141,818    40,155
+3      122,257    34,411
+2      103,518    28,848
+=====  =========  =========
 
-The storage named in this specification comes to more flops than the first
-estimate of 25,000.
+Two lanes come nearest 75,000 cells, and ``LANES`` is set to 2. Four lanes
+would also leave no room for the hold buffers. The macros have 2,976 data,
+address and enable inputs (24 x 80 + 4 x 264, the write masks are tied),
+each needing about 50 ps of hold at each corner, and about 15,000 hold
+buffers were estimated for them. With these, four lanes would exceed what
+the sign-off machine holds in one level in ASAP7 (about 110,000 to 113,000
+cells). The requirements state the two-lane throughput (2 hits a cycle in, a
+wave every 16 cycles, about a third fewer cells), and the goal of at least
+0.75 sustained hits per cycle per lane becomes 1.5 hits a cycle. The design
+review records the decision as R10.
 
-=============================================  ==========
-Storage (four lanes, FIFO depth 7)             Flops
-=============================================  ==========
-input registers and address stages             3,720
-lane FIFOs                                     6,580
-B1, B2 and the write stage                     2,970
-bin state                                      2,530
-write queues                                   9,700
-granule array                                  2,050
-record tags, bin map, response buffer          4,420
-line register, output registers, close list    3,250
-registers, bridge, BIST                        about 500
-total                                          about 35,700
-=============================================  ==========
-
-At 0.3645 µm² for each scan flop these take about 13,000 µm² before any logic, so
-expect the first synthesis to raise the cell area above the 15,000 µm² that
-the outline below starts from.
+After the timing rounds the synthesized netlist has 107,244 cells, of which
+31,082 are registers (the synthesis of the timing round). The hold buffers
+come on top at layout, and the routed run gives the count at sign-off.
 
 Floorplan
 =========
@@ -437,31 +519,33 @@ Outline and utilization
 -----------------------
 
 The outline is a 5:3 box with its top-right quarter notched out for the
-traversal unit's ray-state storage. Utilization is (cell area + macro area)
-divided by the L-shaped core area, 60% at the start.
+traversal unit's ray-state storage. The L is sized so that the cell area,
+with each flop counted at the area of its scan twin, plus the macro area
+fills 60% of the L's core area (the L inside a 2.16 µm core margin). The box
+is then rounded up so that the notch corner lies on a row (0.27 µm) and a
+site (0.054 µm).
 
-===========================  =============================================
-Item                         Area
-===========================  =============================================
-24 fakeregfile_128x64        24 x 8.36 x 33.6 µm = 6,741.5 µm²
-4 fakeram7_64x256            4 x 33.25 x 46.8 µm = 6,224.4 µm²
-standard cells (estimate)    15,000 µm²
-total                        27,966 µm²
-L at 60%                     46,610 µm²
-box (the L is 3/4 of it)     62,147 µm², 321.8 x 193.1 µm at 5:3
-===========================  =============================================
+From the first two-lane netlist the box is 348.3 x 209.0 µm, and the notch
+runs from (174.15, 104.49) to the top-right corner. The bottom arm is
+104.49 µm thick and the left arm 174.15 µm wide. The placed run of the
+timing round gives these areas.
 
-Rounded up to the placement grid (0.054 µm sites, 0.27 µm rows) the box is
-324.0 x 194.4 µm, exactly 5:3 with 6,000 sites and 720 rows, and the notch
-is 162.0 x 97.2 µm at its top right. The L is then 47,239 µm² and the
-starting utilization 59.2%. The bottom arm is 97.2 µm thick and the left arm
-162.0 µm wide. The first synthesis fixes the final outline (section Figures
-set by the RTL and the flow). It is recomputed by the same rule and keeps
-5:3.
+=====================================  =========================================
+Item                                   Area
+=====================================  =========================================
+24 fakeregfile_128x64                  24 x 8.36 x 33.6 µm = 6,741.5 µm²
+4 fakeram7_64x256                      4 x 33.25 x 46.8 µm = 6,224.4 µm²
+standard cells after placement         19,165 µm²
+core area of the L                     52,202 µm²
+utilization after placement            61.6%
+=====================================  =========================================
+
+Placement raises the cell area over the synthesized figure that sized the
+outline, which is why the utilization ends above 60%.
 
 The core fills the die. Nothing of the packer (cells, wires, straps or pins)
 enters the notch, and the LEF abstract leaves the notch free. Coordinates
-below are in µm from the lower-left corner.
+are in µm from the lower-left corner.
 
 Macro rules
 -----------
@@ -473,102 +557,63 @@ edge or at least 14 µm from it, and two macros either abut or leave at least
 pin edge keeps room for a few hold buffers.
 
 Staging macros are placed in facing pairs, an MY macro and an R0 macro with a
-14.0 µm channel between their pin edges, 30.72 µm a pair. Bank k (ports k and
-k + 4) forms three pairs, pair s holding slice s of port k (MY) and of port
-k + 4 (R0). The channel holds that slice of both ports' write queues and read
-forwarding. The queue control of both ports sits in the channel of slice 1.
+channel of at least 14.0 µm between their pin edges. The pair of slice s of
+bank k holds port k (MY) and port k + 4 (R0). The channel holds that slice of
+both ports' queues and read forwarding.
 
-Bottom arm
-----------
+Arrangement of the arms
+-----------------------
 
-The bottom arm is too thin for two macro rows with 14 µm margins on both
-sides (about 104 µm against 97.2), so both rows are flush with an edge. The
-table gives the arm from top to bottom.
+The arrangement below is the plan for the arms. It is to be confirmed by the
+first routed layout. The first global route of the placed design overflowed
+in the thin bottom arm, where about 2,500 nets cross a cut for which the
+router counted about 1,900 tracks, and the floorplan is being reworked for
+routability. The outline and utilization above stay as derived.
+
+The bottom arm holds two staging rows, each flush with an edge, because it is
+too thin for two 33.6 µm rows with 14 µm margins on both sides.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 18 50
+   :widths: 20 80
 
-   * - Part
-     - y
-     - x
+   * - Part, top to bottom
      - Content
    * - upper row
-     - 63.6 to 97.2
-     - 231.84 to 324
-     - bank 3, flush with the notch edge and the right edge
+     - staging pairs flush with the notch edge and the right edge
    * - hit landing
-     - 63.6 to 97.2
-     - 162 to 231.84
-     - input registers of lanes 2 and 3, under their pins
+     - input register of lane 1, under its pins, left of the upper row
    * - channel
-     - 33.6 to 63.6
-     - 0 to 324
-     - wave former and write crossbar bus (30.0 µm, 111 rows)
+     - wave former and write crossbar bus, the full width of the arm
    * - lower row
-     - 0 to 33.6
-     - 0 to 276.48
-     - banks 0 to 2 (nine pairs), flush with the bottom and left edges
+     - the other staging pairs, flush with the bottom and left edges
    * - corner pocket
-     - 0 to 33.6
-     - 276.48 to 324
-     - wave output registers
+     - wave output and port registers, right of the lower row
 
-The lower row runs from the left edge, so its first five pairs lie below the
-left arm. The channel continues under the record block to the left edge.
-
-Left arm
---------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 16 18 50
-
-   * - Part
-     - y
-     - x
-     - Content
-   * - top band
-     - 157.2 to 194.4
-     - 0 to 162
-     - registers, bridge, BIST controller, reset synchronizers, by their pins
-   * - record block
-     - 63.6 to 157.2
-     - 0 to 91.5
-     - four SRAMs 2 x 2, flush with the left edge
-   * - inner corner
-     - 63.6 to 157.2
-     - 91.5 to 162
-     - binner and all four lanes' address units and FIFOs
-
-The record block has an MY column (x 0 to 33.25) and an R0 column (x 58.25
-to 91.5) facing a 25 µm pin channel, which holds the response buffer, the
-fill and read muxes and the request queue. Its rows are 46.8 µm each. The
-assignment of granules to the four places is free. The BIST stage of each
+The left arm holds, from top to bottom, the registers, bridge, BIST
+controller and reset synchronizers by their pins, then the record block and,
+beside it at the inner corner, the binner and both lanes' address units and
+FIFOs. The record block is flush with the left edge. It has an MY column and
+an R0 column of SRAMs facing a 25 µm pin channel, which holds the response
+buffer, the fill and read muxes and the request queue. The BIST stage of each
 macro group sits in that group's channel.
-
-The binner is at the inner corner, close to the hit pins of all four lanes
-and to both macro fields. Lanes 2 and 3 enter on the horizontal notch edge
-but their address units and FIFOs sit in the left arm with the others.
 
 Pins
 ----
 
-==========================  ==============================================  =====
-Interface                   Edge                                            Layer
-==========================  ==============================================  =====
-hit lanes 0 and 1           notch vertical edge, from the corner upward     M4
-clk, rst_n                  notch vertical edge, nearest the corner         M4
-hit lanes 2 and 3           notch horizontal edge, within 45 µm of corner   M5
-L1 link                     left edge, level with the record block          M6
-wave output and credit      bottom edge                                     M5
-register port, scan, BIST   top edge of the left arm                        M5
-==========================  ==============================================  =====
+================================  ===============================================
+Interface                         Edge
+================================  ===============================================
+hit lane 0, clk, rst_n            notch vertical edge, from the inner corner upward
+hit lane 1                        notch horizontal edge, next to the inner corner
+L1 link                           left edge, level with the record block
+wave output and credit            bottom edge
+register port, scan, BIST         top edge of the left arm
+================================  ===============================================
 
-The L1 pins use M6 because the record block is flush with the left edge and
-blocks M4 there. At two routing tracks a pin, lanes 2 and 3 need 43.4 µm of
-the horizontal notch edge, which sets the 45 µm. The integration notes give
-the order and span of each edge.
+The first ``ceil(L / 2)`` lanes use the vertical edge and the rest the
+horizontal one. The layers and spans of each edge come with the arrangement
+of the arms, and the LEF abstract is the reference for them.
 
 Power grid and bumps
 ====================
@@ -576,8 +621,11 @@ Power grid and bumps
 Signal routing uses M1 to M7, and M8 and M9 carry power only. Rails on M1 and
 M2 follow the rows. Straps on M5, M6 and M7 step down to them, at twice the
 density over the binner, the write crossbar and the staging field, where the
-virus current concentrates. M8 and M9 are wide meshes with via arrays down to
-M7. The macros connect through their M4 supply pins to the M5 straps.
+virus current concentrates. M8 and M9 carry straps 2.0 µm wide every 5.4 µm,
+with via arrays down to M7, which is about 2.5 times the conductance of the
+starting grid. The grid generator accepts no strap wider than 2.0 µm on these
+layers. The macros connect
+through their M4 supply pins to the M5 straps.
 
 VDD and VSS bumps alternate in a checkerboard on a 50 µm grid aligned to the
 die's lower-left corner. The first bump, at (25, 25), is VDD, so VDD sits
@@ -586,12 +634,12 @@ its centre lies over the L. Each bump is a 16 µm pad that feeds the M9 straps
 under the part of the pad over the die, and M9 carries a VDD and a VSS strap
 under each bump column so that a pad lies over a strap of its rail.
 
-For the starting outline, centres at x = 25 to 275 and y = 25 and 75 lie in
-the bottom arm (12 bumps), and centres at x = 25 to 125 and y = 125 and 175
-lie in the left arm (6 bumps). The column at x = 325 falls 1 µm outside the
-die and the bumps at x = 175 to 275 above y = 97.2 belong to the notch. The
-block has 18 bumps, 9 a rail, one for each 5,249 µm² of each rail. All pads
-lie wholly over the die, and none is cut. The integration notes list them.
+For the current outline, centres at x = 25 to 325 and y = 25 and 75 lie in
+the bottom arm (14 bumps), and centres at x = 25 to 125 and y = 125 and 175
+lie in the left arm (6 bumps). The bumps at x = 175 to 325 above y = 104.49
+belong to the notch. The block has 20 bumps, 10 a rail, one for each
+5,220 µm² of each rail. All pads lie wholly over the die. The integration
+notes list them.
 
 IR budget
 ---------
@@ -601,37 +649,46 @@ drop is linear in current, so the limit at the virus power is
 3% / 1.2 = 2.5%.
 
 The virus load has all lanes valid in each cycle, maximum data toggling, a
-new L1 line every other cycle and all macros accessed in each cycle. The macros'
-abstract Liberty carries placeholder power, so the analysis charges each
-register file 1.4 mW and each SRAM 3.0 mW, 45.6 mW in all, with the macros'
-own power groups removed from run-time copies of their views. The virus
-cannot access each SRAM in each cycle (fills write each pair every other cycle
-and a line is read once per bin). The virus run reports the access rate of
-each macro group, and the analysis still charges the full figures. The virus
-must also draw at least 1.2 times the standard-cell power of the sustained
-run, both taken from simulation activity.
+new L1 line every other cycle and all macros accessed in each cycle. The
+macros' abstract Liberty carries placeholder power, so the analysis charges
+each register file 1.4 mW and each SRAM 3.0 mW, 45.6 mW in all, with the
+macros' own power groups removed from run-time copies of their views. The
+virus cannot access each SRAM in each cycle (fills write each pair every
+other cycle and a line is read once per bin). The virus run reports the
+access rate of each macro group, and the analysis still charges the full
+figures. The virus must also draw at least 1.2 times the standard-cell power
+of the sustained run, both taken from simulation activity.
 
 A reference grid of this kit gives 1.3% at 1.6 W/mm² with each rail's bumps
-50 µm apart, one per 2,500 µm². Here the estimate is about 2 W/mm² (about
-95 mW over the L) with one bump per 5,249 µm² of each rail. Scaled by the
-current per bump, the reference drop becomes 1.3% x 2.1 x 1.25 = 3.4%,
-against 2.5%. M8 and M9 therefore start at about three times the reference
-grid's conductance, which brings their share to about 1.1% and leaves about
-1.4% for M1 to M7 and the vias. The first IR analysis runs on the first
-placed design, before the floorplan is frozen, and sets the strap widths and
-pitches.
+50 µm apart, one per 2,500 µm². Here the estimate is about 2 W/mm² with one
+bump per 5,220 µm² of each rail. Scaled by the current per bump, the
+reference drop becomes 1.3% x 2.1 x 1.25 = 3.4%, against 2.5%, which is why
+M8 and M9 are far stronger than the reference grid.
+
+==================================  ========  ========
+Static drop under the virus load    VDD       VSS
+==================================  ========  ========
+placed run of the timing round      5.97%     3.52%
+clock-tree run                      1.97%     1.66%
+==================================  ========  ========
+
+Both figures are taken with the M8 and M9 straps above. The placed design
+drops more because each clock gate drives its registers alone before the
+tree is built, which concentrates the clock current at the gates. The limit
+applies to the design with its clock tree.
 
 Clock tree
 ==========
 
-The core clock enters on the notch's vertical edge near the inner corner
-(162, 97.2), 32 µm from the L's centroid at (135.0, 81.0). The farthest
-registers, at the lower-left, lower-right and upper-left corners, lie about
-260 µm away by Manhattan distance. A buffered trunk feeds four regions
-(binner and lanes, staging, record buffer, wave former), and the tree
-builder finishes each region with a skew bound. The macro clock pins hang on
-the same leaves as the registers. The register clock has a small tree of its
-own in the top band.
+The core clock enters on the notch's vertical edge near the inner corner,
+close to the L's centroid. The farthest registers, at the lower-left,
+lower-right and upper-left corners, lie about 280 µm away by Manhattan
+distance. The tree builder builds the whole core clock under a skew bound of
+40 ps, with each macro clock pin on a leaf buffer of its own. The tree has no
+explicit trunk, and its root sits at the notch's inner corner. A hand-built
+trunk into four regions was tried and spread the registers over 313 ps, so
+it was dropped. The register clock has a small tree of its own in the top
+band.
 
 =================================  ==============================================
 Target                             Value
@@ -643,27 +700,28 @@ port registers                     within 5% of the period (35 ps) or 30 ps of
 clock pin slew                     at most 60 ps at typical
 =================================  ==============================================
 
-The port-register window is tighter than the skew target at the far edges, so
-the registers on the hit, L1 and wave ports are placed on leaves balanced to
-the mean arrival. Build the tree to 30 ps for them, which meets the window
-in any case.
+The clock-tree run measured the tree below.
 
-Figures set by the RTL and the flow
-===================================
+=================================  ===================  ===================
+Figure                             SS                   FF
+=================================  ===================  ===================
+skew in the core domain            44 to 55 ps          31 to 39 ps
+insertion delay                    291 to 342 ps
+port registers from the mean       within 21.7 ps       within 13.5 ps
+=================================  ===================  ===================
 
-The figures below are not known yet. Each is entered here, once, when the
-step named beside it has run, and the sections above refer to this table.
+Figures still open
+==================
 
-============================================  ===================================  ==================
-Figure                                        Fixed by                             Value
-============================================  ===================================  ==================
-lane FIFO depth, hits counted against D       the RTL                              7
-depth from the hit port to B2                 the RTL                              7, to be confirmed
-cells at four lanes, and LANES                the first synthesis                  open
-cell area and final outline                   the first synthesis                  open
-utilization over the L                        the first placement                  open
-strap widths and pitches                      the first IR analysis                open
-virus power and IR drop                       the virus run and the IR analysis    open
-scan chain lengths                            scan stitching                       open
-BIST cycles (1,280 plus the drain)            the BIST run                         open
-============================================  ===================================  ==================
+These figures are entered here, once, when the run named beside them has
+finished.
+
+============================================  =======================================
+Figure                                        Fixed by
+============================================  =======================================
+sustained hits per cycle                      the sustained run
+virus power                                   the virus run and the IR analysis
+cells at sign-off, with hold buffers          the routed run
+arrangement of the arms, pin layers, spans    the first routed layout
+scan chain lengths                            scan stitching
+============================================  =======================================
