@@ -34,18 +34,16 @@ export POST_FLOORPLAN_TCL   = $(HWP_FLOW_DIR)/floorplan_post.tcl
 export REMOVE_ABC_BUFFERS   = 0
 
 # macros and pins
-# staging ports regrouped for routing (see macros_route.tcl)
-export MACRO_PLACEMENT_TCL  = $(HWP_FLOW_DIR)/macros_route.tcl
-# the wave outputs move under the wave former for routing (see pins_route.tcl)
-export POST_MACRO_PLACE_TCL = $(HWP_FLOW_DIR)/pins_route.tcl
+export MACRO_PLACEMENT_TCL  = $(HWP_FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(HWP_FLOW_DIR)/pins.tcl
 export MACRO_PLACE_HALO     = 2 2
 
 # taps and power grid
 export TAPCELL_TCL          = $(HWP_FLOW_DIR)/tapcell.tcl
 export PDN_TCL              = $(HWP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL         = $(HWP_FLOW_DIR)/pdn_trim.tcl
-export HWP_TOP_STRAP_WIDTH ?= 2.0
-export HWP_TOP_STRAP_PITCH ?= 5.4
+export HWP_TOP_STRAP_WIDTH ?= 0.40
+export HWP_TOP_STRAP_PITCH ?= 1.08
 
 # routing layers: M8 and M9 carry power only
 export MIN_ROUTING_LAYER    = M2

@@ -22,6 +22,11 @@ proc put_macro {name x y orient} {
   $inst setPlacementStatus FIRM
 }
 
+# round down onto a grid of the given pitch and offset
+proc grid_floor {value pitch offset} {
+  return [expr {$offset + floor(($value - $offset) / $pitch + 1e-6) * $pitch}]
+}
+
 # find the macros by master and unit
 set staging [macros_of fakeregfile_128x64 u_staging*]
 set record [macros_of fakeram7_64x256 u_record*]
@@ -33,25 +38,32 @@ set regfile_h 33.6
 set ram_w 33.25
 set ram_h 46.8
 
-# Each pair faces its pins (the left edge of the cell view) into a channel: the
-# left macro is mirrored (MY), the right one is not. Pairs sit back to back.
-# Channels under 14 um would lose their taps.
-set pairs [expr {[llength $staging] / 2}]
-set min_channel 14.0
-set pair_min [expr {2 * $regfile_w + $min_channel}]
-
-# upper row flush with the notch edge, right of the lane 2 and 3 pins
-set hit_zone 48.0
-set upper_room [expr {$core_x1 - ($notch_x + $hit_zone)}]
-set upper_pairs [expr {int(floor($upper_room / $pair_min))}]
-set lower_pairs [expr {$pairs - $upper_pairs}]
-set lower_room [expr {$core_x1 - $core_x0}]
-set channel [expr {$lower_room / $lower_pairs - 2 * $regfile_w}]
-if {$channel < $min_channel} {
-  error [format "macros: %d pairs leave a channel of %.2f um in the lower row" $lower_pairs $channel]
+# record block: 2 x 2 in the lower left corner, pins facing a shared channel,
+# with the L1 pins beside it on the left edge and the wave former to its right
+set record_channel 25.002
+set column_x [list $core_x0 [expr {$core_x0 + $ram_w + $record_channel}]]
+set orient {MY R0}
+for {set i 0} {$i < 4} {incr i} {
+  set column [expr {$i / 2}]
+  set level [expr {$i % 2}]
+  put_macro [lindex $record $i] [lindex $column_x $column] [expr {$core_y0 + $level * $ram_h}] [lindex $orient $column]
 }
-set channel [expr {floor($channel / $::hwp_site) * $::hwp_site}]
-set pitch [expr {2 * $regfile_w + $channel}]
+set record_x1 [expr {$core_x0 + 2 * $ram_w + $record_channel}]
+set record_y1 [expr {$core_y0 + 2 * $ram_h}]
+puts [format "Macros: record block at (%.3f, %.3f), %.3f x %.3f um, channel %.3f um" \
+  $core_x0 $core_y0 [expr {$record_x1 - $core_x0}] [expr {2 * $ram_h}] $record_channel]
+
+# Staging pairs face their pins (the left edge of the cell view) into a
+# channel that holds the port's queue and read logic: the left macro is
+# mirrored (MY), the right one is not, and pairs sit back to back. Both rows
+# stay in the bottom arm, so that only the write crossbar and the row reads
+# run along it, and the upper row is shifted by half a pair against the lower
+# one. Each back-to-back block then stands over a channel of the other row,
+# and at most one row blocks M1 to M4 at any point along the arm.
+set track 0.048
+set upper_pairs 4
+set pairs [expr {[llength $staging] / 2}]
+set lower_pairs [expr {$pairs - $upper_pairs}]
 
 # check the bottom arm stack
 set arm [expr {$notch_core_y - $core_y0}]
@@ -62,41 +74,90 @@ if {$middle < 20.0} {
   error [format "macros: the bottom arm leaves only %.2f um between the staging rows" $middle]
 }
 
-# place the pairs: upper row from the right end leftwards, then the lower row
-# from the right end leftwards, so that neighbouring ports stay together
-set index 0
-# keep macro origins on the M4 track grid so that their pins sit on tracks
-set track 0.048
-set upper_y [expr {floor(($notch_core_y - $regfile_h) / $track) * $track}]
-for {set pair 0} {$pair < $pairs} {incr pair} {
-  if {$pair < $upper_pairs} {
-    set x [expr {$core_x1 - ($pair + 1) * $pitch}]
-    set y $upper_y
-  } else {
-    set x [expr {$core_x1 - ($pair - $upper_pairs + 1) * $pitch}]
-    set y $core_y0
-  }
-  if {$pair == $pairs - 1 && $pair >= $upper_pairs} {
-    set x $core_x0
-  }
-  put_macro [lindex $staging $index] $x $y MY
-  put_macro [lindex $staging [expr {$index + 1}]] [expr {$x + $regfile_w + $channel}] $y R0
-  incr index 2
+# Put every row on the M4 tracks and every pin centre on an M5 track, so that
+# all staging pins see the same grid. The pins sit 24 nm from the macro's own
+# M4 supply stripes, and wires that overshoot a pin break their spacing; this
+# phase does not prevent that yet. An R0 origin lies on the 48 nm grid, an MY
+# origin 16 nm past it, and the channel is 24 nm past a multiple of 48 nm.
+# Snapping costs each pair up to one grid step.
+set min_channel 14.0
+set room [expr {$core_x1 - $record_x1}]
+set channel [expr {($room - $lower_pairs * $track) / $lower_pairs - 2 * $regfile_w}]
+set channel [expr {floor(($channel - 0.024) / $track) * $track + 0.024}]
+if {$channel < $min_channel} {
+  error [format "macros: %d pairs leave a channel of %.3f um in the lower row" $lower_pairs $channel]
 }
-puts [format "Macros: %d staging pairs on the notch edge, %d on the bottom edge, channel %.3f um" \
-  $upper_pairs $lower_pairs $channel]
+set pitch [expr {2 * $regfile_w + $channel}]
 
-# record block: 2 x 2 on the left edge above the lower staging row, pins
-# facing a shared channel
-set record_channel 25.002
-set record_gap 12.096
-set record_y [expr {$core_y0 + $regfile_h + $record_gap}]
-set column_x [list $core_x0 [expr {$core_x0 + $ram_w + $record_channel}]]
-set orient {MY R0}
-for {set i 0} {$i < 4} {incr i} {
-  set column [expr {$i / 2}]
-  set level [expr {$i % 2}]
-  put_macro [lindex $record $i] [lindex $column_x $column] [expr {$record_y + $level * $ram_h}] [lindex $orient $column]
+# place a row of pairs leftwards from the right end of its last macro
+proc place_row {names y count right_end x_min} {
+  global regfile_w track channel
+  set right [grid_floor [expr {$right_end - $regfile_w}] $track 0.0]
+  for {set pair 0} {$pair < $count} {incr pair} {
+    set left [expr {$right - $channel - $regfile_w}]
+    if {$left < $x_min - 1e-6} {
+      error [format "macros: pair %d of the row at y %.3f starts at %.3f, left of %.3f" $pair $y $left $x_min]
+    }
+    put_macro [lindex $names [expr {2 * $pair}]] $left $y MY
+    put_macro [lindex $names [expr {2 * $pair + 1}]] $right $y R0
+    set right [grid_floor [expr {$left - $regfile_w}] $track 0.0]
+  }
+  return $left
 }
-puts [format "Macros: record block at (%.3f, %.3f), %.3f x %.3f um, channel %.3f um" \
-  $core_x0 $record_y [expr {2 * $ram_w + $record_channel}] [expr {2 * $ram_h}] $record_channel]
+
+# lower row flush with the bottom edge, from the record block to the right
+# edge; upper row flush with the notch edge, half a pair short of the right
+# edge and clear of the hit pins
+set lower_x0 [place_row [lrange $staging 0 [expr {2 * $lower_pairs - 1}]] $core_y0 $lower_pairs $core_x1 $record_x1]
+set upper_y [grid_floor [expr {$notch_core_y - $regfile_h}] $track 0.0]
+set upper_x0 [place_row [lrange $staging [expr {2 * $lower_pairs}] end] $upper_y $upper_pairs \
+  [expr {$core_x1 - $pitch / 2.0}] [expr {$notch_x + [hwp_hit_zone]}]]
+puts [format "Macros: %d staging pairs on the bottom edge from x %.2f, %d on the notch edge from x %.2f to %.2f, channel %.3f um" \
+  $lower_pairs $lower_x0 $upper_pairs $upper_x0 [expr {$core_x1 - $pitch / 2.0}] $channel]
+
+# Taken in name order a staging port's three slices landed in two or three
+# pairs far apart. Regroup them: each row is cut into runs of three
+# neighbouring slots, and the slots left over in the two rows make the last
+# port, chosen where they lie closest together.
+set rows {}
+foreach name $staging {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  dict lappend rows $y [list [hwp_um $x] [hwp_um $y] [$inst getOrient]]
+}
+lassign [lsort -integer [dict keys $rows]] lower_key upper_key
+set lower [lsort -real -index 0 [dict get $rows $lower_key]]
+set upper [lsort -real -index 0 [dict get $rows $upper_key]]
+set upper_left [expr {[llength $upper] % 3}]
+set lower_left [expr {[llength $lower] % 3}]
+if {$upper_left + $lower_left != 3} {
+  error "macros: rows of [llength $upper] and [llength $lower] slots leave no shared port"
+}
+set best {}
+for {set j 0} {$j + $upper_left <= [llength $upper]} {incr j 3} {
+  for {set k 0} {$k + $lower_left <= [llength $lower]} {incr k 3} {
+    set chosen [concat [lrange $upper $j [expr {$j + $upper_left - 1}]] [lrange $lower $k [expr {$k + $lower_left - 1}]]]
+    set xs [lmap slot $chosen {lindex $slot 0}]
+    set cost [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    if {![llength $best] || $cost < [lindex $best 0]} {
+      set best [list $cost $j $k]
+    }
+  }
+}
+lassign $best cost j k
+set order {}
+foreach row [list $upper $lower] from [list $j $k] count [list $upper_left $lower_left] {
+  lappend order {*}[lreverse [lreplace $row $from [expr {$from + $count - 1}]]]
+}
+lappend order {*}[lrange $upper $j [expr {$j + $upper_left - 1}]] {*}[lrange $lower $k [expr {$k + $lower_left - 1}]]
+
+# move every macro to its slot, location and orientation straight into the database
+foreach name $staging slot $order {
+  lassign $slot x y orient
+  set inst [$block findInst $name]
+  $inst setPlacementStatus PLACED
+  $inst setOrient $orient
+  $inst setLocation [hwp_dbu $x] [hwp_dbu $y]
+  $inst setPlacementStatus FIRM
+  puts [format "Macros: %-55s at (%.3f, %.3f) %s" [string map {\\ {}} $name] $x $y $orient]
+}

@@ -7,7 +7,12 @@
 set ::hwp_margin 2.16
 set ::hwp_site 0.054
 set ::hwp_row 0.27
+# starting utilization; HWP_UTILIZATION sets another for trial outlines
 set ::hwp_utilization 0.60
+if {[info exists ::env(HWP_UTILIZATION)]} {
+  set ::hwp_utilization $::env(HWP_UTILIZATION)
+}
+set ::hwp_lane_pins_width 16.0
 
 proc hwp_um {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -63,4 +68,20 @@ proc hwp_netlist_area {} {
     set cells [expr {$cells + $area}]
   }
   return [dict create cells $cells macros $macros scan_flops $flops]
+}
+
+# lanes whose pins sit on the notch's horizontal edge
+proc hwp_horizontal_lanes {} {
+  set lanes 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match {hit_valid*} [$bterm getName]]} {
+      incr lanes
+    }
+  }
+  return [expr {$lanes - ($lanes + 1) / 2}]
+}
+
+# stretch of the notch's horizontal edge from the corner that holds their pins
+proc hwp_hit_zone {} {
+  return [expr {2.0 + $::hwp_lane_pins_width * [hwp_horizontal_lanes]}]
 }

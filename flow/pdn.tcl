@@ -23,6 +23,10 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 1.23 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 1.062 -pitch 2.7 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
+# M8 and M9 straps stay under 0.5 um wide, where their spacing rule is 40 nm.
+# Straps of 1 um and more need 1 um gaps, and M8 is at most 2 um wide, so wide
+# straps on a legal pitch carry a tenth less metal. The config's 0.40 um on a
+# 1.08 um pitch keeps the share of metal of 2 um straps on 5.4 um.
 set top_width $::env(HWP_TOP_STRAP_WIDTH)
 set top_pitch $::env(HWP_TOP_STRAP_PITCH)
 set top_spacing [expr {$top_pitch / 2.0 - $top_width}]

@@ -7,9 +7,8 @@ set tech [[ord::get_db] getTech]
 set outline [hwp_outline]
 dict with outline {}
 
-# Where the virus current is low: the record block and the top of the left arm
-# away from the binner. The binner, the write crossbar and the staging field
-# keep the dense straps.
+# Where the virus current is low: over the record block. The binner, the write
+# crossbar, the staging columns and the wave former keep the dense straps.
 set record_x1 0
 set record_y1 0
 foreach inst [$block getInsts] {
@@ -18,14 +17,12 @@ foreach inst [$block getInsts] {
   set record_x1 [expr {max($record_x1, [hwp_um [$box xMax]])}]
   set record_y1 [expr {max($record_y1, [hwp_um [$box yMax]])}]
 }
-set binner_x0 [expr {$notch_x - 60.0}]
-set ::sparse [list \
-  [list 0 [expr {$core_y0 + 33.6 + 2.0}] [expr {$record_x1 + 2.0}] $record_y1] \
-  [list 0 $record_y1 $binner_x0 $height]]
+set ::sparse [list [list 0 0 [expr {$record_x1 + 2.0}] $record_y1]]
+puts [format "Power: sparse straps over the record block, up to (%.1f, %.1f)" [expr {$record_x1 + 2.0}] $record_y1]
+
 # The rails on the last rows below and beside the notch stay whole, so the
 # cut starts just past them.
 set ::notch_zone [list [expr {$notch_core_x + 0.1}] [expr {$notch_core_y + 0.1}] $width $height]
-puts [format "Power: sparse straps left of x %.1f above the record block and over it" $binner_x0]
 
 set ::bucket [hwp_dbu 20.0]
 

@@ -10,6 +10,11 @@ dict with outline {}
 set ::pin_tracks {M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064} M7 {0.016 0.064}}
 set ::pin_depth 0.5
 
+# Pins take the minimum width of their layer, which is also the first entry of
+# its width table: a wider pin on M4 or M5 (0.032 um) broke the width table
+# wherever a wire joined it.
+set ::pin_width {M4 0.024 M5 0.024 M6 0.032 M7 0.032}
+
 proc ports {args} {
   set found {}
   foreach pattern $args {
@@ -52,12 +57,13 @@ proc spread {names axis fixed side from to layers} {
   for {set i 0} {$i < $count} {incr i} {
     set layer [lindex $layers [expr {$i % [llength $layers]}]]
     set along [snap [expr {$from + ($i + 0.5) * $step}] $layer]
+    set width [dict get $::pin_width $layer]
     if {$axis eq "x"} {
       set location [list $along $centre]
-      set size [list 0.032 $::pin_depth]
+      set size [list $width $::pin_depth]
     } else {
       set location [list $centre $along]
-      set size [list $::pin_depth 0.032]
+      set size [list $::pin_depth $width]
     }
     place_pin -pin_name [lindex $names $i] -layer $layer -location $location -pin_size $size
   }
@@ -80,7 +86,7 @@ set names {}
 for {set lane $vertical_lanes} {$lane < $lanes} {incr lane} {
   lappend names {*}[lane_ports $lane]
 }
-spread $names x $notch_y -1 [expr {$notch_x + 2.0}] [expr {$notch_x + 2.0 + 22.5 * ($lanes - $vertical_lanes)}] {M5 M7}
+spread $names x $notch_y -1 [expr {$notch_x + 1.0}] [expr {$notch_x + [hwp_hit_zone] - 1.0}] {M5 M7}
 
 # L1 link on the left edge, level with the record macros
 set record_y0 $height
@@ -94,10 +100,12 @@ foreach inst [$block getInsts] {
 set names [ports l1_req_valid l1_req_ready l1_rsp_valid l1_rsp_ready l1_req_addr* l1_rsp_data*]
 spread $names y 0 1 $record_y0 $record_y1 {M4 M6}
 
-# wave output on the bottom edge
+# Keep the wave outputs on the bottom edge of the left arm, under the wave
+# former beside the record block. They leave it straight down, over the record
+# macros on M5 and M7.
 set names [ports wave_valid wave_first wave_last wave_beat* wave_lane_valid* wave_credit \
   wave_shader_id* wave_uniform* wave_attr* wave_args*]
-spread $names x 0 1 [expr {$core_x0 + 1.0}] [expr {$core_x1 - 1.0}] {M5 M7}
+spread $names x 0 1 [expr {$core_x0 + 1.0}] [expr {$notch_x - 1.0}] {M5 M7}
 
 # register port, test and BIST on the top edge of the left arm
 set names [ports reg_clk reg_rst_n reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata* \

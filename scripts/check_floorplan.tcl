@@ -225,7 +225,23 @@ if {[dict exists $columns MY] && [dict exists $columns R0]} {
   set ram_ok 0
   set channel 0
 }
-check record_block $ram_ok [format "2 x 2 on the left edge, MY column facing R0 across %.2f um" $channel]
+set ram_bottom [tcl::mathfunc::min {*}[concat 1e9 [lmap entry $rams {lindex $entry 2}]]]
+set ram_ok [expr {$ram_ok && abs($ram_bottom - $core_y0) < 0.01}]
+check record_block $ram_ok [format "2 x 2 in the lower left corner (bottom at %.2f um), MY column facing R0 across %.2f um" $ram_bottom $channel]
+
+# staging pin centres on M5 tracks and macro rows on M4 tracks
+set off_track {}
+foreach entry $regfiles {
+  lassign $entry name x0 y0 x1 y1 orient
+  set pin_x [expr {$orient eq "MY" ? $x1 - 0.012 : $x0 + 0.012}]
+  set x_error [expr {abs(($pin_x - 0.012) / 0.048 - round(($pin_x - 0.012) / 0.048))}]
+  set y_error [expr {abs($y0 / 0.048 - round($y0 / 0.048))}]
+  if {$x_error > 0.01 || $y_error > 0.01} {
+    lappend off_track $name
+  }
+}
+check staging_pin_tracks [expr {[llength $regfiles] && ![llength $off_track]}] \
+  "staging pin centres on M5 tracks and rows on M4 tracks; off: [lrange $off_track 0 2]"
 
 set edges {}
 foreach entry [concat $regfiles $rams] {
@@ -325,7 +341,7 @@ foreach bterm [$block getBTerms] {
   } elseif {[string match l1_* $name]} {
     set ok [expr {$edge eq "left" && [lindex $box 1] >= $ram_y0 && [lindex $box 3] <= $ram_y1}]
   } elseif {[string match wave_* $name]} {
-    set ok [expr {$edge eq "bottom"}]
+    set ok [expr {$edge eq "bottom" && [lindex $box 2] <= $notch_x}]
   } elseif {[regexp {^(reg_|scan_|test_mode|bist_)} $name]} {
     set ok [expr {$edge eq "top_left"}]
   }
@@ -333,7 +349,32 @@ foreach bterm [$block getBTerms] {
     lappend wrong "$name ($edge)"
   }
 }
-check pin_sides [expr {![llength $wrong]}] "$count ports on their edges; wrong: [lrange $wrong 0 3]"
+check pin_sides [expr {![llength $wrong]}] "$count ports on their edges, wave outputs left of the notch; wrong: [lrange $wrong 0 3]"
+
+# pin shapes at the layer's minimum width, centred on a track
+set pin_grid {M4 {0.012 0.048 0.024} M5 {0.012 0.048 0.024} M6 {0.016 0.064 0.032} M7 {0.016 0.064 0.032}}
+set bad_shapes {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  set box [pin_box [$bterm getName]]
+  if {![llength $box]} continue
+  lassign $box x0 y0 x1 y1 layer
+  if {![dict exists $pin_grid $layer]} continue
+  lassign [dict get $pin_grid $layer] offset pitch width
+  set direction [[[[ord::get_db] getTech] findLayer $layer] getDirection]
+  if {$direction eq "HORIZONTAL"} {
+    set across [expr {$y1 - $y0}]
+    set centre [expr {($y0 + $y1) / 2.0}]
+  } else {
+    set across [expr {$x1 - $x0}]
+    set centre [expr {($x0 + $x1) / 2.0}]
+  }
+  set steps [expr {($centre - $offset) / $pitch}]
+  if {abs($across - $width) > 0.0005 || abs($steps - round($steps)) > 0.01 || ($x1 - $x0) * ($y1 - $y0) < 0.002} {
+    lappend bad_shapes "[$bterm getName] ($layer)"
+  }
+}
+check pin_shapes [expr {![llength $bad_shapes]}] "pins at minimum width on a track, 0.002 um2 or more; off: [lrange $bad_shapes 0 3]"
 set pin_layers_ok 1
 dict for {layer number} $layers {
   if {$layer ni {M4 M5 M6 M7}} {
@@ -368,6 +409,43 @@ foreach name {VDD VSS} {
 }
 check routing_layers [expr {$top_signal eq "M7" && $above == 0 && [dict exists $supply_layers M8] && [dict exists $supply_layers M9]}] \
   "MAX_ROUTING_LAYER $top_signal, $above signal shapes above M7, supply straps on [lsort [dict keys $supply_layers]]"
+# M8 and M9 straps of the two rails at their spacing rule (40 nm under 0.5 um
+# wide, 0.5 um under 1 um, 1 um above)
+set close 0
+set strap_widths {}
+foreach layer {M8 M9} {
+  set straps {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+        set rect [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        if {$layer eq "M9"} {
+          set rect [list [lindex $rect 1] [lindex $rect 0] [lindex $rect 3] [lindex $rect 2]]
+        }
+        lappend straps [concat $rect $name]
+      }
+    }
+  }
+  set straps [lsort -real -index 1 $straps]
+  for {set i 0} {$i < [llength $straps]} {incr i} {
+    lassign [lindex $straps $i] ax0 ay0 ax1 ay1 anet
+    dict set strap_widths $layer [format %.3f [expr {$ay1 - $ay0}]] 1
+    for {set k [expr {$i + 1}]} {$k < [llength $straps]} {incr k} {
+      lassign [lindex $straps $k] bx0 by0 bx1 by1 bnet
+      if {$by0 - $ay1 > 1.0} break
+      if {$anet eq $bnet || $bx1 <= $ax0 || $bx0 >= $ax1} continue
+      set wide [expr {max($ay1 - $ay0, $by1 - $by0)}]
+      set rule [expr {$wide >= 0.99975 ? 1.0 : ($wide >= 0.49975 ? 0.5 : 0.04)}]
+      if {$by0 - $ay1 < $rule - 1e-6} {
+        incr close
+      }
+    }
+  }
+}
+check top_straps [expr {[dict size $strap_widths] == 2 && $close == 0}] \
+  "$close M8 and M9 straps of opposite rails closer than their rule; widths [dict map {layer sizes} $strap_widths {dict keys $sizes}]"
+
 check corners [expr {[dict get $settings CORNERS] eq "slow fast"}] "CORNERS [dict get $settings CORNERS]"
 
 # scan: every flop a scan flop, 17 chains from scan_in to scan_out
