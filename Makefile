@@ -1,0 +1,157 @@
+# Packer build
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+VARIANT    ?= base
+BUILD      := build/hwp/$(VARIANT)
+RTL_FILES  := $(shell python3 scripts/design_files.py rtl)
+BENCH_FILES := $(shell python3 scripts/design_files.py bench)
+VT_LIST    ?= LVT RVT
+SIGNOFF    ?= signoff
+
+include tools/tools.mk
+include tools/flow.mk
+
+.PHONY: all test ci lint bench synth early floorplan place cts grt route final check-floorplan picture ir ir-cts skew views signoff clean FORCE
+
+all: synth
+
+# Stamps follow the content of a stage's inputs, not their dates, so a fresh
+# checkout over an old build folder redoes only the stages whose inputs changed.
+stamp = @mkdir -p $(@D); cat $(filter-out FORCE,$^) | sha256sum > $@.new; cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+# tests that CI runs
+test: ci
+
+ci:
+	bash scripts/ci.sh
+
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME --top-module hwp \
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  tb/macros/fakeregfile_128x64.sv tb/macros/fakeram7_64x256.sv $(RTL_FILES)
+
+bench:
+	$(SIGNOFF) run signoff/hwp.toml --only lock,design,bench
+
+# synthesis
+$(BUILD)/synth/inputs.sha: $(RTL_FILES) constraints/hwp.sdc tools/synth.tcl FORCE
+	$(stamp)
+
+$(BUILD)/synth/hwp.v: $(BUILD)/synth/inputs.sha
+	mkdir -p $(@D)
+	$(call synth_run,$(@D),$(VT_LIST),$(RTL_FILES)) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	grep -E "^(cells|registers|area|worst slack)" $(@D)/synth.log
+
+synth: $(BUILD)/synth/hwp.v
+
+early: place
+	$(SIGNOFF) run signoff/hwp.toml --early $(RESULTS)/3_place.def
+
+# layout
+FLOW_THREADS ?= 8
+RESULTS := $(abspath build/flow/results/asap7/hwp/$(VARIANT))
+FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk OPENROAD_EXE=$(OPENROAD_EXE) \
+  NUM_CORES=$(FLOW_THREADS) FLOW_VARIANT=$(VARIANT) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+# A new netlist or SDC restarts the layout from the floorplan.
+$(RESULTS)/1_2_yosys.v: $(BUILD)/synth/hwp.v constraints/hwp.sdc
+	rm -rf $(foreach kind,results logs reports objects,build/flow/$(kind)/asap7/hwp/$(VARIANT))
+	mkdir -p $(RESULTS)
+	cp $(BUILD)/synth/hwp.v $@
+	cp constraints/hwp.sdc $(RESULTS)/1_2_yosys.sdc
+
+floorplan: $(RESULTS)/1_2_yosys.v
+	$(FLOW) floorplan
+
+place: $(RESULTS)/1_2_yosys.v
+	$(FLOW) place
+
+cts: $(RESULTS)/1_2_yosys.v
+	$(FLOW) cts
+
+grt: $(RESULTS)/1_2_yosys.v
+	$(FLOW) grt
+
+route: $(RESULTS)/1_2_yosys.v
+	$(FLOW) route
+
+final: $(RESULTS)/1_2_yosys.v
+	$(FLOW) finish
+
+ir: place
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/ir.tcl RUN_LOG_NAME_STEM=ir
+
+ir-cts: cts
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/ir_cts.tcl RUN_LOG_NAME_STEM=ir_cts
+
+# hand-off views: constraints of each mode, timing of each corner in a session
+# of its own, abstract, pin order, netlist and parasitics
+# (VIEWS_STAGE=4_cts gives early views on estimated parasitics, and no GDS)
+VIEWS_STAGE ?= 6_final
+VIEWS := $(abspath build/hwp/$(VARIANT)/views)
+VIEW_RUN = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl HWP_VIEWS_DIR=$(VIEWS) HWP_VIEWS_STAGE=$(VIEWS_STAGE)
+views:
+	@test -f $(RESULTS)/$(VIEWS_STAGE).odb || (echo "views: no layout $(VIEWS_STAGE) in $(RESULTS)"; exit 1)
+	mkdir -p $(VIEWS)
+	for mode in func shift bist; do \
+	  HWP_MODE=$$mode $(VIEW_RUN) HWP_VIEW=sdc RUN_LOG_NAME_STEM=views_sdc_$$mode || exit 1; \
+	done
+	for corner in slow fast; do \
+	  $(VIEW_RUN) HWP_VIEW=timing CORNERS=$$corner RUN_LOG_NAME_STEM=views_timing_$$corner || exit 1; \
+	done
+	$(VIEW_RUN) HWP_VIEW=abstract RUN_LOG_NAME_STEM=views_abstract
+	if [ $(VIEWS_STAGE) = 6_final ]; then \
+	  klayout -zz -rd source=$(RESULTS)/6_final.gds -rd target=$(VIEWS)/hwp.gds -r flow/gds_pins.py; \
+	fi
+	ls -l $(VIEWS)
+
+# clock skew check of a saved stage: 3_place, 4_cts, 5_route or 6_final
+STAGE ?= 4_cts
+skew:
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/skew.tcl RUN_LOG_NAME_STEM=skew_$(STAGE) HWP_SKEW_STAGE=$(STAGE)
+
+picture: place
+	$(FLOW) OPENROAD_EXE=$(PICTURE_EXE) QT_QPA_PLATFORM=offscreen run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture
+
+check-floorplan: place
+	HWP_CHECK_DEF=$(RESULTS)/3_place.def HWP_CHECK_CHAINS=$(RESULTS)/scan_chains.tsv openroad -exit scripts/check_floorplan.tcl
+
+# checks on the latest layout of the variant, or on CHECK_LAYOUT
+CHECKS       := build/checks/$(VARIANT)
+CHECK_LAYOUT ?= $(or $(firstword $(wildcard $(addprefix $(RESULTS)/,6_final.def 5_route.def 4_cts.def 3_place.def))),$(RESULTS)/3_place.def)
+CHECK_CHAINS ?= $(RESULTS)/scan_chains.tsv
+XCHECK_GATES ?= 0
+
+.PHONY: scan-shift xcheck vt-share power-ratio
+
+scan-shift:
+	python3 scripts/scan_shift.py $(CHECK_LAYOUT) $(CHECK_CHAINS) --work $(CHECKS)/scan_shift
+
+xcheck:
+	python3 scripts/xcheck.py --work $(CHECKS)/xcheck --simulator '$(call sim_run,{files},{top},)' \
+	  $(if $(filter 1,$(XCHECK_GATES)),--gate-simulator '$(call sim_gate_run,{files},{top},)' --netlist $(CHECK_LAYOUT))
+
+vt-share:
+	python3 scripts/vt_share.py $(CHECK_LAYOUT)
+
+power-ratio:
+	python3 scripts/power_ratio.py $(CHECK_LAYOUT) --work $(CHECKS)/power_ratio
+
+# equivalence with the RTL: the synthesized netlist, and the layout's netlist of
+# EQUIV_STAGE (3_place, or a later stage that wrote a DEF) with its scan chains
+EQUIV       := build/equiv/$(VARIANT)
+EQUIV_STAGE ?= 3_place
+.PHONY: equiv-synth equiv-layout
+
+equiv-synth: $(BUILD)/synth/hwp.v
+	$(call equiv_run,synth,$(BUILD)/synth,$<,$(EQUIV)/synth)
+
+equiv-layout: place
+	$(call equiv_run,layout,$(BUILD)/synth,$(RESULTS)/$(EQUIV_STAGE).def,$(EQUIV)/layout)
+
+clean:
+	rm -rf build/hwp build/flow
+
+FORCE:
