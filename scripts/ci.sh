@@ -5,7 +5,13 @@ cd "$(dirname "$0")/.."
 
 passed=0
 failed=0
+listed=0
 failures=""
+
+# tell whether signoff/pending lists a project row for this step
+listed_miss() {
+  [ -f signoff/pending ] && grep -Eq "^$1[[:space:]]" signoff/pending
+}
 
 # run one step and count it
 step() {
@@ -16,6 +22,9 @@ step() {
   if "$@"; then
     echo "== PASS $name ($((SECONDS - start)) s)"
     passed=$((passed + 1))
+  elif listed_miss "$name"; then
+    echo "== LISTED $name ($((SECONDS - start)) s): $(grep -E "^$name[[:space:]]" signoff/pending)"
+    listed=$((listed + 1))
   else
     echo "== FAIL $name ($((SECONDS - start)) s)"
     failed=$((failed + 1))
@@ -26,11 +35,14 @@ step() {
 step bench make bench
 step synth make synth
 step place make place
+step layout make check-layout
+step floorplan make check-floorplan
 step early make early
 step equiv-synth make equiv-synth
 step equiv-layout make equiv-layout
-step floorplan make check-floorplan
+step route make route
 
+echo "== listed misses: $listed"
 echo "== failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

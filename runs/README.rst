@@ -1,0 +1,331 @@
+===========
+Run records
+===========
+
+A run here is one pass of the packer through synthesis, the layout flow or a
+check, kept in its own build folder under its own name. Each run that decided
+something, or failed in a way worth keeping, has a short record in this
+folder, with lines from its reports and a table of what changed. All figures
+are at the slow corner unless a record says otherwise, and slack is in ps.
+WNS, TNS and hold are those of the last stage that reported them (placement,
+clock tree or global route), over all paths. The layout picture of a run, if
+it has one, lies beside its record.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 9 11 8 10 7 16 9
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow (tracks)
+     - DRC count
+     - Area or cells
+     - Record
+   * - synth_trial
+     - synthesis, four lanes
+     - -50 (estimate)
+     -
+     -
+     -
+     -
+     - 139,525 cells
+     - `lanes <lanes.rst>`__
+   * - synth_l4
+     - synthesis, four lanes
+     - -71 (estimate)
+     -
+     -
+     -
+     -
+     - 141,818 cells
+     - `lanes <lanes.rst>`__
+   * - synth_l3
+     - synthesis, three lanes
+     - -23 (estimate)
+     -
+     -
+     -
+     -
+     - 122,257 cells
+     - `lanes <lanes.rst>`__
+   * - synth_l2
+     - synthesis, two lanes
+     - -10 (estimate)
+     -
+     -
+     -
+     -
+     - 103,518 cells
+     - `lanes <lanes.rst>`__
+   * - stand-in
+     - placement and IR analysis
+     - -352.1
+     - -2,583,666
+     - +2.3
+     -
+     -
+     - stand-in netlist
+     - `trial <trial.rst>`__
+   * - trial
+     - placement and IR analysis
+     - -411.3
+     - -6,475,428
+     - -2.7
+     -
+     -
+     - 63.9%, 27,803 µm² of cells
+     - `trial <trial.rst>`__
+   * - base
+     - placement
+     - -195.2
+     - -10,569.5
+     - +2.0
+     -
+     -
+     - 61.6%, 103,518 cells
+     - `base <base.rst>`__
+   * - run1
+     - placement
+     - -82.6
+     - -8,778.7
+     - +4.0
+     -
+     -
+     - 103,424 cells
+     - `timing1 <timing1.rst>`__
+   * - run2
+     - placement
+     - -86.2
+     - -6,852.2
+     - +0.3
+     -
+     -
+     - 103,997 cells
+     - `timing1 <timing1.rst>`__
+   * - run3
+     - placement
+     - -100.0
+     - -10,831.5
+     - +0.6
+     -
+     -
+     - 104,317 cells
+     - `timing1 <timing1.rst>`__
+   * - run4 (timing2 r0)
+     - placement
+     - -122.8
+     - -12,945.2
+     - -1.3
+     -
+     -
+     - 103,224 cells
+     - `timing1 <timing1.rst>`__
+   * - timing2 r1
+     - placement
+     - -180.1
+     - -1,433.4
+     - -1.3
+     -
+     -
+     - 104,094 cells
+     - `timing2 <timing2.rst>`__
+   * - timing2 r2
+     - placement
+     - -88.1
+     - -2,265.7
+     - -0.3
+     -
+     -
+     - 104,786 cells
+     - `timing2 <timing2.rst>`__
+   * - timing2 r3
+     - placement
+     - -96.9
+     - -6,944.6
+     - +5.3
+     -
+     -
+     - 107,461 cells
+     - `timing2 <timing2.rst>`__
+   * - timing2 r4
+     - placement
+     - -38.6
+     - -663.0
+     - +2.0
+     -
+     -
+     - 108,814 cells
+     - `timing2 <timing2.rst>`__
+   * - timing2 r5
+     - placement
+     - -110.1
+     - -2,797.7
+     - +2.0
+     -
+     -
+     - 107,244 cells
+     - `timing2 <timing2.rst>`__
+   * - route r1
+     - clock tree, skew fails
+     - -66.5
+     - -6,764.6
+     - +3.0
+     -
+     -
+     - not kept
+     - `route <route.rst>`__
+   * - route r2
+     - clock tree
+     - -63.0
+     - -4,374.1
+     - +3.1
+     -
+     -
+     - 64.2%, 137,229 cells (summary)
+     - `route <route.rst>`__
+   * - route r3
+     - global route, fails
+     - -67.5
+     - -13,403.7
+     - +4.5
+     - 114,362
+     -
+     - 64.1%, 137,034 cells
+     - `route <route.rst>`__
+   * - route r4
+     - global route, fails
+     - -58.7
+     - -2,521.5
+     - +9.1
+     - 56,881
+     -
+     - not kept
+     - `route <route.rst>`__
+   * - route r5
+     - global route, fails
+     - -71.2
+     - -3,522.6
+     - +8.9
+     - 33,036
+     -
+     - 64.0%, 136,550 cells
+     - `route <route.rst>`__
+   * - route t1
+     - global route, fails
+     - -71.9
+     - -9,093.9
+     - +1.3
+     - 31,380
+     -
+     - 64.3%, 137,880 cells
+     - `route <route.rst>`__
+   * - route trunk
+     - clock tree, skew fails
+     - not kept
+     - not kept
+     - not kept
+     -
+     -
+     - not kept
+     - `route <route.rst>`__
+   * - route u42
+     - detailed route, fails
+     - -184.2
+     - -59,593.0
+     - +10.7
+     - passes
+     - 6,596
+     - 45.0%, 137,036 cells after the tree
+     - `route <route.rst>`__
+   * - early
+     - early sign-off, fails (sdc)
+     -
+     -
+     -
+     -
+     -
+     - 118,646 cells
+     - `early <early.rst>`__
+   * - equiv base
+     - equivalence, passes
+     -
+     -
+     -
+     -
+     -
+     - 28,844 scan flops
+     - `equivalence <equivalence.rst>`__
+   * - checks base
+     - scan shift, Vt share and reset checks (netlist reset check open)
+     -
+     -
+     -
+     -
+     -
+     - 118,646 cells
+     - `checks <checks.rst>`__
+   * - fp2 a
+     - global route, fails
+     - -43.6
+     - -2,030.0
+     - +4.8
+     - 12,605
+     -
+     - 64.4%, 137,443 cells
+     - `fp2 <fp2.rst>`__
+   * - fp2 e
+     - global route, fails
+     - -158.4
+     - -16,713.6
+     - +1.0
+     - 44,355
+     -
+     - 65.0%, 141,933 cells
+     - `fp2 <fp2.rst>`__
+   * - fp2 f
+     - global route, passes
+     - -319.9
+     - -61,377.2
+     - -21.4
+     - passes
+     -
+     - 66.5%, 151,240 cells
+     - `fp2 <fp2.rst>`__
+   * - fp2 g
+     - global route, fails
+     - -73.6
+     - -10,046.6
+     - +3.5
+     - 19,600
+     -
+     - 64.5%, 136,331 cells
+     - `fp2 <fp2.rst>`__
+   * - fp2_u42
+     - detailed route, fails
+     - -228.8
+     - -76,195.3
+     - +1.4
+     - passes
+     - 9,924
+     - 45.9%, 144,509 cells
+     - `fp2 <fp2.rst>`__
+
+Records
+=======
+
+* `First synthesis and the lane count <lanes.rst>`__
+* `Trial placement and the power grid <trial.rst>`__
+* `First two-lane placement <base.rst>`__
+* `Timing, first round <timing1.rst>`__
+* `Timing, second round <timing2.rst>`__
+* `Clock tree and routing <route.rst>`__
+* `Early sign-off <early.rst>`__
+* `Equivalence <equivalence.rst>`__
+* `Scan shift, Vt share and reset checks <checks.rst>`__
+* `Floorplan rework fp2 <fp2.rst>`__
