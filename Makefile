@@ -33,7 +33,7 @@ lint:
 	  tb/macros/fakeregfile_128x64.sv tb/macros/fakeram7_64x256.sv $(RTL_FILES)
 
 bench:
-	$(SIGNOFF) run signoff/hwp.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/hwp.toml --only lock,design,bench,mutants
 
 # synthesis
 $(BUILD)/synth/inputs.sha: $(RTL_FILES) constraints/hwp.sdc tools/synth.tcl FORCE
