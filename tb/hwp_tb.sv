@@ -1,11 +1,13 @@
 // Wave packer testbench
 
 module hwp_tb;
-  import hwp_pkg::*;
-  import hwp_ref::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import hwp_pkg::*;
+  import hwp_ref::hwp_ref_model;
+  import hwp_ref::line_t;
+  import hwp_ref::line_data_t;
 
   localparam int LANES = 2;
   localparam int BEATS = beats(LANES);
@@ -135,6 +137,7 @@ module hwp_tb;
   int        l1_delay_max;
   int        l1_beat;
   bit        l1_waiting;
+  bit        l1_taken;
   logic [ADDR_W-1:0] l1_waiting_addr;
 
   // launcher and wave monitor state
@@ -167,11 +170,21 @@ module hwp_tb;
   longint    wave_lane_total[$];
 
   // register host state
-  int  host_slow;
-  bit  host_busy;
-  bit  host_abort;
+  typedef struct {
+    bit          write;
+    logic [15:0] addr;
+    logic [31:0] data;
+    int          ticket;
+  } reg_request_t;
 
-  // ---------------------------------------------------------------------------
+  int           host_slow;
+  bit           host_busy;
+  bit           host_abort;
+  reg_request_t reg_requests[$];
+  logic [31:0]  reg_results[int];
+  int           reg_issued;
+  int           reg_completed;
+
   // hits
 
   typedef struct {
@@ -407,7 +420,7 @@ module hwp_tb;
       end
       2: begin
         // bins filling in step: each lane owns a line and all advance together
-        line = gen_line_base + 4 * step_group[lane] + lane;
+        line = gen_line_base + LANES * step_group[lane] + lane;
         index = line * gen_records;
         lane_queue[lane].push_back(make_hit(index, 0, 0));
         lane_count[lane]++;
@@ -454,7 +467,6 @@ module hwp_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
   // L1 model
 
 
@@ -476,6 +488,7 @@ module hwp_tb;
       l1_queue.delete();
       l1_beat = 0;
       l1_waiting = 0;
+      l1_taken = 0;
       l1_req_ready <= 1'b0;
       l1_rsp_valid <= 1'b0;
     end else begin
@@ -483,6 +496,9 @@ module hwp_tb;
       if (l1_waiting && !(l1_req_valid && l1_req_addr == l1_waiting_addr))
         fail($sformatf("L1 request %h withdrawn before it was taken", l1_waiting_addr));
       l1_waiting = 0;
+      if (l1_taken && l1_req_valid)
+        fail("l1_req_valid high in the cycle after a transfer");
+      l1_taken = l1_req_valid && l1_req_ready;
       if (l1_req_valid && l1_req_ready) begin
         entry.line = l1_req_addr[47:7];
         if (l1_req_addr[6:0] != 7'd0)
@@ -521,7 +537,6 @@ module hwp_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
   // launcher model and wave monitor
 
   // check one finished wave against the model
@@ -721,7 +736,6 @@ module hwp_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
   // register host
 
   always @(posedge reg_clk) begin
@@ -863,19 +877,48 @@ module hwp_tb;
     control_enable = 0;
   endfunction
 
+  // one process performs every access, so the handshake is built once
+  initial begin
+    reg_request_t request;
+    logic [31:0] data;
+    forever begin
+      while (reg_requests.size() == 0)
+        @(posedge reg_clk);
+      request = reg_requests.pop_front();
+      reg_access(request.write, request.addr, request.data, data);
+      reg_results[request.ticket] = data;
+      reg_completed = request.ticket;
+    end
+  end
+
+  task automatic reg_transfer(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                              output logic [31:0] rdata);
+    reg_request_t request;
+    reg_issued++;
+    request.write = write;
+    request.addr = addr;
+    request.data = wdata;
+    request.ticket = reg_issued;
+    reg_requests.push_back(request);
+    while (reg_completed < request.ticket)
+      @(posedge reg_clk);
+    rdata = reg_results[request.ticket];
+    reg_results.delete(request.ticket);
+  endtask
+
   task automatic reg_write_value(input logic [15:0] addr, input logic [31:0] data);
     logic [31:0] unused;
-    reg_access(1, addr, data, unused);
+    reg_transfer(1, addr, data, unused);
   endtask
 
   task automatic reg_read_value(input logic [15:0] addr, output logic [31:0] data);
-    reg_access(0, addr, 32'h0, data);
+    reg_transfer(0, addr, 32'h0, data);
   endtask
 
   // expected read value of a register, IDLE bit given by the caller
   function automatic logic [31:0] expected_read(input logic [15:0] addr, input bit idle);
     case (addr)
-      REG_BASE_LO: return {table_base[31:6], 6'd0};
+      REG_BASE_LO: return {staged_base_lo, 6'd0};
       REG_BASE_HI: return {16'd0, table_base[47:32]};
       REG_STRIDE: return {19'd0, table_stride};
       REG_TIMEOUT: return {16'd0, table_timeout};
@@ -915,7 +958,6 @@ module hwp_tb;
     reg_ack_seen <= reg_ack;
   end
 
-  // ---------------------------------------------------------------------------
   // sequences
 
   task automatic cycles(input int count);
@@ -1043,6 +1085,14 @@ module hwp_tb;
     gen_mode = mode;
   endtask
 
+  function automatic int queued_hits();
+    int count;
+    count = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      count += lane_queue[lane].size();
+    return count;
+  endfunction
+
   // stop generating; hits already presented still go in
   task automatic stop_traffic();
     int waited;
@@ -1051,8 +1101,7 @@ module hwp_tb;
       while (lane_queue[lane].size() > 1)
         void'(lane_queue[lane].pop_back());
     waited = 0;
-    while (waited < 4000 && (hit_valid != '0 || lane_queue[0].size() + lane_queue[1].size() +
-                                             lane_queue[2].size() + lane_queue[3].size() > 0)) begin
+    while (waited < 4000 && (hit_valid != '0 || queued_hits() > 0)) begin
       @(posedge clk);
       waited++;
     end
@@ -1064,8 +1113,7 @@ module hwp_tb;
   task automatic wait_sent(input int limit = 4000);
     int waited;
     waited = 0;
-    while (waited < limit && (hit_valid != '0 || lane_queue[0].size() + lane_queue[1].size() +
-                                               lane_queue[2].size() + lane_queue[3].size() > 0)) begin
+    while (waited < limit && (hit_valid != '0 || queued_hits() > 0)) begin
       @(posedge clk);
       waited++;
     end
@@ -1138,15 +1186,14 @@ module hwp_tb;
     return hwp_ref_model::line_of(hwp_ref_model::record_address(probe.attr, probe.terms, table_base, table_stride));
   endfunction
 
-  // ---------------------------------------------------------------------------
   // runs
 
   // a few hits on a few lines, closed by the default-sized timeout, then by a flush
   task automatic run_smoke();
     int line;
     watchdog_cycles = 20000;
-    full_reset();
     configure_launcher(4, 1, 4);
+    full_reset();
     configure_l1(100, 100, 8, 16);
     reg_check(REG_TIMEOUT);
     reg_check(REG_CONTROL);
@@ -1157,7 +1204,7 @@ module hwp_tb;
     $display("hwp_tb: smoke hits on six lines");
     for (int i = 0; i < 60; i++) begin
       line = $urandom_range(5);
-      send(line % 4, (1000 + line) * 2 + $urandom_range(1));
+      send(line % LANES, (1000 + line) * 2 + $urandom_range(1));
     end
     for (int i = 0; i < 40; i++)
       send(1, 1006 * 2);
@@ -1189,8 +1236,8 @@ module hwp_tb;
     longint start_accepted;
     real rate;
     watchdog_cycles = 40000;
-    full_reset();
     configure_launcher(4, 1, 3);
+    full_reset();
     configure_l1(100, 100, 20, 40);
     program_table(48'h0000_4000_0000, 64, 512);
 
@@ -1247,8 +1294,8 @@ module hwp_tb;
     int worst;
     int serial;
     watchdog_cycles = 20000;
-    full_reset();
     configure_launcher(4, 1, 2);
+    full_reset();
     configure_l1(100, 100, 10, 10);
     program_table(48'h0000_0800_0000, 128, 16'hffff);
     predict_on = 1;
@@ -1261,10 +1308,10 @@ module hwp_tb;
     cycles(60);
     close_resident(10, 0, 30, latency);
     worst = latency > worst ? latency : worst;
-    send(2, 11);
+    send(LANES - 1, 11);
     wait_sent();
     cycles(60);
-    close_resident(11, 2, 30, latency);
+    close_resident(11, LANES - 1, 30, latency);
     worst = latency > worst ? latency : worst;
 
     // a bin whose line is still filling closes two cycles ahead of a resident one
@@ -1274,12 +1321,12 @@ module hwp_tb;
     cycles(60);
     l1_line_delay[line_at(30)] = 600;
     for (int i = 0; i < 31; i++)
-      send(3, 30);
+      send(LANES - 1, 30);
     for (int i = 0; i < 30; i++)
       send(1, 20);
     wait_sent();
     cycles(30);
-    send(3, 30);
+    send(LANES - 1, 30);
     cycles(2);
     serial = next_serial;
     send(1, 20);
@@ -1303,8 +1350,8 @@ module hwp_tb;
     longint window;
     longint hits;
     watchdog_cycles = 30000;
-    full_reset();
     configure_launcher(16, 0, 1);
+    full_reset();
     configure_l1(100, 100, 6, 6);
     program_table(48'h0000_1000_0000, 64, 2);
 
@@ -1332,8 +1379,8 @@ module hwp_tb;
   task automatic run_resets();
     logic [31:0] data;
     watchdog_cycles = 30000;
-    full_reset();
     configure_launcher(1, 1, 4);
+    full_reset();
     configure_l1(100, 100, 8, 24);
     program_table(48'h0000_0100_0000, 64, 64);
     start_traffic(1, 12, 2, 0, 30, 60);
@@ -1417,8 +1464,8 @@ module hwp_tb;
     int unsigned index;
     line_t record_line;
     watchdog_cycles = 30000;
-    full_reset();
     configure_launcher(4, 1, 6);
+    full_reset();
     configure_l1(80, 80, 5, 30);
     program_table(48'h0000_0600_0000, 64, 1);
     valid_pct = 70;
@@ -1474,26 +1521,26 @@ module hwp_tb;
     int target[8];
     target = '{8, 15, 22, 21, 12, 19, 26, 25};
     for (int n = 0; n < 8; n++) begin
-      send(n % 4, (line_base + n) * 2);
+      send(n % LANES, (line_base + n) * 2);
       wait_sent();
       cycles(2);
     end
     for (int n = 0; n < 8; n++)
       for (int i = 1; i < target[n]; i++)
-        send(n % 4, (line_base + n) * 2);
+        send(n % LANES, (line_base + n) * 2);
     wait_sent();
     cycles(30);
     for (int round = 0; round < 3; round++)
       for (int n = 0; n < 8; n++)
-        send(n % 4, (line_base + n) * 2);
+        send(n % LANES, (line_base + n) * 2);
     wait_sent();
     cycles(40);
   endtask
 
   task automatic run_backpressure();
     watchdog_cycles = 40000;
-    full_reset();
     configure_launcher(1, 0, 6);
+    full_reset();
     configure_l1(50, 50, 5, 60);
     program_table(48'h0000_0a00_0000, 64, 24);
 
@@ -1527,10 +1574,10 @@ module hwp_tb;
     logic [15:0] mapped[9];
     logic [31:0] value;
     watchdog_cycles = 40000;
-    full_reset();
     configure_launcher(4, 1, 4);
-    unmapped = '{16'h0024, 16'h0028, 16'h003c, 16'h0040, 16'h0100, 16'h1000, 16'h8000, 16'h8004,
-                 16'hfffc, 16'h0120};
+    full_reset();
+    unmapped = '{16'h0024, 16'h0001, 16'h0016, 16'h0040, 16'h0100, 16'h1000, 16'h8000, 16'h8004,
+                 16'hfffc, 16'h0023};
     mapped = '{REG_BASE_LO, REG_BASE_HI, REG_STRIDE, REG_TIMEOUT, REG_FLUSH, REG_STATUS,
                REG_BIST_RESULT, REG_BIST_MASK, REG_CONTROL};
 
@@ -1614,7 +1661,7 @@ module hwp_tb;
     $display("hwp_tb: straddle flag");
     program_table(48'h0000_0000_0040, 96, 16);
     for (int i = 0; i < 8; i++)
-      send(i % 4, 3000 + i);
+      send(i % LANES, 3000 + i);
     drain();
     reg_check(REG_STATUS);
     reg_write_value(REG_STATUS, 32'h2);
@@ -1630,17 +1677,18 @@ module hwp_tb;
     $display("hwp_tb: staged table base");
     program_table(48'h0000_2222_2200, 64, 32);
     for (int i = 0; i < 16; i++)
-      send(i % 4, 8000 + i);
+      send(i % LANES, 8000 + i);
     drain();
     reg_write_value(REG_BASE_LO, 32'h3333_3300);
     for (int i = 0; i < 16; i++)
-      send(i % 4, 8100 + i);
+      send(i % LANES, 8100 + i);
     drain();
+    reg_check(REG_BASE_LO);
     reg_write_value(REG_BASE_HI, 32'h0000_0001);
     reg_check(REG_BASE_LO);
     reg_check(REG_BASE_HI);
     for (int i = 0; i < 16; i++)
-      send(i % 4, 8200 + i);
+      send(i % LANES, 8200 + i);
     drain();
   endtask
 
@@ -1690,15 +1738,15 @@ module hwp_tb;
       fail("bist_done still high after reset");
     program_table(48'h0000_0500_0000, 64, 32);
     for (int i = 0; i < 40; i++)
-      send(i % 4, 9000 + i);
+      send(i % LANES, 9000 + i);
     drain();
   endtask
 
   // all bins open and partly filled, then new lines
   task automatic run_eviction();
     watchdog_cycles = 20000;
-    full_reset();
     configure_launcher(4, 1, 3);
+    full_reset();
     configure_l1(100, 100, 8, 16);
     program_table(48'h0000_0700_0000, 128, 16'hffff);
     predict_on = 1;
@@ -1706,7 +1754,7 @@ module hwp_tb;
     $display("hwp_tb: 32 bins open with 10 hits each");
     for (int h = 0; h < 10; h++)
       for (int n = 0; n < 32; n++)
-        send(n % 4, 100 + n);
+        send(n % LANES, 100 + n);
     wait_sent();
     cycles(100);
     if (waves_seen != 0)
@@ -1715,7 +1763,7 @@ module hwp_tb;
     $display("hwp_tb: lines 33 to 36");
     for (int m = 0; m < 4; m++) begin
       predict_close(line_at(100 + m));
-      send(m % 4, 132 + m);
+      send(m % LANES, 132 + m);
       wait_sent();
       cycles(80);
       if (waves_seen != m + 1 || lanes_seen != 10 * (m + 1))
@@ -1744,7 +1792,7 @@ module hwp_tb;
     for (int i = 0; i < count; i++) begin
       index = first + $urandom_range(span - 1);
       line = line_at(index);
-      send(int'(line[1:0]), index);
+      send(int'(line % LANES), index);
     end
     wait_sent();
     cycles(40);
@@ -1753,8 +1801,8 @@ module hwp_tb;
 
   task automatic run_strides();
     watchdog_cycles = 30000;
-    full_reset();
     configure_launcher(4, 1, 3);
+    full_reset();
     predict_on = 1;
 
     $display("hwp_tb: stride 32, overlapping records");
@@ -1799,8 +1847,8 @@ module hwp_tb;
     int stride;
     watchdog_cycles = 40000;
     strides = '{32, 64, 128};
-    full_reset();
     configure_launcher(3, 0, 8);
+    full_reset();
     for (int phase = 0; phase < 4; phase++) begin
       stride = strides[$urandom_range(2)];
       configure_l1($urandom_range(100, 40), $urandom_range(100, 40), 2, $urandom_range(80, 4));
@@ -1817,7 +1865,6 @@ module hwp_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------
   // main
 
   initial begin
@@ -1861,6 +1908,8 @@ module hwp_tb;
     host_slow = 0;
     host_busy = 0;
     host_abort = 0;
+    reg_issued = 0;
+    reg_completed = 0;
     credit_hold = 0;
     credits_held = 0;
     since_reset = 0;
@@ -1873,6 +1922,7 @@ module hwp_tb;
     reg_ack_seen = 0;
     l1_beat = 0;
     l1_waiting = 0;
+    l1_taken = 0;
     last_transfer = 0;
     accepted_at_mark = 0;
     configure_l1(100, 100, 8, 24);
