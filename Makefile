@@ -154,6 +154,11 @@ equiv-synth: $(BUILD)/synth/hwp.v
 equiv-layout: place
 	$(call equiv_run,layout,$(BUILD)/synth,$(RESULTS)/$(EQUIV_STAGE).def,$(EQUIV)/layout)
 
+# whole sign-off from a clean checkout, then the project's own checks
+signoff: final
+	$(SIGNOFF) run signoff/hwp.toml
+	$(MAKE) check-floorplan skew scan-shift xcheck vt-share power-ratio
+
 clean:
 	rm -rf build/hwp build/flow
 

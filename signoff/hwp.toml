@@ -2,7 +2,9 @@ include = "signoff/hwp.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/hwp/synth/hwp.v"
+synth = "build/hwp/base/synth/hwp.v"
+def = "build/flow/results/asap7/hwp/base/6_final.def"
+gds = "build/flow/results/asap7/hwp/base/6_final.gds"
 
 # modes
 [[mode]]
