@@ -252,6 +252,15 @@ Runs
      -
      - 118,646 cells
      - `early <early.rst>`__
+   * - early, CI
+     - early sign-off on the CI placement, passes
+     -
+     -
+     -
+     -
+     -
+     - 121,462 cells
+     - `early <early.rst>`__
    * - equiv base
      - equivalence, passes
      -

@@ -28,15 +28,25 @@ Lines from the early run::
 Results
 =======
 
-=============  ====================================  ==========================
-Check          Before (early run)                    After the constraint change
-=============  ====================================  ==========================
-lock           pass                                  not rerun
-placement      pass (taps of 118,646 cells)          not rerun
-exceptions     pass (15 exceptions)                  not rerun
-constrained    pass (26 of 26 items)                 not rerun
-sdc            fail (31 of 33 items, shift mode)     not rerun
-=============  ====================================  ==========================
+The early run was repeated by the CI steps on a fresh clone, on the layout
+that they placed from the second timing round's RTL. Every check it makes then
+passed::
+
+   PASS  placement    2 of 2 items passed, 28 s
+   PASS  exceptions   3 of 3 items passed, 381 s
+   PASS  constrained  26 of 26 items passed, 383 s
+   PASS  sdc          33 of 33 items passed, 386 s
+   figures: timed_endpoints=1.9955e+05 exceptions=15 excepted_endpoints=522 max_delays_ns=0.709
+
+=============  ====================================  ==================================
+Check          Before (early run)                    After the constraint change (CI)
+=============  ====================================  ==================================
+lock           pass                                  not applicable in a plain clone
+placement      pass (taps of 118,646 cells)          pass (taps of 121,462 cells)
+exceptions     pass (15 exceptions)                  pass (15 exceptions)
+constrained    pass (26 of 26 items)                 pass (26 of 26 items)
+sdc            fail (31 of 33 items, shift mode)     pass (33 of 33 items)
+=============  ====================================  ==================================
 
 Notes
 =====
