@@ -62,14 +62,14 @@
     "plusargs": [
       "+test=smoke",
       "+test=sustained",
-      "+test=latency",
       "+test=virus",
       "+test=resets",
       "+test=flush_timeout",
       "+test=backpressure",
       "+test=registers",
       "+test=bist",
-      "+test=eviction",
+      "+test=bist +fault_macro=all",
+      "+test=eviction,latency",
       "+test=strides",
       "+test=random +seed=7"
     ]

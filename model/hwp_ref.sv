@@ -62,15 +62,16 @@ package hwp_ref;
       return x;
     endfunction
 
-    // shader class of granule g: 0 is the common class, so records of a line often share an identifier
+    // Pick one of three shader classes for granule g. Records of one group
+    // then often take their arguments from granules of different classes.
     static function automatic int granule_class(input line_t line, input int version, input int g);
       logic [63:0] h;
-      logic [2:0] pick;
+      logic [1:0] pick;
       h = mix({23'd0, line} ^ (64'(version) << 48) ^ 64'h5bd1e995);
-      pick = h[3*g +: 3];
-      if (pick < 3'd5)
+      pick = h[2*g +: 2];
+      if (pick == 2'd3)
         return 0;
-      return 1 + int'(pick[0]);
+      return int'(pick);
     endfunction
 
     // L1 memory content of a line at a version
@@ -81,7 +82,8 @@ package hwp_ref;
       logic [63:0] word;
       int c;
       seed = {23'd0, line} ^ (64'(version) << 44);
-      common_mask = mix(seed ^ 64'h1234_5678_9abc_def1);
+      // share about a quarter of the dwords between classes
+      common_mask = mix(seed ^ 64'h1234_5678_9abc_def1) & mix(seed ^ 64'h2468_ace0_1357_9bdf);
       for (int g = 0; g < GRANULES; g++) begin
         c = granule_class(line, version, g);
         for (int d = 0; d < DWORDS; d++) begin

@@ -321,6 +321,16 @@ module hwp_tb;
     lane_queue[lane].push_back(make_hit(index, 0, 0));
   endtask
 
+  // queue a hit whose attribute bits outside the index and serial fields are all value
+  task automatic send_filled(input int lane, input int unsigned index, input bit value);
+    hit_t hit;
+    hit = make_hit(index, 0, 0);
+    hit.attr[23:0] = {24{value}};
+    hit.attr[63:40] = {24{value}};
+    hit.attr[191:96] = {96{value}};
+    lane_queue[lane].push_back(hit);
+  endtask
+
   // position predictor for directed tests, one open bin per line
   typedef struct {
     bit   open;
@@ -332,6 +342,18 @@ module hwp_tb;
 
   pbin_t  pbins[line_t];
   bit     predict_on;
+
+  // lanes of the bin being sent, for the position check
+  typedef struct {
+    int    serial;
+    int    position;
+    line_t line;
+    int    granule;
+  } bin_lane_t;
+
+  bin_lane_t bin_lanes[$];
+  bit        bin_started;
+  longint    bins_checked;
 
   function automatic int line_version(input line_t line);
     if (l1_version.exists(line))
@@ -539,6 +561,54 @@ module hwp_tb;
 
   // launcher model and wave monitor
 
+  // The first record of a bin fills positions upward from 0 and the other
+  // records fill them downward from 31, so each set is one contiguous run.
+  function automatic void check_bin_positions();
+    int first_granule;
+    int up;
+    int down;
+    line_t line;
+    bit taken[32];
+    foreach (taken[p])
+      taken[p] = 1'b0;
+    if (bin_lanes.size() == 0)
+      return;
+    first_granule = -1;
+    foreach (bin_lanes[i])
+      if (bin_lanes[i].position == 0) begin
+        first_granule = bin_lanes[i].granule;
+        line = bin_lanes[i].line;
+      end
+    if (first_granule < 0) begin
+      bin_lanes.delete();
+      return;
+    end
+    up = 0;
+    down = 0;
+    foreach (bin_lanes[i])
+      if (bin_lanes[i].granule == first_granule)
+        up++;
+      else
+        down++;
+    foreach (bin_lanes[i]) begin
+      if (bin_lanes[i].line != line)
+        fail($sformatf("bin of line %h also holds serial %0d of line %h",
+                       line, bin_lanes[i].serial, bin_lanes[i].line));
+      if (taken[bin_lanes[i].position])
+        fail($sformatf("bin of line %h has position %0d twice", line, bin_lanes[i].position));
+      taken[bin_lanes[i].position] = 1'b1;
+      if (bin_lanes[i].granule == first_granule && bin_lanes[i].position >= up)
+        fail($sformatf("serial %0d of the first record (granule %0d) at position %0d, bin has %0d up and %0d down",
+                       bin_lanes[i].serial, first_granule, bin_lanes[i].position, up, down));
+      if (bin_lanes[i].granule != first_granule && bin_lanes[i].position < 32 - down)
+        fail($sformatf("serial %0d of granule %0d at position %0d, first granule %0d, bin has %0d up and %0d down",
+                       bin_lanes[i].serial, bin_lanes[i].granule, bin_lanes[i].position,
+                       first_granule, up, down));
+    end
+    bins_checked++;
+    bin_lanes.delete();
+  endfunction
+
   // check one finished wave against the model
   task automatic check_wave();
     line_t line;
@@ -612,6 +682,23 @@ module hwp_tb;
                        wave_uniform, flags, line, records));
     end
 
+    // collect the lanes of the bin; the wave holding position 0 starts a bin
+    foreach (wave_lanes[i])
+      if (wave_lanes[i].position == 0) begin
+        check_bin_positions();
+        bin_started = 1;
+      end
+    if (!bin_started)
+      fail("wave sent before the first wave of its bin");
+    foreach (wave_lanes[i]) begin
+      bin_lane_t bin_lane;
+      bin_lane.serial = wave_lanes[i].serial;
+      bin_lane.position = wave_lanes[i].position;
+      bin_lane.line = outstanding[wave_lanes[i].serial].line;
+      bin_lane.granule = outstanding[wave_lanes[i].serial].granule;
+      bin_lanes.push_back(bin_lane);
+    end
+
     // retire the hits
     foreach (wave_lanes[i]) begin
       if (record_first_beat)
@@ -637,6 +724,8 @@ module hwp_tb;
       since_reset = 0;
       in_wave = 0;
       wave_lanes.delete();
+      bin_lanes.delete();
+      bin_started = 0;
     end else begin
       if (since_reset < 1000)
         since_reset++;
@@ -1093,13 +1182,14 @@ module hwp_tb;
     return count;
   endfunction
 
-  // stop generating; hits already presented still go in
+  // stop generating; hits already presented and directed hits still go in
   task automatic stop_traffic();
     int waited;
+    if (gen_mode != 0)
+      for (int lane = 0; lane < LANES; lane++)
+        while (lane_queue[lane].size() > 1)
+          void'(lane_queue[lane].pop_back());
     gen_mode = 0;
-    for (int lane = 0; lane < LANES; lane++)
-      while (lane_queue[lane].size() > 1)
-        void'(lane_queue[lane].pop_back());
     waited = 0;
     while (waited < 4000 && (hit_valid != '0 || queued_hits() > 0)) begin
       @(posedge clk);
@@ -1160,6 +1250,7 @@ module hwp_tb;
     end while (!status[0] && tries < 5);
     if (!status[0])
       fail("STATUS.IDLE low after drain");
+    check_bin_positions();
     if (l1_queue.size() > 0)
       fail("L1 responses left over after drain");
     if (in_wave)
@@ -1191,7 +1282,7 @@ module hwp_tb;
   // a few hits on a few lines, closed by the default-sized timeout, then by a flush
   task automatic run_smoke();
     int line;
-    watchdog_cycles = 20000;
+    watchdog_cycles = cycle + 20000;
     configure_launcher(4, 1, 4);
     full_reset();
     configure_l1(100, 100, 8, 16);
@@ -1235,7 +1326,7 @@ module hwp_tb;
     longint start_cycle;
     longint start_accepted;
     real rate;
-    watchdog_cycles = 40000;
+    watchdog_cycles = cycle + 40000;
     configure_launcher(4, 1, 3);
     full_reset();
     configure_l1(100, 100, 20, 40);
@@ -1293,7 +1384,7 @@ module hwp_tb;
     int latency;
     int worst;
     int serial;
-    watchdog_cycles = 20000;
+    watchdog_cycles = cycle + 20000;
     configure_launcher(4, 1, 2);
     full_reset();
     configure_l1(100, 100, 10, 10);
@@ -1349,7 +1440,7 @@ module hwp_tb;
     longint start_cycle;
     longint window;
     longint hits;
-    watchdog_cycles = 30000;
+    watchdog_cycles = cycle + 30000;
     configure_launcher(16, 0, 1);
     full_reset();
     configure_l1(100, 100, 6, 6);
@@ -1378,7 +1469,7 @@ module hwp_tb;
   // core reset and register reset, each alone in mid-traffic
   task automatic run_resets();
     logic [31:0] data;
-    watchdog_cycles = 30000;
+    watchdog_cycles = cycle + 30000;
     configure_launcher(1, 1, 4);
     full_reset();
     configure_l1(100, 100, 8, 24);
@@ -1457,13 +1548,95 @@ module hwp_tb;
     reg_check(REG_STRIDE);
     cycles(200);
     drain();
+    test_mode_resets();
+  endtask
+
+  // In test mode each reset pin acts on its domain directly, so the ports go
+  // quiet while the pin is low and work again from the edge after it rises.
+  task automatic test_mode_resets();
+    int waited;
+    $display("hwp_tb: resets in test mode");
+    full_reset();
+    assert_core_reset();
+    assert_reg_reset();
+    test_mode = 1'b1;
+    repeat (3) @(posedge reg_clk);
+    release_core_reset();
+    release_reg_reset();
+    @(posedge reg_clk);
+    program_table(48'h0000_0400_0000, 64, 16);
+
+    // register reset with reg_ack high
+    host_busy = 1;
+    @(posedge reg_clk);
+    reg_req <= 1'b1;
+    reg_write <= 1'b0;
+    reg_addr <= REG_TIMEOUT;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (!reg_ack && waited < 400);
+    if (!reg_ack)
+      fail("no reg_ack in test mode");
+    host_abort = 1;
+    assert_reg_reset();
+    reg_req = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      @(posedge reg_clk);
+      #0.1;
+      if (reg_ack !== 1'b0)
+        fail($sformatf("reg_ack %b in test mode %0d reg_clk edges into a register reset", reg_ack, i + 1));
+    end
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    host_abort = 0;
+    host_busy = 0;
+    reg_check(REG_TIMEOUT);
+    reg_check(REG_CONTROL);
+
+    // core reset: hit_ready low at the first edge, registers back to reset values
+    start_traffic(1, 8, 2, 30000, 4, 20);
+    cycles(100);
+    gen_mode = 0;
+    withdraw_hits();
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(posedge clk);
+    #0.01;
+    if (hit_ready !== '0 || l1_req_valid !== 1'b0 || wave_valid !== 1'b0)
+      fail("functional port active at the first edge of a core reset in test mode");
+    drop_bench_state();
+    shadow_reset();
+    cycles(3);
+    release_core_reset();
+    reg_check(REG_STATUS);
+    reg_check(REG_TIMEOUT);
+    program_table(48'h0000_0480_0000, 64, 16);
+    for (int i = 0; i < 24; i++)
+      send(i % LANES, 2000 + i);
+    drain();
+
+    // back to functional mode under reset
+    assert_core_reset();
+    assert_reg_reset();
+    repeat (2) @(posedge reg_clk);
+    test_mode = 1'b0;
+    repeat (2) @(posedge reg_clk);
+    release_core_reset();
+    release_reg_reset();
+    repeat (2) @(posedge reg_clk);
+    program_table(48'h0000_0500_0000, 64, 16);
+    for (int i = 0; i < 24; i++)
+      send(i % LANES, 2100 + i);
+    drain();
   endtask
 
   // shortest timeout, flushes in flight, and a rewritten record
   task automatic run_flush_timeout();
     int unsigned index;
     line_t record_line;
-    watchdog_cycles = 30000;
+    watchdog_cycles = cycle + 30000;
     configure_launcher(4, 1, 6);
     full_reset();
     configure_l1(80, 80, 5, 30);
@@ -1482,6 +1655,52 @@ module hwp_tb;
       reg_write_value(REG_FLUSH, 1);
     end
     drain();
+
+    // Bins of one to four hits on many lines close by timeout or flush while
+    // their last hits are still on the way to the staging ports.
+    $display("hwp_tb: short bins on many lines");
+    configure_l1(100, 100, 2, 12);
+    valid_pct = 100;
+    for (int round = 0; round < 6; round++) begin
+      reg_write_value(REG_TIMEOUT, $urandom_range(12, 1));
+      start_traffic(1, 40, 4, 40000 + 2000 * round, 1, 4);
+      for (int i = 0; i < 4; i++) begin
+        cycles($urandom_range(120, 20));
+        reg_write_value(REG_FLUSH, 1);
+      end
+      drain();
+    end
+
+    // A bin filled by position 1 while lane 0 opens the next bin, whose
+    // position 0 shares the port, so position 1 waits a cycle at the port
+    // and is written to the macros in the cycle that the first beat is read.
+    $display("hwp_tb: last write of a full bin in the cycle of its first row read");
+    reg_write_value(REG_TIMEOUT, 16'hffff);
+    configure_l1(100, 100, 2, 8);
+    for (int round = 0; round < 16; round++) begin
+      int bin;
+      int unsigned line_base;
+      bin = (round + 7) % 8;
+      line_base = 50000 + 100 * round;
+      for (int k = 0; k < bin; k++) begin
+        send(0, 2 * (line_base + 40 + k));
+        wait_sent();
+        cycles(2);
+      end
+      send_filled(0, 2 * line_base, round[3]);
+      wait_sent();
+      cycles(4);
+      for (int i = 0; i < 30; i++)
+        send_filled(i % LANES, 2 * line_base + 1, round[3]);
+      wait_sent();
+      cycles(30);
+      send_filled(0, 2 * (line_base + 1), round[3]);
+      send_filled(1, 2 * line_base, round[3]);
+      wait_sent();
+      cycles(30);
+      drain();
+    end
+    configure_l1(80, 80, 5, 30);
 
     // rewrite a record while its closed bin waits for a credit, then flush
     $display("hwp_tb: record rewritten and flushed with a closed bin pending");
@@ -1538,7 +1757,7 @@ module hwp_tb;
   endtask
 
   task automatic run_backpressure();
-    watchdog_cycles = 40000;
+    watchdog_cycles = cycle + 40000;
     configure_launcher(1, 0, 6);
     full_reset();
     configure_l1(50, 50, 5, 60);
@@ -1573,7 +1792,7 @@ module hwp_tb;
     logic [15:0] unmapped[10];
     logic [15:0] mapped[9];
     logic [31:0] value;
-    watchdog_cycles = 40000;
+    watchdog_cycles = cycle + 40000;
     configure_launcher(4, 1, 4);
     full_reset();
     unmapped = '{16'h0024, 16'h0001, 16'h0016, 16'h0040, 16'h0100, 16'h1000, 16'h8000, 16'h8004,
@@ -1692,10 +1911,14 @@ module hwp_tb;
     drain();
   endtask
 
-  // memory BIST out of reset
+  // memory BIST out of reset; +fault_macro gives the macro models a stuck bit
   task automatic run_bist();
     int waited;
-    watchdog_cycles = 20000;
+    string fault_macro;
+    bit faulted;
+    logic [31:0] mask;
+    watchdog_cycles = cycle + 20000;
+    faulted = $value$plusargs("fault_macro=%s", fault_macro);
     drop_bench_state();
     assert_core_reset();
     assert_reg_reset();
@@ -1715,15 +1938,41 @@ module hwp_tb;
     if (!bist_done)
       fail("bist_done never rose");
     $display("hwp_tb: BIST done after about %0d cycles", waited);
-    if (bist_fail)
-      fail("bist_fail set");
-    reg_expect(REG_BIST_RESULT, 32'h1);
-    reg_expect(REG_BIST_MASK, 0);
+    if (bist_fail !== faulted)
+      fail($sformatf("bist_fail %b with faults %s", bist_fail, faulted ? fault_macro : "none"));
+    reg_expect(REG_BIST_RESULT, {30'd0, faulted, 1'b1});
+    if (!faulted) begin
+      reg_expect(REG_BIST_MASK, 0);
+    end else if (fault_macro == "all") begin
+      reg_expect(REG_BIST_MASK, 32'h0fff_ffff);
+    end else begin
+      reg_read_value(REG_BIST_MASK, mask);
+      $display("hwp_tb: BIST_FAIL_MASK %h", mask);
+      if (mask[27:0] == '0 || mask[31:28] != '0)
+        fail($sformatf("BIST_FAIL_MASK %h with a fault in %s", mask, fault_macro));
+    end
     cycles(50);
     if (!bist_done)
       fail("bist_done fell before reset");
+    if (bist_fail !== faulted)
+      fail("bist_fail changed after bist_done");
     if (accepted != 0)
       fail("hit taken during BIST");
+
+    // faulty macros end the run here
+    if (faulted) begin
+      withdraw_hits();
+      drop_bench_state();
+      assert_core_reset();
+      cycles(4);
+      bist_en = 1'b0;
+      cycles(4);
+      release_core_reset();
+      cycles(4);
+      if (bist_done || bist_fail)
+        fail("bist_done or bist_fail still high after reset");
+      return;
+    end
 
     // leave BIST under reset, then a short functional check
     withdraw_hits();
@@ -1744,7 +1993,7 @@ module hwp_tb;
 
   // all bins open and partly filled, then new lines
   task automatic run_eviction();
-    watchdog_cycles = 20000;
+    watchdog_cycles = cycle + 20000;
     configure_launcher(4, 1, 3);
     full_reset();
     configure_l1(100, 100, 8, 16);
@@ -1783,6 +2032,88 @@ module hwp_tb;
     drain();
     check_predicted_waves("eviction");
     $display("hwp_tb: eviction %0d waves, %0d lanes", waves_seen, lanes_seen);
+    predict_on = 0;
+    line_slots();
+  endtask
+
+  // Fill all 64 line slots without a flush, then open many short bins on
+  // each resident line, twice in a row on the same line and round the slots.
+  task automatic line_slots();
+    $display("hwp_tb: every line slot reopened without a flush");
+    watchdog_cycles = cycle + 20000;
+    full_reset();
+    program_table(48'h0000_0d00_0000, 128, 4);
+    for (int k = 0; k < 64; k++) begin
+      send(k % LANES, 200 + k);
+      wait_sent();
+      cycles(2);
+    end
+    wait_out(2000);
+    for (int k = 0; k < 64; k++) begin
+      send(k % LANES, 200 + k);
+      wait_sent();
+      cycles(8);
+      send((k + 1) % LANES, 200 + k);
+      wait_sent();
+      cycles(8);
+    end
+    for (int round = 0; round < 34; round++)
+      for (int k = 0; k < 64; k++)
+        send(k % LANES, 200 + k);
+    wait_sent(20000);
+    drain();
+    slot_release();
+  endtask
+
+  // Release one slot while its neighbours hold open bins, then fetch two new
+  // lines. A release that frees the wrong slot shows as a line overwritten
+  // under an open bin. The slots are assumed to fill lowest first, which
+  // only aims the test; the checks do not depend on it.
+  task automatic slot_release();
+    int unsigned slot_index[64];
+    int unsigned next_index;
+    $display("hwp_tb: slot released under open bins on its neighbours");
+    watchdog_cycles = cycle + 40000;
+    full_reset();
+    configure_l1(100, 100, 4, 8);
+    program_table(48'h0000_0e00_0000, 128, 16'hffff);
+    next_index = 300;
+    for (int slot = 0; slot < 64; slot++) begin
+      slot_index[slot] = next_index;
+      send(slot % LANES, next_index);
+      next_index++;
+    end
+    wait_sent();
+    cycles(40);
+    reg_write_value(REG_TIMEOUT, 1);
+    wait_out(2000);
+    reg_write_value(REG_TIMEOUT, 16'hffff);
+
+    for (int released = 0; released < 30; released++) begin
+      for (int slot = 0; slot < 30; slot++) begin
+        send(slot % LANES, slot_index[slot]);
+        wait_sent();
+      end
+      cycles(20);
+      for (int i = 0; i < 31; i++)
+        send(0, slot_index[released]);
+      wait_sent();
+      cycles(60);
+      slot_index[released] = next_index;
+      slot_index[30] = next_index + 1;
+      for (int i = 0; i < 2; i++) begin
+        send(0, next_index);
+        next_index++;
+        wait_sent();
+        cycles(4);
+      end
+      cycles(40);
+      reg_write_value(REG_TIMEOUT, 1);
+      wait_out(2000);
+      reg_write_value(REG_TIMEOUT, 16'hffff);
+    end
+    drain();
+    configure_l1(100, 100, 8, 16);
   endtask
 
   // hits on a range of record indices, each line on one lane
@@ -1800,7 +2131,7 @@ module hwp_tb;
   endtask
 
   task automatic run_strides();
-    watchdog_cycles = 30000;
+    watchdog_cycles = cycle + 30000;
     configure_launcher(4, 1, 3);
     full_reset();
     predict_on = 1;
@@ -1839,18 +2170,110 @@ module hwp_tb;
     stride_hits(17000000, 8, 30);
     reg_check(REG_STATUS);
     check_predicted_waves("strides");
+
+    predict_on = 0;
+    uniform_lines();
+    both_directions();
+  endtask
+
+  // Pick stride-32 lines whose groups differ in every dword, led by every
+  // record, and send each line's records with a different one first.
+  task automatic uniform_lines();
+    bit covered[4][DWORDS];
+    int chosen;
+    int left;
+    int order[4];
+    logic [3:0] records;
+    logic [15:0] groups;
+    logic [3:0] group;
+    logic [DWORDS-1:0] flags;
+    line_data_t data;
+    bit useful;
+    int unsigned first_index;
+    line_t line;
+    $display("hwp_tb: stride 32, groups with differing arguments");
+    program_table(48'h0000_0b00_0000, 32, 16'hffff);
+    foreach (covered[h, d])
+      covered[h][d] = 1'b0;
+    left = 4 * DWORDS;
+    chosen = 0;
+    for (int k = 0; k < 600 && (left > 0 || chosen < 24); k++) begin
+      first_index = 4 * (7000 + k);
+      line = line_at(first_index);
+      records = (k % 3 == 0) ? 4'hf : 4'($urandom_range(15));
+      if ($countones(records) < 2)
+        records = 4'hf;
+      data = hwp_ref_model::line_content(line, line_version(line));
+      groups = hwp_ref_model::group_records(data, records);
+      useful = 0;
+      for (int n = 0; n < 4; n++) begin
+        group = groups[4*n +: 4];
+        if ($countones(group) < 2)
+          continue;
+        flags = hwp_ref_model::uniform_flags(data, group);
+        for (int h = 0; h < 4; h++)
+          for (int d = 0; d < DWORDS; d++)
+            if (group[h] && !flags[d] && !covered[h][d]) begin
+              covered[h][d] = 1'b1;
+              left--;
+              useful = 1;
+            end
+      end
+      if (!useful && left > 0)
+        continue;
+
+      // rotate the record that opens the bin
+      chosen++;
+      for (int n = 0; n < 4; n++)
+        order[n] = (n + chosen) % 4;
+      for (int n = 0; n < 4; n++)
+        if (records[order[n]])
+          for (int i = 0; i < 1 + n % 2; i++)
+            send(int'(line % LANES), first_index + order[n]);
+    end
+    wait_sent();
+    cycles(40);
+    drain();
+    $display("hwp_tb: %0d lines sent, %0d record and dword pairs never differ", chosen, left);
+  endtask
+
+  // Open all 32 bins with one record and add the other record's hits on
+  // both lanes, so every bin sees hits in both directions from both lanes.
+  task automatic both_directions();
+    int unsigned index;
+    for (int phase = 0; phase < 4; phase++) begin
+      $display("hwp_tb: stride 64, all bins in both directions, phase %0d", phase);
+      program_table(48'h0000_0c00_0000 + 48'(phase % 2) * 48'h20, 64, 16'hffff);
+      for (int n = 0; n < 32; n++) begin
+        index = 2 * (8000 + 40 * phase + n) + phase / 2;
+        send(n % LANES, index);
+        wait_sent();
+        cycles(1);
+      end
+      cycles(20);
+      for (int n = 0; n < 32; n++) begin
+        index = 2 * (8000 + 40 * phase + n) + 1 - phase / 2;
+        for (int lane = 0; lane < LANES; lane++)
+          send(lane, index);
+        send((n + 1) % LANES, index - 1 + 2 * (phase / 2));
+        wait_sent();
+        cycles(1);
+      end
+      cycles(20);
+      drain();
+    end
   endtask
 
   // random mix with a fixed seed
   task automatic run_random();
-    int strides[3];
+    int strides[6];
     int stride;
-    watchdog_cycles = 40000;
-    strides = '{32, 64, 128};
+    watchdog_cycles = cycle + 60000;
+    strides = '{32, 64, 32, 128, 32, 64};
     configure_launcher(3, 0, 8);
     full_reset();
-    for (int phase = 0; phase < 4; phase++) begin
-      stride = strides[$urandom_range(2)];
+    for (int phase = 0; phase < 6; phase++) begin
+      stride = strides[phase];
       configure_l1($urandom_range(100, 40), $urandom_range(100, 40), 2, $urandom_range(80, 4));
       program_table({16'h0000, 9'($urandom), 23'd0}, stride, $urandom_range(100, 1));
       valid_pct = $urandom_range(100, 50);
@@ -1867,7 +2290,24 @@ module hwp_tb;
 
   // main
 
+  // settings that a run may change, restored before the next run of a list
+  task automatic run_defaults();
+    valid_pct = 100;
+    expect_ready_low = 0;
+    gen_mode = 0;
+    predict_on = 0;
+    record_first_beat = 0;
+    host_slow = 0;
+    credit_hold = 0;
+    configure_l1(100, 100, 8, 24);
+    configure_launcher(4, 1, 4);
+    clear_counters();
+  endtask
+
   initial begin
+    string run_list;
+    string runs[$];
+    int start;
     errors = 0;
     seed = 1;
     watchdog_cycles = 60000;
@@ -1918,6 +2358,8 @@ module hwp_tb;
     last_wave_line = '0;
     last_wave_granule = 0;
     rst_seen = 0;
+    bin_started = 0;
+    bins_checked = 0;
     reg_req_seen = 0;
     reg_ack_seen = 0;
     l1_beat = 0;
@@ -1930,23 +2372,41 @@ module hwp_tb;
     clear_counters();
     shadow_reset();
 
-    $display("hwp_tb: run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
-    case (test_name)
-      "smoke": run_smoke();
-      "sustained": run_sustained();
-      "latency": run_latency();
-      "virus": run_virus();
-      "resets": run_resets();
-      "flush_timeout": run_flush_timeout();
-      "backpressure": run_backpressure();
-      "registers": run_registers();
-      "bist": run_bist();
-      "eviction": run_eviction();
-      "strides": run_strides();
-      "random": run_random();
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
+    // split a comma-separated list of runs
+    run_list = test_name;
+    start = 0;
+    for (int i = 0; i <= run_list.len(); i++) begin
+      if (i == run_list.len() || run_list[i] == ",") begin
+        runs.push_back(run_list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
 
+    foreach (runs[k]) begin
+      test_name = runs[k];
+      if (k > 0)
+        run_defaults();
+      $display("hwp_tb: run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+      case (test_name)
+        "smoke": run_smoke();
+        "sustained": run_sustained();
+        "latency": run_latency();
+        "virus": run_virus();
+        "resets": run_resets();
+        "flush_timeout": run_flush_timeout();
+        "backpressure": run_backpressure();
+        "registers": run_registers();
+        "bist": run_bist();
+        "eviction": run_eviction();
+        "strides": run_strides();
+        "random": run_random();
+        default: fail($sformatf("unknown run %s", test_name));
+      endcase
+    end
+    test_name = run_list;
+
+    check_bin_positions();
+    $display("hwp_tb: %0d bins checked for positions", bins_checked);
     if (outstanding.size() > 0)
       fail($sformatf("%0d hits still outstanding at the end", outstanding.size()));
     if (errors == 0) begin

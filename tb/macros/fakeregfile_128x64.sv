@@ -22,15 +22,17 @@ module fakeregfile_128x64 (
     end
   end
 
-  // take a stuck bit from the command line when it names this instance
-  // (+fault_macro=<path> +fault_addr=<word> +fault_bit=<bit> +fault_value=<0|1>)
+  // take a stuck bit from the command line when it names this instance or all
+  // (+fault_macro=<path>|all +fault_addr=<word> +fault_bit=<bit> +fault_value=<0|1>)
   string fault_macro;
   int    fault_addr = -1;
   int    fault_bit = 0;
   int    fault_value = 0;
 
   initial begin
-    if ($value$plusargs("fault_macro=%s", fault_macro) && fault_macro == $sformatf("%m")) begin
+    if ($value$plusargs("fault_macro=%s", fault_macro) &&
+        (fault_macro == "all" || fault_macro == $sformatf("%m"))) begin
+      fault_addr = 0;
       void'($value$plusargs("fault_addr=%d", fault_addr));
       void'($value$plusargs("fault_bit=%d", fault_bit));
       void'($value$plusargs("fault_value=%d", fault_value));
