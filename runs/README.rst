@@ -335,6 +335,7 @@ Records
 * `Timing, second round <timing2.rst>`__
 * `Clock tree and routing <route.rst>`__
 * `Early sign-off <early.rst>`__
+* `Mutants of the testbench <mutants.rst>`__
 * `Equivalence <equivalence.rst>`__
 * `Scan shift, Vt share and reset checks <checks.rst>`__
 * `Floorplan rework fp2 <fp2.rst>`__
