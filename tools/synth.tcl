@@ -37,6 +37,8 @@ set parameters {}
 if {[info exists ::env(SYNTH_LANES)]} {
   set parameters [list -G LANES=$::env(SYNTH_LANES)]
 }
+# keep each staging port whole, so that placement can hold it by its macros
+set_keep_hierarchy -in_place hwp_staging_port
 read_slang -top hwp {*}$parameters {*}$rtl_files
 link_design hwp
 read_sdc -read_dir /opt/signoff constraints/hwp.sdc
