@@ -56,7 +56,13 @@ export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+# Staging ports are held by their macros through global placement. The port
+# density is the share of a region that the port's cells fill.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HWP_FLOW_DIR)/place_regions.tcl
+export HWP_PORT_DENSITY    ?= 0.50
+export HWP_PORT_GAP        ?= 6.0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HWP_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(HWP_FLOW_DIR)/place_release.tcl
 export POST_DETAIL_PLACE_TCL = $(HWP_FLOW_DIR)/place_report.tcl
 
 # clock tree

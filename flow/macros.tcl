@@ -74,12 +74,14 @@ if {$middle < 20.0} {
   error [format "macros: the bottom arm leaves only %.2f um between the staging rows" $middle]
 }
 
-# Put every row on the M4 tracks and every pin centre on an M5 track, so that
-# all staging pins see the same grid. The pins sit 24 nm from the macro's own
-# M4 supply stripes, and wires that overshoot a pin break their spacing; this
-# phase does not prevent that yet. An R0 origin lies on the 48 nm grid, an MY
-# origin 16 nm past it, and the channel is 24 nm past a multiple of 48 nm.
-# Snapping costs each pair up to one grid step.
+# Put every row on the M4 tracks and every pin centre half-way between two M5
+# tracks. The pins sit 24 nm from the macro's own M4 supply stripes, and with
+# the pin centres on M5 tracks the router's wires at nearly every pin broke
+# their spacing to them; half-way between the tracks the pins route clean. An
+# R0 origin then lies 24 nm past the 48 nm grid, an MY origin 40 nm past it,
+# and the channel is 24 nm past a multiple of 48 nm. Snapping costs each pair
+# up to one grid step.
+set pin_phase 0.024
 set min_channel 14.0
 set room [expr {$core_x1 - $record_x1}]
 set channel [expr {($room - $lower_pairs * $track) / $lower_pairs - 2 * $regfile_w}]
@@ -91,8 +93,8 @@ set pitch [expr {2 * $regfile_w + $channel}]
 
 # place a row of pairs leftwards from the right end of its last macro
 proc place_row {names y count right_end x_min} {
-  global regfile_w track channel
-  set right [grid_floor [expr {$right_end - $regfile_w}] $track 0.0]
+  global regfile_w track channel pin_phase
+  set right [grid_floor [expr {$right_end - $regfile_w}] $track $pin_phase]
   for {set pair 0} {$pair < $count} {incr pair} {
     set left [expr {$right - $channel - $regfile_w}]
     if {$left < $x_min - 1e-6} {
@@ -100,7 +102,7 @@ proc place_row {names y count right_end x_min} {
     }
     put_macro [lindex $names [expr {2 * $pair}]] $left $y MY
     put_macro [lindex $names [expr {2 * $pair + 1}]] $right $y R0
-    set right [grid_floor [expr {$left - $regfile_w}] $track 0.0]
+    set right [grid_floor [expr {$left - $regfile_w}] $track $pin_phase]
   }
   return $left
 }

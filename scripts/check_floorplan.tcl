@@ -229,19 +229,54 @@ set ram_bottom [tcl::mathfunc::min {*}[concat 1e9 [lmap entry $rams {lindex $ent
 set ram_ok [expr {$ram_ok && abs($ram_bottom - $core_y0) < 0.01}]
 check record_block $ram_ok [format "2 x 2 in the lower left corner (bottom at %.2f um), MY column facing R0 across %.2f um" $ram_bottom $channel]
 
-# staging pin centres on M5 tracks and macro rows on M4 tracks
+# staging pin centres half-way between M5 tracks and macro rows on M4 tracks
 set off_track {}
 foreach entry $regfiles {
   lassign $entry name x0 y0 x1 y1 orient
   set pin_x [expr {$orient eq "MY" ? $x1 - 0.012 : $x0 + 0.012}]
-  set x_error [expr {abs(($pin_x - 0.012) / 0.048 - round(($pin_x - 0.012) / 0.048))}]
+  set x_error [expr {abs(($pin_x - 0.036) / 0.048 - round(($pin_x - 0.036) / 0.048))}]
   set y_error [expr {abs($y0 / 0.048 - round($y0 / 0.048))}]
   if {$x_error > 0.01 || $y_error > 0.01} {
     lappend off_track $name
   }
 }
 check staging_pin_tracks [expr {[llength $regfiles] && ![llength $off_track]}] \
-  "staging pin centres on M5 tracks and rows on M4 tracks; off: [lrange $off_track 0 2]"
+  "staging pin centres between M5 tracks and rows on M4 tracks; off: [lrange $off_track 0 2]"
+
+# staging ports: queue and read registers by their own macros
+set port_x {}
+foreach entry $regfiles {
+  lassign $entry name x0 y0 x1
+  if {[regexp {g_port\\?\[(\d+)\\?\]} $name -> port]} {
+    dict lappend port_x $port [expr {($x0 + $x1) / 2.0}]
+  }
+}
+set register_x {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_staging\.g_port\\?\[(\d+)\\?\]\.u_port[./](g_wait|head_attr|last_attr)} [$inst getName] -> port]} {
+    lassign [$inst getLocation] x y
+    dict lappend register_x $port [um $x]
+  }
+}
+set scattered {}
+set spread_max 0.0
+dict for {port xs} $register_x {
+  set mean [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set sum 0.0
+  foreach x $xs {
+    set sum [expr {$sum + ($x - $mean) ** 2}]
+  }
+  set spread [expr {sqrt($sum / [llength $xs])}]
+  set macros [dict get $port_x $port]
+  set offset [expr {abs($mean - [tcl::mathop::+ {*}$macros] / [llength $macros])}]
+  set spread_max [expr {max($spread_max, $spread)}]
+  if {$spread > 25.0 || $offset > 10.0} {
+    lappend scattered [format "%s (%.0f um off, sd %.0f um)" $port $offset $spread]
+  }
+}
+check staging_ports [expr {[dict size $register_x] == 8 && ![llength $scattered]}] \
+  [format "%d ports with queue and read registers within 10 um of their macros in x, sd at most %.1f um (25); off: %s" \
+    [dict size $register_x] $spread_max [lrange $scattered 0 2]]
 
 set edges {}
 foreach entry [concat $regfiles $rams] {
