@@ -557,46 +557,56 @@ edge or at least 14 µm from it, and two macros either abut or leave at least
 pin edge keeps room for a few hold buffers.
 
 Staging macros are placed in facing pairs, an MY macro and an R0 macro with a
-channel of at least 14.0 µm between their pin edges. The pair of slice s of
-bank k holds port k (MY) and port k + 4 (R0). The channel holds that slice of
-both ports' queues and read forwarding.
+channel of at least 14.0 µm between their pin edges. The three macros of a
+port stand in neighbouring slots, and the channels they face hold that
+port's queue and read forwarding.
 
 Arrangement of the arms
 -----------------------
 
-The arrangement below is the plan for the arms. It is to be confirmed by the
-first routed layout. The first global route of the placed design overflowed
-in the thin bottom arm, where about 2,500 nets cross a cut for which the
-router counted about 1,900 tracks, and the floorplan is being reworked for
-routability. The outline and utilization above stay as derived.
-
-The bottom arm holds two staging rows, each flush with an edge, because it is
-too thin for two 33.6 µm rows with 14 µm margins on both sides.
+The arrangement keeps the widest traffic inside the left arm. The record
+line (1,024 bits) and the wave outputs (1,170 pins) are the two largest
+buses, so the record block, the wave former and the wave pins sit together in
+the lower left. Only the staging buffer's write and read buses cross into the
+bottom arm. A first arrangement with both staging rows in the bottom arm and
+the wave former between them overflowed at global route, because about 2,500
+nets crossed the arm where the router counted about 1,900 tracks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 24 76
 
-   * - Part, top to bottom
+   * - Part
      - Content
-   * - upper row
-     - staging pairs flush with the notch edge and the right edge
-   * - hit landing
-     - input register of lane 1, under its pins, left of the upper row
-   * - channel
-     - wave former and write crossbar bus, the full width of the arm
-   * - lower row
-     - the other staging pairs, flush with the bottom and left edges
-   * - corner pocket
-     - wave output and port registers, right of the lower row
+   * - lower-left corner
+     - the record block, 2 x 2 SRAMs flush with the left and bottom edges,
+       with a 25 µm pin channel, and the L1 pins beside it on the left edge
+   * - beside the record block
+     - the wave former, with the wave pins under it on the left arm's bottom
+       edge
+   * - bottom-edge row
+     - eight staging pairs from the record block to the right edge
+   * - notch-edge row
+     - four staging pairs flush with the notch's horizontal edge, right of the
+       lane 1 pins, offset half a pair from the lower row, so that at most one
+       row blocks M1 to M4 at any point along the arm
+   * - channel between the rows
+     - the write crossbar and the staging read mux
+   * - inner corner of the left arm
+     - the binner and both lanes' address units and FIFOs, by the hit pins
+   * - top of the left arm
+     - registers, bridge, BIST controller and reset synchronizers, by their
+       pins
 
-The left arm holds, from top to bottom, the registers, bridge, BIST
-controller and reset synchronizers by their pins, then the record block and,
-beside it at the inner corner, the binner and both lanes' address units and
-FIFOs. The record block is flush with the left edge. It has an MY column and
-an R0 column of SRAMs facing a 25 µm pin channel, which holds the response
-buffer, the fill and read muxes and the request queue. The BIST stage of each
-macro group sits in that group's channel.
+Each staging port's three macros stand next to each other, and their pin
+centres lie half-way between M5 tracks, which the router reaches cleanly on
+M4. Synthesis keeps the hierarchy of each staging port, and the first global
+placement holds each port's queue and read registers in a region over the
+channels its macros face. The regions are released before repair and the
+clock tree. The BIST stage of each macro group sits in that group's channel.
+
+This arrangement still overflows at global route by 764 tracks, in a column
+where the middle channel meets the upper staging row (run fp3 j).
 
 Pins
 ----

@@ -324,6 +324,24 @@ Runs
      - 9,924
      - 45.9%, 144,509 cells
      - `fp2 <fp2.rst>`__
+   * - fp3 hierarchy
+     - global route, overflows
+     - -48.7
+     - -1,145
+     -
+     - 831
+     -
+     - 112,126 cells after synthesis
+     - `fp3 <fp3.rst>`__
+   * - fp3 j
+     - global route, overflows
+     - -88.7
+     - -12,148
+     - +1.0
+     - 764
+     -
+     - 64.5%, 149,264 cells
+     - `fp3 <fp3.rst>`__
 
 Records
 =======
@@ -339,3 +357,4 @@ Records
 * `Equivalence <equivalence.rst>`__
 * `Scan shift, Vt share and reset checks <checks.rst>`__
 * `Floorplan rework fp2 <fp2.rst>`__
+* `Staging ports held by their macros <fp3.rst>`__
