@@ -129,7 +129,7 @@ module hwp_former
   logic [1:0]             next_index;
   logic [3:0]             next_member;
   logic [BEATS-1:0]       next_beats;
-  logic                   issue;
+  logic                   beat_go;
 
   // credits
   logic                   credit_arrived;
@@ -403,7 +403,7 @@ module hwp_former
   assign beat = beat_index(beat_onehot);
   assign beat_rest = wave_rest & ~beat_onehot;
   assign wave_done = !(|beat_rest);
-  assign issue = send_valid && wave_active && (wave_credited || credit_held);
+  assign beat_go = send_valid && wave_active && (wave_credited || credit_held);
 
   // order records by their first position
   // Record a comes first when one of its positions has no position of b
@@ -466,10 +466,10 @@ module hwp_former
 
   // Every launched wave enters the send stage, which keeps the group
   // decisions out of the launch. A first wave of one beat leaves the stage
-  // with no beat. The next wave is loaded without an issue once the order is
+  // with no beat. The next wave is loaded without a beat going out once the order is
   // known, one cycle before its first beat, or else the bin is released.
-  assign advance = send_valid && order_ready && (|send_remaining) && (!wave_active || (issue && wave_done));
-  assign finish = send_valid && !(|send_remaining) && (!wave_active || (issue && wave_done));
+  assign advance = send_valid && order_ready && (|send_remaining) && (!wave_active || (beat_go && wave_done));
+  assign finish = send_valid && !(|send_remaining) && (!wave_active || (beat_go && wave_done));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -494,7 +494,7 @@ module hwp_former
       wave_rest <= next_beats;
       wave_started <= 1'b0;
       wave_credited <= 1'b0;
-    end else if (issue) begin
+    end else if (beat_go) begin
       wave_rest <= beat_rest;
       wave_started <= 1'b1;
       wave_credited <= 1'b1;
@@ -520,7 +520,7 @@ module hwp_former
   end
 
   // row reads
-  assign row_rd_valid = issue || launch_wave;
+  assign row_rd_valid = beat_go || launch_wave;
   assign row_rd_bin = send_valid ? send_bin : group_bin;
   assign row_rd_beat = send_valid ? beat : group_first_beat;
 
@@ -535,7 +535,7 @@ module hwp_former
     end
   end
 
-  assign credit_take = launch_wave || (issue && !wave_credited);
+  assign credit_take = launch_wave || (beat_go && !wave_credited);
 
   assign credit_next = credit_count + 8'(credit_arrived) - 8'(credit_take);
 
@@ -558,14 +558,14 @@ module hwp_former
       beat_valid <= !group_empty;
       beat_release <= group_empty;
     end else begin
-      beat_valid <= issue;
+      beat_valid <= beat_go;
       beat_release <= finish;
     end
   end
 
   hwp_clock_gate u_beat_gate (
     .clk      (clk),
-    .enable   (launch || issue),
+    .enable   (launch || beat_go),
     .scan_en  (scan_en),
     .force_on (rst),
     .gclk     (beat_clk)
@@ -717,7 +717,7 @@ module hwp_former
       assert (!launch_wave || $onehot(first_record));
       assert (!launch_wave || (first_more == (first_rest != '0)));
       assert (!advance || $onehot(next_record));
-      assert (!(beat_valid && !beat_last) || (issue && wave_started));
+      assert (!(beat_valid && !beat_last) || (beat_go && wave_started));
     end
   end
 
