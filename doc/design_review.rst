@@ -320,9 +320,10 @@ Synthesis and layout
        bottom arm. About 2,500 nets cross it where the router counted about
        1,900 tracks. This is a fault of the floorplan, not of the RTL.
      - Serious
-     - Open. The floorplan is being reworked for routability. The outline
-       and utilization stay, and the arrangement of the arms is to be
-       confirmed by the first routed layout.
+     - Partly fixed. The record block, wave former and wave pins moved
+       together to the lower left, the staging rows were staggered, and each
+       staging port is held by its macros (runs fp2 and fp3). Overflow at the
+       60% start fell from 41,086 to 764 tracks. The rest is open.
      - The global route and the first routed layout.
    * - I2
      - Following R10, the first synthesis counted four lanes far above the
