@@ -13,7 +13,7 @@ SIGNOFF    ?= signoff
 include tools/tools.mk
 include tools/flow.mk
 
-.PHONY: all test ci lint bench synth early floorplan place cts grt route final check-layout check-floorplan picture ir ir-cts skew views signoff clean FORCE
+.PHONY: all test ci lint bench synth early floorplan place cts grt route final check-route check-layout check-floorplan picture ir ir-cts skew views signoff clean FORCE
 
 all: synth
 
@@ -114,6 +114,9 @@ skew:
 
 picture: place
 	$(FLOW) OPENROAD_EXE=$(PICTURE_EXE) QT_QPA_PLATFORM=offscreen run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture
+
+check-route: route
+	python3 scripts/check_route.py build/flow/reports/asap7/hwp/$(VARIANT)
 
 check-layout: place
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_layout.tcl RUN_LOG_NAME_STEM=check_layout

@@ -41,6 +41,7 @@ step early make early
 step equiv-synth make equiv-synth
 step equiv-layout make equiv-layout
 step route make route
+step route-check make check-route
 
 echo "== listed misses: $listed"
 echo "== failed steps:${failures:- none}"
