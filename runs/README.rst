@@ -342,6 +342,15 @@ Runs
      -
      - 64.5%, 149,264 cells
      - `fp3 <fp3.rst>`__
+   * - ci
+     - detailed route, 770 violations
+     - -64.3
+     - -10,643
+     - +8.7
+     - 786
+     - 770
+     - 65.8%, 156,954 cells
+     - `ci <ci.rst>`__
 
 Records
 =======
@@ -358,3 +367,4 @@ Records
 * `Scan shift, Vt share and reset checks <checks.rst>`__
 * `Floorplan rework fp2 <fp2.rst>`__
 * `Staging ports held by their macros <fp3.rst>`__
+* `CI flow on a fresh clone <ci.rst>`__

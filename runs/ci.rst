@@ -1,0 +1,46 @@
+======================================
+CI flow on a fresh clone (first route)
+======================================
+
+The CI steps ran on a fresh clone of the repository with an empty home
+folder, from synthesis of the current RTL (port hierarchy kept) through the
+port-region floorplan, the clock tree, global routing and detailed routing.
+Every step passed: the bench with mutants, synthesis, placement, the layout
+and floorplan checks (5 of 5 and 25 of 25), the early sign-off run, and both
+equivalence checks.
+
+This was the first run in which detailed routing ran to its end. Global
+routing left 786 tracks of overflow and the router carried on. After five
+rounds 770 violations were left, mostly spacing and end-of-line rules on M4
+and shorts on M4 and M6, in the column where the middle channel meets the
+upper staging row. The flow's route step only warns when routing does not
+close, so the step returned success. A check of the router's count and the
+slack after global routing now fails CI on any violation or negative slack
+unless the pending list names it.
+
+Lines from the run::
+
+   [INFO GRT-9038] Overflow: 786 tracks on 761 gcell edges, 1 edges short of tracks.
+   Violations left: 160 Metal Spacing on M4, 136 Lef58SpacingEndOfLine on M4, 105 Short on M4,
+     82 Short on M6, 69 Lef58EolKeepOut on M4, 38 Lef58EolKeepOut on M6, 34 Lef58EolKeepOut on M5,
+     25 Cut Spacing on V4.
+   stage 5_1_grt
+   cells 156954 (35933 buffers), cell area 22666 um2, utilization 65.8 %
+   worst slack max -64.32
+   worst slack min 8.69
+
+Results
+=======
+
+=========================  ==============  ==============
+Figure                     fp3 run j       CI run
+=========================  ==============  ==============
+global-route overflow      764             786
+router violations          not routed      770
+setup WNS (ps)             -88.7 (tree)    -64.3 (global route)
+hold WNS (ps)              +1.0 (tree)     +8.7 (global route)
+cells                      149,264 (tree)  156,954 (global route)
+=========================  ==============  ==============
+
+Not checked in this run: the final report, parasitics and the GDS, since
+extraction refuses a layout with shorts, and the whole sign-off run.
