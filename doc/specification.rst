@@ -231,8 +231,9 @@ waiting register for each lane. A write in the write stage goes to the head
 when nothing waits at its port, and otherwise to the waiting register of its
 lane. The oldest waiting entry moves to the head each cycle. A macro write
 therefore always comes from flops. The 2-bit granule of each position is kept
-in a flop array split by port (128 entries of 2 bits beside each port),
-written from the head register together with the macros.
+in a flop array of 32 bins by 32 positions beside the former, written straight
+from the write stage. Being flops, it needs no queue, and the former reads a
+bin's granules without a trip to the staging rows.
 
 Queue size and stop level
 -------------------------
@@ -274,9 +275,17 @@ which matters when a released bin is reused before its old writes have
 drained. A closing bin therefore never waits for its own writes.
 
 The granule read takes the 32 positions of one bin in the cycle of the read,
-selected by the one-hot ``gran_rd_select``. It forwards the head and the
-waiting entries of each port and the writes in the write stage in the same
-way.
+selected by the one-hot ``gran_rd_select``. The array already holds every
+write that has left the write stage, so only the writes in the write stage in
+the cycle of the read are forwarded.
+
+Read words reach the former along two chains of ports, one for each staging
+row. Each port ORs its read word into the lanes that its registered lane
+select names and passes the result to the next port towards the left arm, so
+each row sends one word per lane to the former rather than one word per port.
+The bottom-edge row chains ports 2 to 6 and the notch-edge row ports 0, 7
+and 1, each from the right end of the arm, which is the order in which the
+floorplan places them.
 
 Record buffer
 =============
@@ -385,8 +394,8 @@ The first beat leaves in C6, which is the limit of 6 cycles, with no cycle of
 margin. A hit that fills a bin and was transferred in cycle T is therefore
 on the wave port in cycle T + 14 when nothing stalls. The granule read in C2
 and the row read in C3 must see the adds of C0. These sit in the write stage
-in C1 and at their port's head or waiting register after that, and the read
-forwarding above covers them.
+in C1. After that the granules are in the array, and the attributes at their
+port's head or waiting register, and the read forwarding above covers them.
 
 Registers and bridge
 ====================
@@ -583,7 +592,9 @@ nets crossed the arm where the router counted about 1,900 tracks.
        with a 25 µm pin channel, and the L1 pins beside it on the left edge
    * - beside the record block
      - the wave former, with the wave pins under it on the left arm's bottom
-       edge
+       edge between the record block and the notch, where the output
+       registers can stand above the lower staging row and reach their pins
+       over it on M5 and M7
    * - bottom-edge row
      - eight staging pairs from the record block to the right edge
    * - notch-edge row
@@ -591,7 +602,7 @@ nets crossed the arm where the router counted about 1,900 tracks.
        lane 1 pins, offset half a pair from the lower row, so that at most one
        row blocks M1 to M4 at any point along the arm
    * - channel between the rows
-     - the write crossbar and the staging read mux
+     - the write crossbar and the two read chains
    * - inner corner of the left arm
      - the binner and both lanes' address units and FIFOs, by the hit pins
    * - top of the left arm
@@ -617,7 +628,7 @@ Interface                         Edge
 hit lane 0, clk, rst_n            notch vertical edge, from the inner corner upward
 hit lane 1                        notch horizontal edge, next to the inner corner
 L1 link                           left edge, level with the record block
-wave output and credit            bottom edge
+wave output and credit            bottom edge, from the record block to the notch
 register port, scan, BIST         top edge of the left arm
 ================================  ===============================================
 

@@ -31,6 +31,9 @@ module hwp_regfile_128x64 (
   assign macro_ren   = bist_en ? bist_rd_en   : rd_en;
   assign macro_raddr = bist_en ? bist_rd_addr : rd_addr;
 
+  // Every write covers the whole word. The mask follows the write enable, so
+  // that its 64 pins hang on one driven net rather than on a tie cell each.
+
   fakeregfile_128x64 u_macro (
     .rclk      (clk),
     .wclk      (clk),
@@ -39,7 +42,7 @@ module hwp_regfile_128x64 (
     .raddr_in  (macro_raddr),
     .waddr_in  (macro_waddr),
     .wdata_in  (macro_wdata),
-    .wmask_in  ({64{1'b1}}),
+    .wmask_in  ({64{macro_wen}}),
     .rdata_out (rd_data)
   );
 

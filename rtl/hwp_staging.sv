@@ -36,7 +36,6 @@ module hwp_staging
 );
 
   localparam int PORT_W = $clog2(STAGE_PORTS);
-  localparam int BIN_ROWS = WAVE_LANES / STAGE_PORTS;
   localparam int ROW_SELECT_W = ROW_W - BIN_W;
   localparam int READ_POS_W = POS_W + 1;
   localparam int QUEUE_COUNT_W = $clog2(2 * LANES + 1);
@@ -45,6 +44,23 @@ module hwp_staging
   // write stage, so at most one waits when up to LANES more arrive. The queue
   // then never holds more than the head and one entry per lane.
   localparam int STOP_LEVEL = 2;
+
+  // Read words join the lanes along two chains of ports, one for each staging
+  // row, so that each row sends one word per lane towards the former rather
+  // than one word per port. The order follows the floorplan: ports 2 to 6 on
+  // the bottom edge and ports 0, 7 and 1 on the notch edge, each from the
+  // right end of the arm towards the left arm.
+  localparam int ROW_PORTS = 5;
+  localparam int CHAIN_ORDER [STAGE_PORTS] = '{2, 3, 4, 5, 6, 0, 7, 1};
+
+  function automatic int chain_position(int port);
+    for (int position = 0; position < STAGE_PORTS; position++) begin
+      if (CHAIN_ORDER[position] == port) begin
+        return position;
+      end
+    end
+    return 0;
+  endfunction
 
   logic [LANES-1:0]                        write_valid;
   logic [PORT_W-1:0]                       write_port [LANES];
@@ -64,10 +80,10 @@ module hwp_staging
   logic [ROW_W-1:0]                        read_row [STAGE_PORTS];
   logic [STAGE_PORTS-1:0][LANES-1:0]       read_hit_arrival;
   logic [LANES-1:0]                        read_bin_hit;
+  logic [LANES*ATTR_W-1:0]                 chain [STAGE_PORTS];
   logic [STAGE_PORTS-1:0]                  lane_port [LANES];
-  logic [ATTR_W-1:0]                       port_attr [STAGE_PORTS];
 
-  logic [BIN_ROWS*GRANULE_W-1:0]           granule_rows [STAGE_PORTS];
+  logic [GRANULE_W-1:0]                    granule_store [NUM_BINS][WAVE_LANES];
 
   function automatic logic [QUEUE_COUNT_W-1:0] count_ones(input logic [LANES-1:0] bits);
     count_ones = '0;
@@ -164,6 +180,21 @@ module hwp_staging
 
   // ports
   for (genvar port = 0; port < STAGE_PORTS; port++) begin : g_port
+    localparam int POSITION = chain_position(port);
+
+    logic [LANES-1:0]       read_lanes;
+    logic [LANES*ATTR_W-1:0] chain_in;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign read_lanes[lane] = lane_port[lane][port];
+    end
+
+    if (POSITION == 0 || POSITION == ROW_PORTS) begin : g_first
+      assign chain_in = '0;
+    end else begin : g_next
+      assign chain_in = chain[POSITION-1];
+    end
+
     hwp_staging_port #(
       .LANES (LANES)
     ) u_port (
@@ -172,17 +203,15 @@ module hwp_staging
       .scan_en          (scan_en),
       .arrive           (arrive[port]),
       .arrive_row       (write_row),
-      .arrive_granule   (add_granule),
       .arrive_attr      (add_attr),
       .waiting          (waiting[port]),
       .writing          (writing[port]),
       .read_valid       (read_valid[port]),
       .read_row         (read_row[port]),
       .read_hit_arrival (read_hit_arrival[port]),
-      .read_attr        (port_attr[port]),
-      .granule_bin      (gran_rd_bin),
-      .granule_select   (gran_rd_select),
-      .granule_rows     (granule_rows[port]),
+      .read_lanes       (read_lanes),
+      .chain_in         (chain_in),
+      .chain_out        (chain[POSITION]),
       .bist_en          (bist_en),
       .bist_cmd_valid   (bist_cmd_valid),
       .bist_cmd_write   (bist_cmd_write),
@@ -192,12 +221,18 @@ module hwp_staging
     );
   end
 
-  // turn port data into lanes
-  always_comb begin
+  // join the two rows
+  assign row_rd_attr = chain[ROW_PORTS-1] | chain[STAGE_PORTS-1];
+
+  // store the granule of every position as it leaves the write stage
+  // The granules sit in flops beside the former rather than in the ports,
+  // so they need no write queue, and a bin's granules are read without a
+  // trip to the staging rows.
+  always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      row_rd_attr[lane*ATTR_W +: ATTR_W] = '0;
-      for (int port = 0; port < STAGE_PORTS; port++) begin
-        row_rd_attr[lane*ATTR_W +: ATTR_W] |= {ATTR_W{lane_port[lane][port]}} & port_attr[port];
+      if (write_valid[lane]) begin
+        granule_store[add_bin[lane*BIN_W +: BIN_W]][add_pos[lane*POS_W +: POS_W]]
+          <= add_granule[lane*GRANULE_W +: GRANULE_W];
       end
     end
   end
@@ -205,11 +240,11 @@ module hwp_staging
   // gather granules by position, write stage forwarded
   always_comb begin
     for (int position = 0; position < WAVE_LANES; position++) begin
-      logic [PORT_W-1:0] port;
-
-      port = PORT_W'(position) + PORT_W'(gran_rd_bin);
-      gran_rd_data[position*GRANULE_W +: GRANULE_W] =
-        granule_rows[port][(position / STAGE_PORTS)*GRANULE_W +: GRANULE_W];
+      gran_rd_data[position*GRANULE_W +: GRANULE_W] = '0;
+      for (int bin = 0; bin < NUM_BINS; bin++) begin
+        gran_rd_data[position*GRANULE_W +: GRANULE_W] |=
+          {GRANULE_W{gran_rd_select[bin]}} & granule_store[bin][position];
+      end
       for (int lane = 0; lane < LANES; lane++) begin
         if (write_valid[lane]
             && add_bin[lane*BIN_W +: BIN_W] == gran_rd_bin

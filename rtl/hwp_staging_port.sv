@@ -3,8 +3,7 @@
 module hwp_staging_port
   import hwp_pkg::*;
 #(
-  parameter int LANES = 4,
-  localparam int BIN_ROWS = WAVE_LANES / STAGE_PORTS
+  parameter int LANES = 4
 ) (
   input  logic                        clk,
   input  logic                        rst,
@@ -12,7 +11,6 @@ module hwp_staging_port
 
   input  logic [LANES-1:0]            arrive,
   input  logic [LANES*ROW_W-1:0]      arrive_row,
-  input  logic [LANES*GRANULE_W-1:0]  arrive_granule,
   input  logic [LANES*ATTR_W-1:0]     arrive_attr,
   output logic [LANES-1:0]            waiting,
   output logic                        writing,
@@ -20,11 +18,9 @@ module hwp_staging_port
   input  logic                        read_valid,
   input  logic [ROW_W-1:0]            read_row,
   input  logic [LANES-1:0]            read_hit_arrival,
-  output logic [ATTR_W-1:0]           read_attr,
-
-  input  logic [BIN_W-1:0]            granule_bin,
-  input  logic [NUM_BINS-1:0]         granule_select,
-  output logic [BIN_ROWS*GRANULE_W-1:0] granule_rows,
+  input  logic [LANES-1:0]            read_lanes,
+  input  logic [LANES*ATTR_W-1:0]     chain_in,
+  output logic [LANES*ATTR_W-1:0]     chain_out,
 
   input  logic                        bist_en,
   input  logic                        bist_cmd_valid,
@@ -39,7 +35,6 @@ module hwp_staging_port
 
   logic [LANES-1:0]                wait_valid;
   logic [ROW_W-1:0]                wait_row [LANES];
-  logic [GRANULE_W-1:0]            wait_granule [LANES];
   logic [ATTR_W-1:0]               wait_attr [LANES];
   logic [LANES-1:0]                wait_oldest;
   logic [LANES-1:0]                wait_load;
@@ -47,14 +42,12 @@ module hwp_staging_port
 
   logic                            head_valid;
   logic [ROW_W-1:0]                head_row;
-  logic [GRANULE_W-1:0]            head_granule;
   logic [ATTR_W-1:0]               head_attr;
   logic                            head_load;
   logic                            head_clk;
   logic [LANES-1:0]                arrive_first;
   logic [LANES-1:0]                head_from_arrival;
   logic [ROW_W-1:0]                head_row_next;
-  logic [GRANULE_W-1:0]            head_granule_next;
   logic [ATTR_W-1:0]               head_attr_next;
 
   logic [ATTR_W-1:0]               last_attr;
@@ -73,13 +66,12 @@ module hwp_staging_port
   logic [STAGE_SLICES-1:0]         pick_any;
 
   logic [STAGE_SLICES*SLICE_W-1:0] macro_data;
+  logic [ATTR_W-1:0]               read_attr;
   logic                            bist_wr_en;
   logic [ROW_W-1:0]                bist_wr_addr;
   logic [SLICE_W-1:0]              bist_wr_data;
   logic                            bist_rd_en;
   logic [ROW_W-1:0]                bist_rd_addr;
-
-  logic [GRANULE_W-1:0]            granule_store [ROWS];
 
   // choose the next head
   // Waiting entries all come from one write cycle, because a write reaches a
@@ -93,14 +85,10 @@ module hwp_staging_port
 
   always_comb begin
     head_row_next = '0;
-    head_granule_next = '0;
     head_attr_next = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       head_row_next |= ({ROW_W{wait_oldest[lane]}} & wait_row[lane])
                      | ({ROW_W{head_from_arrival[lane]}} & arrive_row[lane*ROW_W +: ROW_W]);
-      head_granule_next |= ({GRANULE_W{wait_oldest[lane]}} & wait_granule[lane])
-                         | ({GRANULE_W{head_from_arrival[lane]}}
-                            & arrive_granule[lane*GRANULE_W +: GRANULE_W]);
       head_attr_next |= ({ATTR_W{wait_oldest[lane]}} & wait_attr[lane])
                       | ({ATTR_W{head_from_arrival[lane]}} & arrive_attr[lane*ATTR_W +: ATTR_W]);
     end
@@ -131,17 +119,14 @@ module hwp_staging_port
     );
 
     logic [ROW_W-1:0]     row;
-    logic [GRANULE_W-1:0] granule;
     logic [ATTR_W-1:0]    attr;
 
     always_ff @(posedge wait_clk[lane]) begin
       row     <= arrive_row[lane*ROW_W +: ROW_W];
-      granule <= arrive_granule[lane*GRANULE_W +: GRANULE_W];
       attr    <= arrive_attr[lane*ATTR_W +: ATTR_W];
     end
 
     assign wait_row[lane] = row;
-    assign wait_granule[lane] = granule;
     assign wait_attr[lane] = attr;
   end
 
@@ -156,7 +141,6 @@ module hwp_staging_port
 
   always_ff @(posedge head_clk) begin
     head_row     <= head_row_next;
-    head_granule <= head_granule_next;
     head_attr    <= head_attr_next;
   end
 
@@ -226,6 +210,14 @@ module hwp_staging_port
     end
   end
 
+  // add the read word to the lanes that take this port
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      chain_out[lane*ATTR_W +: ATTR_W] = chain_in[lane*ATTR_W +: ATTR_W]
+                                         | ({ATTR_W{read_lanes[lane]}} & read_attr);
+    end
+  end
+
   // attribute macros
   for (genvar slice = 0; slice < STAGE_SLICES; slice++) begin : g_slice
     hwp_regfile_128x64 u_macro (
@@ -266,34 +258,6 @@ module hwp_staging_port
     .mem_rd_data (macro_data),
     .fail        (bist_fail)
   );
-
-  // write granules with the head
-  always_ff @(posedge clk) begin
-    if (head_valid) begin
-      granule_store[head_row] <= head_granule;
-    end
-  end
-
-  // read the rows of one bin, head and waiting entries forwarded
-  // The store is read with the one-hot bin select, and the forwarding
-  // compares take the bin number.
-  always_comb begin
-    for (int row = 0; row < BIN_ROWS; row++) begin
-      granule_rows[row*GRANULE_W +: GRANULE_W] = '0;
-      for (int bin = 0; bin < NUM_BINS; bin++) begin
-        granule_rows[row*GRANULE_W +: GRANULE_W] |=
-          {GRANULE_W{granule_select[bin]}} & granule_store[{BIN_W'(bin), ROW_SELECT_W'(row)}];
-      end
-      if (head_valid && head_row == {granule_bin, ROW_SELECT_W'(row)}) begin
-        granule_rows[row*GRANULE_W +: GRANULE_W] = head_granule;
-      end
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (wait_valid[lane] && wait_row[lane] == {granule_bin, ROW_SELECT_W'(row)}) begin
-          granule_rows[row*GRANULE_W +: GRANULE_W] = wait_granule[lane];
-        end
-      end
-    end
-  end
 
   // assertions
   always_ff @(posedge clk) begin
