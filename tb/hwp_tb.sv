@@ -2034,6 +2034,7 @@ module hwp_tb;
     $display("hwp_tb: eviction %0d waves, %0d lanes", waves_seen, lanes_seen);
     predict_on = 0;
     line_slots();
+    slot_order();
   endtask
 
   // Fill all 64 line slots without a flush, then open many short bins on
@@ -2112,6 +2113,63 @@ module hwp_tb;
       wait_out(2000);
       reg_write_value(REG_TIMEOUT, 16'hffff);
     end
+    drain();
+    configure_l1(100, 100, 8, 16);
+  endtask
+
+  // wait until the L1 has taken a number of requests, or the limit
+  task automatic wait_requests(input longint count, input int limit);
+    int waited;
+    waited = 0;
+    while (l1_requests < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  // Fill all 64 slots with resident lines, then open 31 bins on new lines.
+  // With no free slot left, each miss must take the lowest resident slot
+  // with no bin, so the line in slot 31 must still hit. One lane carries
+  // every hit, so bins open, and slots fill, in the order sent.
+  task automatic slot_order();
+    longint requests;
+    $display("hwp_tb: misses take the lowest resident slot without a bin");
+    watchdog_cycles = cycle + 20000;
+    full_reset();
+    configure_l1(100, 100, 4, 8);
+    program_table(48'h0000_0f00_0000, 128, 1);
+
+    // fill every slot, one short bin per line
+    requests = l1_requests;
+    for (int slot = 0; slot < 64; slot++) begin
+      send(0, 400 + slot);
+      wait_sent();
+    end
+    wait_out(4000);
+    if (outstanding.size() > 0)
+      fail($sformatf("%0d hits of the fill never came out", outstanding.size()));
+    cycles(20);
+    if (l1_requests - requests != 64)
+      fail($sformatf("64 new lines made %0d L1 requests", l1_requests - requests));
+
+    // overwrite slots 0 to 30 under open bins
+    reg_write_value(REG_TIMEOUT, 16'hffff);
+    requests = l1_requests;
+    for (int line = 0; line < 31; line++) begin
+      send(0, 500 + line);
+      wait_sent();
+    end
+    wait_requests(requests + 31, 400);
+    if (l1_requests - requests != 31)
+      fail($sformatf("31 new lines over resident slots made %0d L1 requests", l1_requests - requests));
+
+    // reopen the line of slot 31
+    requests = l1_requests;
+    send(0, 400 + 31);
+    wait_sent();
+    wait_requests(requests + 1, 200);
+    if (l1_requests != requests)
+      fail("line of slot 31 fetched again after 31 misses over slots 0 to 30");
     drain();
     configure_l1(100, 100, 8, 16);
   endtask
