@@ -33,7 +33,7 @@ lint:
 	  tb/macros/fakeregfile_128x64.sv tb/macros/fakeram7_64x256.sv $(RTL_FILES)
 
 bench:
-	$(SIGNOFF) run signoff/hwp.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/hwp.toml --only lock,design,bench,mutants,coverage
 
 # synthesis
 $(BUILD)/synth/inputs.sha: $(RTL_FILES) constraints/hwp.sdc tools/synth.tcl FORCE
@@ -149,7 +149,7 @@ power-ratio:
 # EQUIV_STAGE (3_place, or a later stage that wrote a DEF) with its scan chains
 EQUIV       := build/equiv/$(VARIANT)
 EQUIV_STAGE ?= 3_place
-.PHONY: equiv-synth equiv-layout
+.PHONY: equiv-synth equiv-layout sources sources-check
 
 equiv-synth: $(BUILD)/synth/hwp.v
 	$(call equiv_run,synth,$(BUILD)/synth,$<,$(EQUIV)/synth)
@@ -157,9 +157,20 @@ equiv-synth: $(BUILD)/synth/hwp.v
 equiv-layout: place
 	$(call equiv_run,layout,$(BUILD)/synth,$(RESULTS)/$(EQUIV_STAGE).def,$(EQUIV)/layout)
 
+# bump feed points: the committed list must be the one that the final grid gives
+SOURCES_BUILT := $(RESULTS)/power_sources.toml
+sources-check: final
+	@cmp -s signoff/hwp.sources.toml $(SOURCES_BUILT) || \
+	  (echo "signoff/hwp.sources.toml differs from $(SOURCES_BUILT): run make sources"; exit 1)
+	@echo "bump feed points: signoff/hwp.sources.toml matches the final grid"
+
+sources: final
+	cp $(SOURCES_BUILT) signoff/hwp.sources.toml
+
 # whole sign-off from a clean checkout, then the project's own checks
-signoff: final
-	$(SIGNOFF) run signoff/hwp.toml
+SIGNOFF_JOBS ?= 2
+signoff: sources-check
+	$(SIGNOFF) run signoff/hwp.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) check-floorplan skew scan-shift xcheck vt-share power-ratio
 
 clean:

@@ -1,10 +1,15 @@
-include = "signoff/hwp.limits.toml"
+# The feed points are written by the flow's bump script from the final grid;
+# make signoff fails when the committed copy differs from the built one.
+include = ["signoff/hwp.limits.toml", "signoff/hwp.sources.toml"]
 design = "design.json"
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/hwp/base/synth/hwp.v"
-def = "build/flow/results/asap7/hwp/base/6_final.def"
-gds = "build/flow/results/asap7/hwp/base/6_final.gds"
+synth = "build/hwp/$variant/synth/hwp.v"
+def = "build/flow/results/asap7/hwp/$variant/6_final.def"
+gds = "build/flow/results/asap7/hwp/$variant/6_final.gds"
 
 # modes
 [[mode]]
@@ -23,13 +28,17 @@ sdc = ["constraints/hwp.sdc"]
 vars = { HWP_MODE = "bist" }
 
 # macros
+# Liberty: the flow's run-time copies without power groups, so that macro power
+# is the specification's figure alone
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
+lib = { slow = "build/flow/macros/fakeregfile_128x64.lib", typical = "build/flow/macros/fakeregfile_128x64.lib", fast = "build/flow/macros/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.sv"]
+lib = { slow = "build/flow/macros/fakeram7_64x256.lib", typical = "build/flow/macros/fakeram7_64x256.lib", fast = "build/flow/macros/fakeram7_64x256.lib" }
 
 # scan
 [[inserted]]
