@@ -75,9 +75,12 @@ export HWP_CLOCK_CELLS      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_7
 export CTS_ARGS             = -buf_list {$(HWP_CLOCK_CELLS)} -root_buf BUFx12_ASAP7_75t_L \
                               -max_skew 40 -max_slew 60
 export HWP_CLOCK_SMALL_TREE_CELL = BUFx4_ASAP7_75t_L
+export HWP_MACRO_CLOCK_CELL ?= BUFx16f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN   = 0
-export HOLD_SLACK_MARGIN    = 15
+export HOLD_SLACK_MARGIN   ?= 5
+# hold repair may use the kit's hold cells, which the platform bars
+export HWP_HOLD_CELLS      ?= HB*xp67_ASAP7_75t_*
 export SKIP_REPORT_METRICS  = 1
 
 # global and detailed routing

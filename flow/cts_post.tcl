@@ -44,9 +44,12 @@ proc clock_source {net} {
 }
 array set ::clock_sources {}
 
-# Hang each macro on the register tree: a copy of the nearest free-running leaf
-# buffer, fed from that buffer's own input, drives the macro's clock pins. A
-# macro clock pin loads as much as some fifty flops, so it gets a leaf of its own.
+# Hang each macro on the register tree: a strong buffer beside the macro, fed
+# from the input of the nearest free-running leaf buffer, drives the macro's
+# clock pins. A macro clock pin loads as much as some fifty flops, so it gets a
+# leaf of its own. A copy of the weaker leaf cell clocked the macros about
+# 120 ps after their registers at the slow corner, which cost thousands of hold
+# buffers on the macro inputs.
 set leaves {}
 foreach net [$block getNets] {
   set registers 0
@@ -109,7 +112,7 @@ dict for {key pin_names} $macro_pins {
     set x [expr {[$box xMax] + [hwp_dbu 3.0]}]
   }
   set location [list [hwp_um $x] [hwp_um $y]]
-  set buffer [insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins $loads -location $location \
+  set buffer [insert_buffer -buffer_cell $::env(HWP_MACRO_CLOCK_CELL) -load_pins $loads -location $location \
     -buffer_name macro_clock -net_name macro_clock]
 
   # keep timing repair from resizing the macro leaf, which would move the
@@ -140,6 +143,13 @@ set ::clock_tree_built 1
 source $::env(HWP_SDC_FILE)
 estimate_parasitics -placement
 hwp_stage_report 4_cts_built
+
+# Free the kit's hold cells for hold repair. The platform bars every
+# fractional drive, these among them, and without them hold repair strings
+# two to three small buffers where one hold cell serves.
+if {[info exists ::env(HWP_HOLD_CELLS)] && $::env(HWP_HOLD_CELLS) ne ""} {
+  unset_dont_use [get_lib_cells $::env(HWP_HOLD_CELLS)]
+}
 
 # setup and hold repair, then legalize
 repair_timing_helper

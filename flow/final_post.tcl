@@ -10,3 +10,6 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner [file join $::env(RESULTS_DIR) 6_final_$corner.spef]
 }
 hwp_stage_report 6_final
+
+# bump feed points of the final grid, for the IR analysis and sign-off
+source [file join [file dirname [info script]] bumps.tcl]

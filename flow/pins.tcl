@@ -100,12 +100,18 @@ foreach inst [$block getInsts] {
 set names [ports l1_req_valid l1_req_ready l1_rsp_valid l1_rsp_ready l1_req_addr* l1_rsp_data*]
 spread $names y 0 1 $record_y0 $record_y1 {M4 M6}
 
-# Keep the wave outputs on the bottom edge of the left arm, under the wave
-# former beside the record block. They leave it straight down, over the record
-# macros on M5 and M7.
+# Keep the wave outputs on the bottom edge of the left arm between the record
+# block and the notch, under the wave former. They leave it straight down,
+# over the lower staging row on M5 and M7. Under the record block the output
+# registers would sit some 95 um above their pins.
+set record_x1 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
+  set record_x1 [expr {max($record_x1, [hwp_um [[$inst getBBox] xMax]])}]
+}
 set names [ports wave_valid wave_first wave_last wave_beat* wave_lane_valid* wave_credit \
   wave_shader_id* wave_uniform* wave_attr* wave_args*]
-spread $names x 0 1 [expr {$core_x0 + 1.0}] [expr {$notch_x - 1.0}] {M5 M7}
+spread $names x 0 1 [expr {$record_x1 + 1.0}] [expr {$notch_x - 1.0}] {M5 M7}
 
 # register port, test and BIST on the top edge of the left arm
 set names [ports reg_clk reg_rst_n reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata* \

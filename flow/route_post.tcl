@@ -1,17 +1,31 @@
 # Detailed route report
 
 # count the violations that the router left
-set violations 0
-set drc [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
-if {[file exists $drc]} {
-  set handle [open $drc r]
-  foreach line [split [read $handle] \n] {
-    if {[string match violation* [string trim $line]]} {
-      incr violations
+proc route_violations {} {
+  set violations 0
+  set drc [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
+  if {[file exists $drc]} {
+    set handle [open $drc r]
+    foreach line [split [read $handle] \n] {
+      if {[string match violation* [string trim $line]]} {
+        incr violations
+      }
     }
+    close $handle
   }
-  close $handle
+  return $violations
 }
+
+# The router continues a call that stopped with violations left from its
+# wires, so call it again while violations remain.
+set violations [route_violations]
+set rounds [expr {[info exists ::env(HWP_ROUTE_ROUNDS)] ? $::env(HWP_ROUTE_ROUNDS) : 3}]
+for {set round 1} {$round <= $rounds && $violations > 0} {incr round} {
+  puts "Route: $violations violations left, further call $round of $rounds"
+  detailed_route {*}$::all_args
+  set violations [route_violations]
+}
+
 set report [file join $::env(REPORTS_DIR) 5_2_route_hwp.rpt]
 set handle [open $report w]
 puts $handle "router violations $violations"
