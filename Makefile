@@ -154,7 +154,7 @@ EQUIV_STAGE ?= 3_place
 equiv-synth: $(BUILD)/synth/hwp.v
 	$(call equiv_run,synth,$(BUILD)/synth,$<,$(EQUIV)/synth)
 
-equiv-layout: place
+equiv-layout: $(if $(filter 5_route,$(EQUIV_STAGE)),route,place)
 	$(call equiv_run,layout,$(BUILD)/synth,$(RESULTS)/$(EQUIV_STAGE).def,$(EQUIV)/layout)
 
 # bump feed points: the committed list must be the one that the final grid gives

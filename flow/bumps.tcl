@@ -65,6 +65,8 @@ for {set i 0} {$bump_first + $i * $bump_pitch < $width} {incr i} {
 # source files and the sign-off list
 set voltage [dict create VDD [lindex $::env(PWR_NETS_VOLTAGES) 1] VSS [lindex $::env(GND_NETS_VOLTAGES) 1]]
 set toml [open [file join $::env(RESULTS_DIR) power_sources.toml] w]
+puts $toml "# Bump feed points on the M9 straps, written by flow/bumps.tcl from the final grid"
+puts $toml "\[power\]"
 foreach name {VDD VSS} {
   set handle [open [file join $::env(RESULTS_DIR) bumps_$name.vsrc] w]
   set entries {}

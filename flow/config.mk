@@ -87,6 +87,8 @@ export SKIP_REPORT_METRICS  = 1
 export FASTROUTE_TCL        = $(HWP_FLOW_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HWP_FLOW_DIR)/route_global_post.tcl
 export POST_DETAIL_ROUTE_TCL = $(HWP_FLOW_DIR)/route_post.tcl
+# further router calls while violations remain, ahead of the timing ECO
+export HWP_ROUTE_ROUNDS    ?= 3
 
 # finishing: the platform has no antenna rules and no density rules, so fill is
 # filler and decap cells alone

@@ -42,16 +42,20 @@ set ram_h 46.8
 # with the L1 pins beside it on the left edge and the wave former to its right
 set record_channel 25.002
 set column_x [list $core_x0 [expr {$core_x0 + $ram_w + $record_channel}]]
+# The two levels stand six M4 tracks apart, which keeps the upper macro's
+# pins on the tracks: abutted, a wire to a pin at its lower corner came within
+# M4 spacing of the lower macro.
+set record_gap 0.288
 set orient {MY R0}
 for {set i 0} {$i < 4} {incr i} {
   set column [expr {$i / 2}]
   set level [expr {$i % 2}]
-  put_macro [lindex $record $i] [lindex $column_x $column] [expr {$core_y0 + $level * $ram_h}] [lindex $orient $column]
+  put_macro [lindex $record $i] [lindex $column_x $column] [expr {$core_y0 + $level * ($ram_h + $record_gap)}] [lindex $orient $column]
 }
 set record_x1 [expr {$core_x0 + 2 * $ram_w + $record_channel}]
-set record_y1 [expr {$core_y0 + 2 * $ram_h}]
+set record_y1 [expr {$core_y0 + 2 * $ram_h + $record_gap}]
 puts [format "Macros: record block at (%.3f, %.3f), %.3f x %.3f um, channel %.3f um" \
-  $core_x0 $core_y0 [expr {$record_x1 - $core_x0}] [expr {2 * $ram_h}] $record_channel]
+  $core_x0 $core_y0 [expr {$record_x1 - $core_x0}] [expr {$record_y1 - $core_y0}] $record_channel]
 
 # Staging pairs face their pins (the left edge of the cell view) into a
 # channel that holds the port's queue and read logic: the left macro is
@@ -84,7 +88,7 @@ if {$middle < 20.0} {
 set pin_phase 0.024
 set min_channel 14.0
 set room [expr {$core_x1 - $record_x1}]
-set channel [expr {($room - $lower_pairs * $track) / $lower_pairs - 2 * $regfile_w}]
+set channel [expr {($room - 2 * $lower_pairs * $track) / $lower_pairs - 2 * $regfile_w}]
 set channel [expr {floor(($channel - 0.024) / $track) * $track + 0.024}]
 if {$channel < $min_channel} {
   error [format "macros: %d pairs leave a channel of %.3f um in the lower row" $lower_pairs $channel]
@@ -102,7 +106,10 @@ proc place_row {names y count right_end x_min} {
     }
     put_macro [lindex $names [expr {2 * $pair}]] $left $y MY
     put_macro [lindex $names [expr {2 * $pair + 1}]] $right $y R0
-    set right [grid_floor [expr {$left - $regfile_w}] $track $pin_phase]
+    # Back-to-back macros stand at least a track apart. On the pin grid
+    # the gap is otherwise 8 nm, under the M1 to M3 spacing of their
+    # obstructions.
+    set right [grid_floor [expr {$left - $regfile_w - $track}] $track $pin_phase]
   }
   return $left
 }

@@ -1,4 +1,6 @@
-# Detailed route report
+# Detailed route, ECO and report
+
+source [file join [file dirname [info script]] stage_report.tcl]
 
 # count the violations that the router left
 proc route_violations {} {
@@ -19,12 +21,27 @@ proc route_violations {} {
 # The router continues a call that stopped with violations left from its
 # wires, so call it again while violations remain.
 set violations [route_violations]
-set rounds [expr {[info exists ::env(HWP_ROUTE_ROUNDS)] ? $::env(HWP_ROUTE_ROUNDS) : 3}]
+set rounds $::env(HWP_ROUTE_ROUNDS)
 for {set round 1} {$round <= $rounds && $violations > 0} {incr round} {
   puts "Route: $violations violations left, further call $round of $rounds"
   detailed_route {*}$::all_args
   set violations [route_violations]
 }
+
+# ECO on the routed database: mend the markers that the router left, then
+# repair timing on extracted parasitics, routing and extracting again, and
+# mend once more. The mending step's count is the one reported.
+if {$violations > 0} {
+  set violations [finish_route]
+  puts "Route: $violations violations left after mending"
+}
+define_process_corner -ext_model_index 0 X
+repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args $::all_args
+set violations [finish_route]
+
+# timing of the routed design on extracted parasitics
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+hwp_stage_report 5_2_route_timing
 
 set report [file join $::env(REPORTS_DIR) 5_2_route_hwp.rpt]
 set handle [open $report w]

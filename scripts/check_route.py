@@ -21,8 +21,8 @@ violations = int(match.group(1))
 print(f"{'PASS' if violations == 0 else 'FAIL'} router_violations: {violations}")
 failed += violations > 0
 
-# read setup and hold slack of the last timed stage
-timing = reports / "5_1_grt_hwp.rpt"
+# read setup and hold slack of the routed design on extracted parasitics
+timing = reports / "5_2_route_timing_hwp.rpt"
 if not timing.exists():
     print(f"FAIL timing_report: {timing} is missing")
     sys.exit(1)
@@ -34,7 +34,7 @@ for kind, label in (("max", "setup"), ("min", "hold")):
         failed += 1
         continue
     slack = float(match.group(1))
-    print(f"{'PASS' if slack >= 0 else 'FAIL'} {label}_slack: {slack:.2f} ps after global route")
+    print(f"{'PASS' if slack >= 0 else 'FAIL'} {label}_slack: {slack:.2f} ps after routing")
     failed += slack < 0
 
 print(f"route check: {'PASS' if not failed else 'FAIL'}")

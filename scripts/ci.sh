@@ -39,9 +39,9 @@ step layout make check-layout
 step floorplan make check-floorplan
 step early make early
 step equiv-synth make equiv-synth
-step equiv-layout make equiv-layout
 step route make route
 step route-check make check-route
+step equiv-layout make equiv-layout EQUIV_STAGE=5_route
 
 echo "== listed misses: $listed"
 echo "== failed steps:${failures:- none}"
