@@ -5,3 +5,6 @@
 # router draws none and OpenROAD can't read the router's databases.
 export OPENROAD_EXE ?= $(shell command -v laypnr)
 PICTURE_EXE ?= $(shell command -v openroad)
+
+# timing ECO on the routed database, sourced by the route hook
+export HWP_ROUTE_ECO_TCL ?= $(abspath tools/route_eco.tcl)

@@ -1,0 +1,12 @@
+# Timing ECO on the routed database
+
+# Mend the markers that the router left, then repair timing on extracted
+# parasitics, routing and extracting again; each round that does not gain is
+# taken back. The mending step's count is the one reported.
+if {$violations > 0} {
+  set violations [finish_route]
+  puts "Route: $violations violations left after mending"
+}
+define_process_corner -ext_model_index 0 X
+repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args $::all_args
+set violations [finish_route]
