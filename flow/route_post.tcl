@@ -28,16 +28,11 @@ for {set round 1} {$round <= $rounds && $violations > 0} {incr round} {
   set violations [route_violations]
 }
 
-# ECO on the routed database: mend the markers that the router left, then
-# repair timing on extracted parasitics, routing and extracting again, and
-# mend once more. The mending step's count is the one reported.
-if {$violations > 0} {
-  set violations [finish_route]
-  puts "Route: $violations violations left after mending"
+# ECO on the routed database with the place-and-route tool's own commands
+# (tools/), which leaves the remaining violation count in $violations
+if {[info exists ::env(HWP_ROUTE_ECO_TCL)] && $::env(HWP_ROUTE_ECO_TCL) ne ""} {
+  source $::env(HWP_ROUTE_ECO_TCL)
 }
-define_process_corner -ext_model_index 0 X
-repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args $::all_args
-set violations [finish_route]
 
 # timing of the routed design on extracted parasitics
 extract_parasitics -ext_model_file $::env(RCX_RULES)
