@@ -8,5 +8,10 @@ if {$violations > 0} {
   puts "Route: $violations violations left after mending"
 }
 define_process_corner -ext_model_index 0 X
+
+# Even out the routed clock tree first. Global routing detours clock wires
+# through the crowded inner corner, which took the core clock's skew from
+# 43 ps after the tree to 94 ps.
+repair_clock_tree -max_skew 40 -route_args $::all_args -extract_args [list -ext_model_file $::env(RCX_RULES)]
 repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args $::all_args
 set violations [finish_route]
