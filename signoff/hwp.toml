@@ -47,6 +47,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
+# structure
+[[allow]]
+what = "constant_output"
+names = ["l1_req_addr[0]", "l1_req_addr[1]", "l1_req_addr[2]", "l1_req_addr[3]", "l1_req_addr[4]", "l1_req_addr[5]", "l1_req_addr[6]"]
+reason = "an L1 request carries the byte address of a 128-byte line, so its low seven bits are zero by definition"
+
 # crossings
 [[crossing]]
 scheme = "reset"
@@ -59,6 +65,21 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "test_mode routes each reset pin straight to its domain so that the tester controls it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.xfer_req", "u_regs.xfer_ack"]
+reason = "the register port's four-phase request and acknowledge, each through a two-stage synchronizer into the other domain"
+
+[[crossing]]
+scheme = "other"
+from = ["u_bridge.xfer_write", "u_bridge.xfer_wdata", "u_bridge.xfer_addr"]
+reason = "the bridge holds the request's address, data and direction stable from before the request rises until the acknowledge; the core copies them every cycle and reads the copies only after the synchronized request, so no copy in use was taken while they changed (the registers run of the testbench checks the accesses)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.xfer_rdata"]
+reason = "the core holds the read data stable while it raises the acknowledge, and the bridge loads it only when the synchronized acknowledge arrives"
 
 # power
 [power]
