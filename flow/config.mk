@@ -76,6 +76,9 @@ export CTS_ARGS             = -buf_list {$(HWP_CLOCK_CELLS)} -root_buf BUFx12_AS
                               -max_skew 40 -max_slew 60
 export HWP_CLOCK_SMALL_TREE_CELL = BUFx4_ASAP7_75t_L
 export HWP_MACRO_CLOCK_CELL ?= BUFx16f_ASAP7_75t_L
+# tree level that feeds the macro clock buffer: 1 is the input of the nearest
+# register leaf, 2 one buffer further up
+export HWP_MACRO_CLOCK_LEVEL ?= 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN   = 0
 export HOLD_SLACK_MARGIN   ?= 5

@@ -100,6 +100,19 @@ dict for {key pin_names} $macro_pins {
     error "clock: no leaf of $port for $inst_name"
   }
   set parent [[$best findITerm A] getNet]
+
+  # Go up the tree as far as the setting asks, so that the macro reads its
+  # word early enough for the read chains that cross the staging rows.
+  for {set level 1} {$level < $::env(HWP_MACRO_CLOCK_LEVEL)} {incr level} {
+    set driver ""
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+    set parent [[$driver findITerm A] getNet]
+  }
   set loads {}
   foreach pin_name $pin_names {
     [$inst findITerm $pin_name] connect $parent
