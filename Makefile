@@ -13,7 +13,7 @@ SIGNOFF    ?= signoff
 include tools/tools.mk
 include tools/flow.mk
 
-.PHONY: all test ci lint bench synth early floorplan place cts grt route final check-route check-layout check-floorplan picture ir ir-cts skew views signoff clean FORCE
+.PHONY: all test ci lint bench synth early floorplan place cts grt route final check-route check-layout check-floorplan picture layout-picture ir ir-cts skew views signoff clean FORCE
 
 all: synth
 
@@ -114,6 +114,12 @@ skew:
 
 picture: place
 	$(FLOW) OPENROAD_EXE=$(PICTURE_EXE) QT_QPA_PLATFORM=offscreen run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture
+
+# the README's picture: the final layout, drawn and cut down to 600 pixels
+layout-picture: final
+	$(FLOW) OPENROAD_EXE=$(PICTURE_EXE) QT_QPA_PLATFORM=offscreen run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
+	  RUN_LOG_NAME_STEM=picture HWP_PICTURE_DEF=$(RESULTS)/6_final.def HWP_PICTURE=$(abspath build/layout.png)
+	convert build/layout.png -resize 600x -colors 256 runs/layout.png
 
 check-route: route
 	python3 scripts/check_route.py build/flow/reports/asap7/hwp/$(VARIANT)

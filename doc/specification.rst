@@ -508,18 +508,21 @@ Lanes  Cells      Registers
 
 Two lanes come nearest 75,000 cells, and ``LANES`` is set to 2. Four lanes
 would also leave no room for the hold buffers. The macros have 2,976 data,
-address and enable inputs (24 x 80 + 4 x 264, the write masks are tied),
-each needing about 50 ps of hold at each corner, and about 15,000 hold
-buffers were estimated for them. With these, four lanes would exceed what
+address and enable inputs (24 x 80 + 4 x 264, besides the register-file
+write masks, which follow the write enable), each needing about 50 ps of
+hold at each corner, and about 15,000 hold buffers were estimated for them. With these, four lanes would exceed what
 the sign-off machine holds in one level in ASAP7 (about 110,000 to 113,000
 cells). The requirements state the two-lane throughput (2 hits a cycle in, a
 wave every 16 cycles, about a third fewer cells), and the goal of at least
 0.75 sustained hits per cycle per lane becomes 1.5 hits a cycle. The design
 review records the decision as R10.
 
-After the timing rounds the synthesized netlist has 107,244 cells, of which
-31,082 are registers (the synthesis of the timing round). The hold buffers
-come on top at layout, and the routed run gives the count at sign-off.
+At RTL freeze the synthesized netlist has 114,614 cells, of which 31,032 are
+registers. Every register reads its output through an inverter, because the
+kit's scan flops have only an inverted output and synthesis keeps each
+register's polarity, so about a quarter of the cells are these inverters.
+Placement, the clock tree, hold repair and the routed-layout ECO bring the
+final layout to 149,233 cells (run route2).
 
 Floorplan
 =========
@@ -534,19 +537,19 @@ fills 60% of the L's core area (the L inside a 2.16 µm core margin). The box
 is then rounded up so that the notch corner lies on a row (0.27 µm) and a
 site (0.054 µm).
 
-From the first two-lane netlist the box is 348.3 x 209.0 µm, and the notch
-runs from (174.15, 104.49) to the top-right corner. The bottom arm is
-104.49 µm thick and the left arm 174.15 µm wide. The placed run of the
-timing round gives these areas.
+At RTL freeze the netlist gives a box of 355.536 x 213.300 µm, and the notch
+runs from (177.768, 106.650) to the top-right corner. The bottom arm is
+106.65 µm thick and the left arm 177.77 µm wide. The routed run gives these
+areas.
 
 =====================================  =========================================
 Item                                   Area
 =====================================  =========================================
 24 fakeregfile_128x64                  24 x 8.36 x 33.6 µm = 6,741.5 µm²
 4 fakeram7_64x256                      4 x 33.25 x 46.8 µm = 6,224.4 µm²
-standard cells after placement         19,165 µm²
-core area of the L                     52,202 µm²
-utilization after placement            61.6%
+standard cells, routed                 21,930 µm²
+core area of the L                     53,819 µm²
+utilization, routed                    64.1%
 =====================================  =========================================
 
 Placement raises the cell area over the synthesized figure that sized the
@@ -705,7 +708,12 @@ The core clock enters on the notch's vertical edge near the inner corner,
 close to the L's centroid. The farthest registers, at the lower-left,
 lower-right and upper-left corners, lie about 280 µm away by Manhattan
 distance. The tree builder builds the whole core clock under a skew bound of
-40 ps, with each macro clock pin on a leaf buffer of its own. The tree has no
+40 ps. The macro clock pins are taken off before the tree is built and then
+hang on a BUFx16f beside each macro, fed from the input of the nearest
+register leaf, so that a macro is clocked at about the latency of its
+registers. Hold repair may use the kit's hold cells. After detailed routing
+the routed tree is evened out again under the same bound, because global
+routing detours clock wires through the crowded inner corner. The tree has no
 explicit trunk, and its root sits at the notch's inner corner. A hand-built
 trunk into four regions was tried and spread the registers over 313 ps, so
 it was dropped. The register clock has a small tree of its own in the top

@@ -352,6 +352,43 @@ Runs
      - 65.8%, 156,954 cells
      - `ci <ci.rst>`__
 
+   * - h2
+     - clock tree
+     - -54.1
+     - -3,614
+     - +5.0
+     -
+     -
+     - 62.6%, 137,621 cells
+     - `route2 <route2.rst>`__
+   * - chain
+     - global route, overflows, stopped
+     - -78.8
+     - -65,610
+     - +3.9
+     - 2,006
+     -
+     - 63.8%, 146,162 cells
+     - `route2 <route2.rst>`__
+   * - g
+     - final report, 34 markers
+     - -19.2
+     - -89
+     - +3.0
+     - 431
+     - 34
+     - 63.3%, 143,033 cells
+     - `route2 <route2.rst>`__
+   * - route2
+     - final report and GDS, routed clean
+     - -4.6
+     - -9
+     - +4.5
+     - 1,096
+     - 0
+     - 64.1%, 149,233 cells
+     - `route2 <route2.rst>`__
+
 Records
 =======
 
@@ -368,3 +405,4 @@ Records
 * `Floorplan rework fp2 <fp2.rst>`__
 * `Staging ports held by their macros <fp3.rst>`__
 * `CI flow on a fresh clone <ci.rst>`__
+* `First clean route <route2.rst>`__
