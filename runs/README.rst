@@ -388,6 +388,24 @@ Runs
      - 0
      - 64.1%, 149,233 cells
      - `route2 <route2.rst>`__
+   * - rc
+     - final report and GDS, routed clean, skew met
+     - -20.3
+     - -244
+     - +3.9
+     - 1,096
+     - 0
+     - 64.1%, 149,451 cells
+     - `route2 <route2.rst>`__
+   * - rc2
+     - final report, skew fails
+     - -9.3
+     - -42
+     - +4.7
+     - 1,096
+     - 0
+     - 64.4%, 150,771 cells
+     - `route2 <route2.rst>`__
 
 Records
 =======

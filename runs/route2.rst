@@ -1,6 +1,6 @@
-===========================================
-First clean route (runs h2, g and route2)
-===========================================
+=================================================
+First clean route (runs h2, g, route2 and rc)
+=================================================
 
 The CI run of the port-region floorplan ended detailed routing with 770
 violations and setup at -64.3 ps after global routing. This round started
@@ -22,14 +22,14 @@ the kit's hold cells (HB1xp67 to HB4xp67), which the platform bars with all
 fractional drives, and the hold margin in the flow is 5 ps. The extracted
 hold slack of the final layout is the check on that margin.
 
-=========================  ==========  ===========  ============  =========
-Run (after the tree)       WNS (ps)    TNS (ps)     hold buffers  cells
-=========================  ==========  ===========  ============  =========
-rebuilt fp3 j              -88.7       -12,148      (not counted) 149,264
-macro clock BUFx16f        -79.0       -10,331      18,512        147,709
-h1: + hold cells           -54.1       -3,617       13,739        143,278
-h2: + hold margin 5 ps     -54.1       -3,614       8,082         137,621
-=========================  ==========  ===========  ============  =========
+=========================  ==========  ===========  =============  =========
+Run (after the tree)       WNS (ps)    TNS (ps)     hold buffers   cells
+=========================  ==========  ===========  =============  =========
+rebuilt fp3 j              -88.7       -12,148      not counted    149,264
+macro clock BUFx16f        -79.0       -10,331      18,512         147,709
+h1: + hold cells           -54.1       -3,617       13,739         143,278
+h2: + hold margin 5 ps     -54.1       -3,614       8,082          137,621
+=========================  ==========  ===========  =============  =========
 
 A synthesis run with 60 ps of extra setup uncertainty (run m60) gave 1,220
 more cells and -128.3 ps after the tree, so it was not kept.
@@ -114,3 +114,40 @@ the router closed it all the same. Setup still misses by 4.6 ps after the
 ECO's last gaining round. The cell count, 149,233, lies above what the
 sign-off machine is known to hold in one level; the whole sign-off run on
 this layout is the test of that.
+
+Routed clock tree (runs rc, rc2 and mc)
+=======================================
+
+The skew check on run route2 failed after routing, though the tree had
+passed after it was built:
+
+===========================  ============  ============  ===================
+Stage of run route2          skew slow     skew fast     port registers slow
+===========================  ============  ============  ===================
+after the tree               43.1 ps       36.0 ps       19.1 ps, 0 over
+after global routing         94.5 ps       75.1 ps       63.8 ps, 55 over
+after routing and ECO        68.9 ps       44.5 ps       42.8 ps, 14 over
+===========================  ============  ============  ===================
+
+The late registers were the lane 1 input registers by the notch's
+horizontal edge, where global routing detours clock wires around the
+crowded inner corner. The ECO now evens out the routed tree under a 40 ps
+bound before the timing repair. Run rc routed the global routes of run
+route2 again with it.
+
+==========================  ==========  ==========  ===========  ==========
+Run                         setup WNS   setup TNS   skew slow    port regs
+==========================  ==========  ==========  ===========  ==========
+route2 (no tree repair)     -4.6 ps     -9 ps       68.9 ps      42.8 ps
+rc (tree repair, 40 ps)     -20.3 ps    -244 ps     50.6 ps      18.1 ps
+rc2 (rc, macro clock up)    -9.3 ps     -42 ps      112.7 ps     77.5 ps
+==========================  ==========  ==========  ===========  ==========
+
+A trial with a 55 ps bound on the routed design of route2 ended at
+-26.0 ps and 61.8 ps of skew, so the bound stays at 40 ps. Run rc2 fed the
+macro clock buffers one buffer further up the tree (run mc had shown that
+this takes the read chains out of the worst paths) but the routed tree could
+not be evened out again, so the default stays at the register leaf's input.
+Run rc is the layout of record: its worst paths are 23 staging read words on
+their chain to the former, then the former's row-read enable into the
+ports' clock gates and the binner's match.
