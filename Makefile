@@ -136,7 +136,7 @@ CHECK_LAYOUT ?= $(or $(firstword $(wildcard $(addprefix $(RESULTS)/,6_final.def 
 CHECK_CHAINS ?= $(RESULTS)/scan_chains.tsv
 XCHECK_GATES ?= 0
 
-.PHONY: scan-shift xcheck vt-share power-ratio
+.PHONY: scan-shift xcheck vt-share power-ratio ir-map
 
 scan-shift:
 	python3 scripts/scan_shift.py $(CHECK_LAYOUT) $(CHECK_CHAINS) --work $(CHECKS)/scan_shift
@@ -150,6 +150,13 @@ vt-share:
 
 power-ratio:
 	python3 scripts/power_ratio.py $(CHECK_LAYOUT) --work $(CHECKS)/power_ratio
+
+# IR map of the last whole sign-off run, at its power corner (typical, 0.7 V)
+SIGNOFF_OUT ?= build/signoff/hwp
+IR_SUPPLY   ?= 0.7
+ir-map:
+	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir --supply $(IR_SUPPLY) --limits signoff/hwp.limits.toml \
+	  --work $(CHECKS)/ir_map
 
 # equivalence with the RTL: the synthesized netlist, and the layout's netlist of
 # EQUIV_STAGE (3_place, or a later stage that wrote a DEF) with its scan chains
@@ -177,7 +184,7 @@ sources: final
 SIGNOFF_JOBS ?= 2
 signoff: sources-check
 	$(SIGNOFF) run signoff/hwp.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) check-floorplan skew scan-shift xcheck vt-share power-ratio
+	$(MAKE) -k check-floorplan skew scan-shift xcheck vt-share power-ratio ir-map STAGE=6_final
 
 clean:
 	rm -rf build/hwp build/flow
