@@ -6,24 +6,19 @@ module power_ratio_top;
 
   hwp_tb u_bench ();
 
-  // The testbench writes no files, so the dump is started here, over the
-  // window that an earlier run of the same test printed, and the run ends
-  // with the window.
+  // The activity file counts every net from time 0, so each dump starts at
+  // time 0 and stops at +dump_end_ns. The window is the difference of two
+  // dumps that stop at its start and at its end.
   string dump_file;
-  real window_start_ns;
-  real window_end_ns;
+  real dump_end_ns;
 
   initial begin
     if ($value$plusargs("dump=%s", dump_file)) begin
-      if (!$value$plusargs("window_start_ns=%f", window_start_ns) ||
-          !$value$plusargs("window_end_ns=%f", window_end_ns)) begin
-        $fatal(1, "power_ratio: +dump needs +window_start_ns and +window_end_ns");
-      end
-      #(window_start_ns);
-      $display("power_ratio: dump of u_bench.dut starts at %0.3f ns", $realtime);
+      if (!$value$plusargs("dump_end_ns=%f", dump_end_ns))
+        $fatal(1, "power_ratio: +dump needs +dump_end_ns");
       $dumpfile(dump_file);
       $dumpvars(1, u_bench.dut);
-      #(window_end_ns - window_start_ns);
+      #(dump_end_ns);
       $display("power_ratio: dump ends at %0.3f ns", $realtime);
       $finish;
     end
