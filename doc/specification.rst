@@ -739,6 +739,16 @@ insertion delay                    291 to 342 ps
 port registers from the mean       within 21.7 ps       within 13.5 ps
 =================================  ===================  ===================
 
+RTL freeze
+==========
+
+The RTL is frozen at commit ad2e316 ("Chain the staging read words by row
+and keep the granules beside the former"), after the first clean route. A
+later change to the RTL needs a reason from a report, a review or a failing
+test. At the 60% start the frozen netlist gives a box of 355.536 x 213.300 µm,
+the notch from (177.768, 106.650) µm, an L core area of 53,819 µm², and 64.1%
+utilization when routed.
+
 Figures still open
 ==================
 
@@ -748,9 +758,5 @@ finished.
 ============================================  =======================================
 Figure                                        Fixed by
 ============================================  =======================================
-sustained hits per cycle                      the sustained run
-virus power                                   the virus run and the IR analysis
-cells at sign-off, with hold buffers          the routed run
-arrangement of the arms, pin layers, spans    the first routed layout
-scan chain lengths                            scan stitching
+virus power                                   a sign-off run that passes
 ============================================  =======================================

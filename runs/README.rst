@@ -424,3 +424,4 @@ Records
 * `Staging ports held by their macros <fp3.rst>`__
 * `CI flow on a fresh clone <ci.rst>`__
 * `First clean route <route2.rst>`__
+* `Whole sign-off runs <signoff.rst>`__

@@ -1,6 +1,6 @@
-=====================================
-Scan shift, Vt share and reset checks
-=====================================
+==========================================================
+Scan shift, Vt share, reset, power ratio and IR map checks
+==========================================================
 
 The project runs four checks of its own beside the sign-off command, each on
 the placed ``base`` layout or on the RTL. Each check was also given a bad
@@ -67,23 +67,49 @@ Lines from the runs::
 
    ERROR: /work/main/scripts/xcheck.sv:88: xcheck: wave_first is 0000000000000000x at 15.620 ns
 
+Power ratio
+===========
+
+The power ratio check builds the testbench around the layout's netlist,
+runs the virus and sustained runs on it, and gives every cell pin its net's
+activity over each run's own measurement window before the power analysis
+at the slow corner. The first version annotated only the port pins and let
+the rest default, which gave 1.096 for the wrong reason.
+
+Lines from the run on the post-tree layout of the previous netlist::
+
+   virus: window 479 to 2251 ns, 2499 cycles, standard cells 59.562 mW
+   sustained: window 692 to 2322 ns, 2299 cycles, standard cells 48.253 mW
+   power_ratio: PASS (virus / sustained = 1.234, at least 1.2)
+
+IR map
+======
+
+The IR map reads each rail's node voltages from the last whole sign-off run
+and gives the worst drop against the locked limit, with a map of 2 um
+cells. Its first run, made while the sign-off run was still analysing VSS,
+failed on the missing VSS file, as a check that can't run must.
+
 Results
 =======
 
-==================  =====================================  ======================================
-Check               Result on the design                   Result on the bad input
-==================  =====================================  ======================================
-scan shift          pass, 17 chains, 28,844 flops          fail, chain 5 (one flop bypassed)
-Vt share            pass, 8.87% SLVT of 118,646 cells      fail, 28.96% SLVT
-reset, RTL          pass, 2,118 cycles                     fail, 440 unknown of 2,118 cycles
-reset, netlist      fail on a stale netlist                not run
-power ratio         no figure yet                          not run
-==================  =====================================  ======================================
+================  ==========================================  =====================================
+Check             Result on the design                        Result on the bad input
+================  ==========================================  =====================================
+scan shift        pass, 17 chains, 31,028 flops (route2)      fail, chain 5 (one flop bypassed)
+Vt share          pass, 9.37% SLVT of 149,233 (route2)        fail, 28.96% SLVT
+reset, RTL        pass, 2,118 cycles                          fail, 440 unknown of 2,118 cycles
+reset, netlist    fail on a stale netlist                     not run
+power ratio       pass, 1.234 (post-tree, earlier netlist)    fail, 1.000 with sustained as virus
+IR map            VDD 1.34% (sign-off run 1)                  fail, VSS file missing
+================  ==========================================  =====================================
 
 Notes
 =====
 
-The power ratio check has not produced a figure. Its run on the placed
-netlist stopped because the testbench failed on the netlist (hits presented
-were never taken), and its run on the stand-in was stopped before the
-testbench was built. The netlist run of the reset check is open, as above.
+The netlist run of the reset check is still open. The power ratio has been
+measured on the post-tree layout of the netlist before the read chains and
+the granule array moved; its run on the routed layout of record follows.
+Both simulations of these checks run in Verilator, which the sign-off
+command also uses; the team's four-state simulator was not tried on the
+150,000-cell netlist for them.
