@@ -76,11 +76,18 @@ activity over each run's own measurement window before the power analysis
 at the slow corner. The first version annotated only the port pins and let
 the rest default, which gave 1.096 for the wrong reason.
 
-Lines from the run on the post-tree layout of the previous netlist::
+Lines from the run on the routed layout of record (run rc3), with placement
+parasitics::
 
-   virus: window 479 to 2251 ns, 2499 cycles, standard cells 59.562 mW
-   sustained: window 692 to 2322 ns, 2299 cycles, standard cells 48.253 mW
-   power_ratio: PASS (virus / sustained = 1.234, at least 1.2)
+   run               window (ns)  cycles  standard cells (mW)
+   virus           479 to   2251    2499               62.071  (+test=virus)
+   sustained       692 to   2322    2299               51.469  (+test=sustained)
+   power_ratio: PASS (virus / sustained = 1.206, at least 1.2)
+
+The post-tree layout of the netlist before the RTL freeze gave 59.562 and
+48.253 mW, a ratio of 1.234. The margin over 1.2 is small, because the
+virus run's new line every other cycle keeps the bins short, so it takes
+fewer hits (1.22 a cycle) than the sustained run (1.93).
 
 IR map
 ======
@@ -100,16 +107,14 @@ scan shift        pass, 17 chains, 31,028 flops (route2)      fail, chain 5 (one
 Vt share          pass, 9.37% SLVT of 149,233 (route2)        fail, 28.96% SLVT
 reset, RTL        pass, 2,118 cycles                          fail, 440 unknown of 2,118 cycles
 reset, netlist    fail on a stale netlist                     not run
-power ratio       pass, 1.234 (post-tree, earlier netlist)    fail, 1.000 with sustained as virus
+power ratio       pass, 1.206 (rc3)                           fail, 1.000 with sustained as virus
 IR map            VDD 1.34% (sign-off run 1)                  fail, VSS file missing
 ================  ==========================================  =====================================
 
 Notes
 =====
 
-The netlist run of the reset check is still open. The power ratio has been
-measured on the post-tree layout of the netlist before the read chains and
-the granule array moved; its run on the routed layout of record follows.
+The netlist run of the reset check is still open.
 Both simulations of these checks run in Verilator, which the sign-off
 command also uses; the team's four-state simulator was not tried on the
 150,000-cell netlist for them.
