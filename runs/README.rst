@@ -406,6 +406,24 @@ Runs
      - 0
      - 64.4%, 150,771 cells
      - `route2 <route2.rst>`__
+   * - rc3
+     - final report and GDS, routed clean, skew met (layout of record)
+     - -20.3
+     - -67
+     - +3.9
+     - 1,096
+     - 0
+     - 64.1%, 149,491 cells
+     - `route2 <route2.rst>`__
+   * - split
+     - final report, skew fails; RTL trial in a copy, not kept
+     - -17.3
+     - -83
+     - +5.0
+     - 239
+     - 0
+     - 63.9%, 148,245 cells
+     - `route2 <route2.rst>`__
 
 Records
 =======

@@ -151,3 +151,27 @@ not be evened out again, so the default stays at the register leaf's input.
 Run rc is the layout of record: its worst paths are 23 staging read words on
 their chain to the former, then the former's row-read enable into the
 ports' clock gates and the binner's match.
+
+A trial after the RTL freeze, not kept (run split)
+==================================================
+
+To shorten the read chains, run split cut the bottom-edge chain in two
+(ports 2 and 3, then ports 4 to 6), so that the far end's word passes two
+gates less, at the cost of one more word per lane towards the former. The
+RTL change was tried in a copy of the repository only. The flow of record
+gave:
+
+=========================  ===========  ===========
+Figure                     run rc3      run split
+=========================  ===========  ===========
+overflow at global route   1,096        239
+setup WNS, extracted       -20.3 ps     -17.3 ps
+setup TNS, extracted       -67 ps       -83 ps
+skew slow, routed          50.6 ps      78.3 ps
+port registers slow        18.0 ps      50.9 ps
+cells                      149,491      148,245
+=========================  ===========  ===========
+
+The routed-tree repair did not bring run split's skew back under 60 ps, so
+the ECO's skew repair is not yet reliable from one placement to the next,
+and the trial gains too little on setup to reopen the RTL.
