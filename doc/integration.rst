@@ -5,7 +5,7 @@ Hit-group wave packer: integration notes
 The packer is delivered as one hard block, ``hwp``, an L-shaped outline
 whose top-right quarter is left free for the traversal unit's ray-state
 storage. It has two clocks, two resets, 2,312 signal pins on five edge
-segments and 20 supply bumps. The outline and the macro placement are given
+segments and 22 supply bumps. The outline and the macro placement are given
 in the specification, section Floorplan, and the LEF abstract is the
 reference for exact pin positions and layers. Everything in these notes is
 given for two hit lanes and the current outline.
@@ -134,7 +134,7 @@ Power
 =====
 
 VDD and VSS bumps alternate on a 50 µm checkerboard aligned to the lower-left
-corner of the block. Each is a 16 µm pad. Only the 20 bumps whose centres
+corner of the block. Each is a 16 µm pad. Only the 22 bumps whose centres
 lie over the L feed the block. The bumps over the notch belong to the
 neighbour. Coordinates are in µm from the lower-left corner.
 
@@ -151,6 +151,7 @@ x     y     Rail    x     y     Rail
 25    125   VDD     25    175   VSS
 75    125   VSS     75    175   VDD
 125   125   VDD     125   175   VSS
+175   125   VSS     175   175   VDD
 ====  ====  ====    ====  ====  ====
 
 Each pad feeds the M9 straps of its rail under it. The block is signed off at

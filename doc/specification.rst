@@ -645,11 +645,11 @@ Power grid and bumps
 Signal routing uses M1 to M7, and M8 and M9 carry power only. Rails on M1 and
 M2 follow the rows. Straps on M5, M6 and M7 step down to them, at twice the
 density over the binner, the write crossbar and the staging field, where the
-virus current concentrates. M8 and M9 carry straps 2.0 µm wide every 5.4 µm,
-with via arrays down to M7, which is about 2.5 times the conductance of the
-starting grid. The grid generator accepts no strap wider than 2.0 µm on these
-layers. The macros connect
-through their M4 supply pins to the M5 straps.
+virus current concentrates. M8 and M9 carry straps 0.40 µm wide every
+1.08 µm, with via arrays down to M7. That is the same share of metal as the
+2.0 µm straps every 5.4 µm of the first grid, whose wide straps broke the
+spacing rules between them. The macros connect through their M4 supply pins
+to the M5 straps.
 
 VDD and VSS bumps alternate in a checkerboard on a 50 µm grid aligned to the
 die's lower-left corner. The first bump, at (25, 25), is VDD, so VDD sits
@@ -658,12 +658,12 @@ its centre lies over the L. Each bump is a 16 µm pad that feeds the M9 straps
 under the part of the pad over the die, and M9 carries a VDD and a VSS strap
 under each bump column so that a pad lies over a strap of its rail.
 
-For the current outline, centres at x = 25 to 325 and y = 25 and 75 lie in
-the bottom arm (14 bumps), and centres at x = 25 to 125 and y = 125 and 175
-lie in the left arm (6 bumps). The bumps at x = 175 to 325 above y = 104.49
-belong to the notch. The block has 20 bumps, 10 a rail, one for each
-5,220 µm² of each rail. All pads lie wholly over the die. The integration
-notes list them.
+For the outline at RTL freeze, centres at x = 25 to 325 and y = 25 and 75
+lie in the bottom arm (14 bumps), and centres at x = 25 to 175 and y = 125
+and 175 lie in the left arm (8 bumps). The bumps at x = 225 to 325 above
+y = 106.65 belong to the notch. The block has 22 bumps, 11 a rail, one for
+each 4,890 µm² of each rail, and 159 feed points on the M9 straps for each
+rail. All pads lie wholly over the die. The integration notes list them.
 
 IR budget
 ---------
@@ -689,17 +689,22 @@ bump per 5,220 µm² of each rail. Scaled by the current per bump, the
 reference drop becomes 1.3% x 2.1 x 1.25 = 3.4%, against 2.5%, which is why
 M8 and M9 are far stronger than the reference grid.
 
-==================================  ========  ========
-Static drop under the virus load    VDD       VSS
-==================================  ========  ========
-placed run of the timing round      5.97%     3.52%
-clock-tree run                      1.97%     1.66%
-==================================  ========  ========
+=========================================  ========  ========
+Static drop under the virus load           VDD       VSS
+=========================================  ========  ========
+placed run of the timing round, 2.0/5.4    5.97%     3.52%
+clock-tree run, 2.0/5.4                    1.97%     1.66%
+routed run rc3, 0.40/1.08, sign-off run 2  1.34%     1.09%
+=========================================  ========  ========
 
-Both figures are taken with the M8 and M9 straps above. The placed design
-drops more because each clock gate drives its registers alone before the
-tree is built, which concentrates the clock current at the gates. The limit
-applies to the design with its clock tree.
+The first two rows are the flow's own analysis with M8 and M9 straps of
+2.0 µm every 5.4 µm, the last is the sign-off command's analysis of the
+routed layout, fed at the 159 feed points of each rail under the bumps over
+the L. The placed design drops more because each clock gate drives its
+registers alone before the tree is built, which concentrates the clock
+current at the gates. The limit applies to the design with its clock tree.
+At 1.2 times the virus power the routed drop is 1.61% on VDD and 1.31% on
+VSS, against 3%.
 
 Clock tree
 ==========
