@@ -44,6 +44,63 @@ crossings had no entries; both are now listed with their reasons.
 Run 2: layout rc3
 =================
 
-Run 2 runs on the layout of record, run rc3
-(``signoff run signoff/hwp.toml -D variant=rc3 -j 3``), with the crossings
-and the constant outputs listed.
+Run 2 ran on the layout of record, run rc3
+(``signoff run signoff/hwp.toml -D variant=rc3 -j 3``), at 149,491 cells, with
+the crossings and the constant outputs listed. Lines from its output::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 101 s
+   PASS  size         2 of 2 items passed, 112 s
+   PASS  placement    4 of 4 items passed, 171 s
+   PASS  structure    7 of 7 items passed, 196 s
+   PASS  grid         7 of 7 items passed, 371 s
+   PASS  equiv        6 of 6 items passed, 739 s
+   PASS  crossings    9 of 9 items passed, 891 s
+   PASS  lvs          7 of 7 items passed, 1250 s
+   PASS  coverage     3 of 3 items passed, 3253 s
+   PASS  macros       11 of 11 items passed, 3440 s
+   PASS  bench        16 of 16 items passed, 3970 s
+   PASS  rtl          7 of 7 items passed, 4002 s
+   PASS  power        4 of 4 items passed, 4800 s
+   PASS  parasitics   3 of 3 items passed, 5484 s
+   PASS  electrical   19 of 19 items passed, 5485 s
+   FAIL  slack        62 of 66 items passed, 5503 s
+           fail setup/func/SS: -0.015585 ns (at least 0), u_former.wave_rest[5]$_DFFE_PP_/QN to
+             u_staging.g_port[7].u_port/u_last_gate.u_cell/ENA; 4 of 66727 endpoints miss, by 0.03647 ns in all
+           fail removal/shift/SS: -0.051782 ns (at least 0), rst_n to u_core_reset.stages[0]$_DFF_PN1_/SETN;
+             2 of 4 endpoints miss, by 0.08981 ns in all
+           fail removal/shift/TT: -0.032388 ns; fail removal/shift/FF: -0.0252 ns (the same path)
+   PASS  corners      14 of 14 items passed, 5505 s
+   PASS  ir           2 of 2 items passed, 6292 s
+
+The worst slack of each mode and corner, from the run's reports:
+
+==========  ===================  ==================  ===================
+Mode        SS setup / hold      TT setup / hold     FF setup / hold
+==========  ===================  ==================  ===================
+func        -15.6 / +18.7 ps     +107.5 / +10.9 ps   +145.1 / +4.7 ps
+bist        +2.4 / +18.7 ps      +107.5 / +10.9 ps   +145.1 / +4.7 ps
+shift       +450.9 / -51.8 ps    +540.6 / -32.4 ps   +590.5 / -25.2 ps
+==========  ===================  ==================  ===================
+
+Setup misses at four endpoints in func mode: the former's row-read
+enable into the staging ports' clock gates, whose enable must settle a
+clock-gate delay before the registers' edge. The removal misses are in
+shift mode alone, where the tester drives rst_n like a test input. The path
+from rst_n to the asynchronous set of the core reset synchronizer's first
+stages is false-pathed for hold in the flow's own view, which takes the
+functional reset scheme, so hold repair never padded it. It needs about
+60 ps of delay on that pin, in the flow's view or as an ECO; that is the
+next change.
+
+The static drop with the bump feed points (159 a rail) is 1.34% on VDD and
+1.09% on VSS at the virus power, against 2.5%; the project's IR map draws
+both (``ir_VDD.png``, ``ir_VSS.png``, red at the limit).
+
+.. image:: ir_VDD.png
+   :width: 360
+   :alt: VDD drop map of run rc3
+
+.. image:: ir_VSS.png
+   :width: 360
+   :alt: VSS drop map of run rc3
