@@ -111,3 +111,25 @@ had shown markers that the router's own count does not (82 in tile 17 and
 the check's own rechecks of those tiles in smaller pieces left none::
 
    PASS  routing      6 of 6 items passed, 7923 s
+
+The bench then passed on the synthesized and the final netlist from three
+random starts and from all ones::
+
+   PASS  gatesim      24 of 24 items passed, 8443 s
+
+Checks still running at the stop
+--------------------------------
+
+The session ended its work with run 2 still in its DRC, timing audit and
+mutant checks (about 2.5 hours in), so DRC, mutants and the rest of the
+timing group (clocks, sdc, constrained, exceptions) and the project checks
+that follow them have no verdict on this layout, and the run has no verdict
+line. DRC had read 66 of its 159 windows. The kit's deck marked 193,829
+places in them, most on via enclosure rules (V7.M8.AUX.2 92,911,
+V6.M7.AUX.2 28,835, V5.M6.AUX.2 21,477, V4.M5.AUX.2 20,467, V2.M3.AUX.2
+10,476), then LIG.S.4-5 (5,355), M4.S.5 (3,784), M5.S.5 (1,672) and the
+supply straps' M8.S.8 (721) and M9.S.8 (278). Which of these rules stock
+blocks also break is the check's own judgement, which it had not given.
+In sign-off run 1 the mutants and the timing group had not finished either.
+Mutants need only the sources, and the bench target that CI runs passes them
+on the frozen RTL (28 of 30, 19 of 20).
