@@ -92,6 +92,11 @@ export POST_GLOBAL_ROUTE_TCL = $(HWP_FLOW_DIR)/route_global_post.tcl
 export POST_DETAIL_ROUTE_TCL = $(HWP_FLOW_DIR)/route_post.tcl
 # further router calls while violations remain, ahead of the timing ECO
 export HWP_ROUTE_ROUNDS    ?= 3
+# delay cell on the core reset's asynchronous set, and the clock gate that takes
+# over where an enable has less than HWP_GATE_SLACK ps of setup slack
+export HWP_RESET_PAD_CELL  ?= HB4xp67_ASAP7_75t_R
+export HWP_GATE_FAST_CELL  ?= ICGx1_ASAP7_75t_SL
+export HWP_GATE_SLACK      ?= 10
 
 # finishing: the platform has no antenna rules and no density rules, so fill is
 # filler and decap cells alone

@@ -28,6 +28,57 @@ for {set round 1} {$round <= $rounds && $violations > 0} {incr round} {
   set violations [route_violations]
 }
 
+# extract the routed wires for timing at every corner
+# The platform has one set of extraction rules, so every corner reads the same file.
+proc hwp_extract {} {
+  set spef [file join $::env(RESULTS_DIR) 5_2_route.spef]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# swap clock gates whose enable misses setup for the SLVT gate
+# The gate's enable setup is about 60 ps at SS in RVT and 35 ps in SLVT. The staging
+# ports' row-read gates sit high in the tree, so their enables have the least time.
+proc hwp_fast_gates {} {
+  set swapped 0
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    if {[get_property $gate ref_name] eq $::env(HWP_GATE_FAST_CELL)} continue
+    set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+    set path [find_timing_paths -to $enable -path_delay max -group_path_count 1]
+    if {[llength $path] == 0} continue
+    if {[get_property [lindex $path 0] slack] < $::env(HWP_GATE_SLACK)} {
+      replace_cell $gate $::env(HWP_GATE_FAST_CELL)
+      incr swapped
+    }
+  }
+  puts "Route: $swapped clock gates swapped for $::env(HWP_GATE_FAST_CELL)"
+}
+
+# pad the core reset synchronizer's asynchronous set
+# Shift mode drives rst_n like a test input and checks its removal at the
+# synchronizer, while the implementation view leaves that path out of hold repair.
+# One delay cell (about 140 ps at SS, 50 ps at FF) covers the check.
+set reset_pins [get_pins -hierarchical {u_core_reset.stages*/SETN}]
+if {[llength $reset_pins] != 2} {
+  error "Route: found [llength $reset_pins] set pins of the core reset synchronizer, expected 2"
+}
+global_route -start_incremental
+unset_dont_use $::env(HWP_RESET_PAD_CELL)
+set pad [insert_buffer -buffer_cell $::env(HWP_RESET_PAD_CELL) -load_pins $reset_pins \
+  -buffer_name reset_pad -net_name reset_pad]
+set_dont_touch $pad
+detailed_placement
+global_route -end_incremental
+detailed_route {*}$::all_args
+set violations [route_violations]
+puts "Route: $violations violations after the reset pad"
+
+hwp_extract
+hwp_fast_gates
+
 # ECO on the routed database with the place-and-route tool's own commands
 # (tools/), which leaves the remaining violation count in $violations
 if {[info exists ::env(HWP_ROUTE_ECO_TCL)] && $::env(HWP_ROUTE_ECO_TCL) ne ""} {
@@ -35,7 +86,8 @@ if {[info exists ::env(HWP_ROUTE_ECO_TCL)] && $::env(HWP_ROUTE_ECO_TCL) ne ""} {
 }
 
 # timing of the routed design on extracted parasitics
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+hwp_extract
+hwp_fast_gates
 hwp_stage_report 5_2_route_timing
 
 set report [file join $::env(REPORTS_DIR) 5_2_route_hwp.rpt]
