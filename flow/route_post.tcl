@@ -76,8 +76,12 @@ detailed_route {*}$::all_args
 set violations [route_violations]
 puts "Route: $violations violations after the reset pad"
 
-hwp_extract
-hwp_fast_gates
+# Extraction refuses a layout with shorts, so with violations left the gates wait
+# for the pass after the ECO.
+if {$violations == 0} {
+  hwp_extract
+  hwp_fast_gates
+}
 
 # ECO on the routed database with the place-and-route tool's own commands
 # (tools/), which leaves the remaining violation count in $violations
