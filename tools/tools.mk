@@ -17,6 +17,10 @@ PNR_EXE := $(shell command -v $(PNR_TOOL))
 # four-state simulation: $(call sim_run,FILE_LIST,TOP,PLUSARGS)
 sim_run = $(SIM_TOOL) sim -f $(1) --top $(2) $(3)
 
+# two-state build of a testbench from Verilator's options, for the scan shift and
+# power ratio checks: the simulator's Verilator-compatible front end
+verilate_cmd = $(SIM_TOOL) verilate
+
 # four-state simulation of a netlist with the kit's cell models, timing off
 sim_gate_run = $(SIM_TOOL) sim -nospecify --threads 3 --build-threads 3 -f $(1) --top $(2) $(3)
 
