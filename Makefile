@@ -139,7 +139,8 @@ XCHECK_GATES ?= 0
 .PHONY: scan-shift xcheck vt-share power-ratio ir-map
 
 scan-shift:
-	python3 scripts/scan_shift.py $(CHECK_LAYOUT) $(CHECK_CHAINS) --work $(CHECKS)/scan_shift
+	python3 scripts/scan_shift.py $(CHECK_LAYOUT) $(CHECK_CHAINS) --work $(CHECKS)/scan_shift \
+	  --compiler '$(verilate_cmd)'
 
 xcheck:
 	python3 scripts/xcheck.py --work $(CHECKS)/xcheck --simulator '$(call sim_run,{files},{top},)' \
@@ -149,7 +150,7 @@ vt-share:
 	python3 scripts/vt_share.py $(CHECK_LAYOUT)
 
 power-ratio:
-	python3 scripts/power_ratio.py $(CHECK_LAYOUT) --work $(CHECKS)/power_ratio
+	python3 scripts/power_ratio.py $(CHECK_LAYOUT) --work $(CHECKS)/power_ratio --compiler '$(verilate_cmd)'
 
 # IR map of the last whole sign-off run, at its power corner (typical, 0.7 V)
 SIGNOFF_OUT ?= build/signoff/hwp

@@ -2,9 +2,9 @@
 Scan shift, Vt share, reset, power ratio and IR map checks
 ==========================================================
 
-The project runs four checks of its own beside the sign-off command, each on
-the placed ``base`` layout or on the RTL. Each check was also given a bad
-input to show that it fails.
+The project runs checks of its own beside the sign-off command, on the RTL
+and on the layouts named below. Each check was also given a bad input to show
+that it fails.
 
 Scan shift
 ==========
@@ -15,6 +15,16 @@ with what went in. The layout has 16 chains on ``clk`` of 1,797 or 1,798
 flops and one chain on ``reg_clk`` of 87 flops, 28,844 flops in all. The
 check passed on the placed netlist in 5 minutes on one thread. A copy of the netlist with one flop of chain 5
 bypassed failed on that chain alone.
+
+The check now builds its testbench with the simulator's Verilator-compatible
+front end (``make scan-shift``), which took 32 s on the routed netlist of run
+rc4 where Verilator had taken 9 minutes; both passed. There the chains have
+1,933 or 1,934 flops (16 on ``clk``) and 87 (on ``reg_clk``), 31,028 flops in
+all. A copy of rc4's netlist with one flop of chain 5 bypassed failed on that
+chain alone in the simulator's build too::
+
+   chain  5 clk      1934 flops  FAIL  108 of 201 bits wrong, scan_out follows a chain of 1933
+   scan_shift: FAIL (1 of 17 chains)
 
 Lines from the run on the placed netlist::
 
@@ -55,10 +65,15 @@ register accesses and a BIST run, and fails if a control output is unknown
 once reset has acted. The RTL passed over 2,118 sampled cycles. A copy of the
 bridge without the reset of its acknowledge failed with 440 unknown cycles.
 
-The run on the placed netlist failed because it read a netlist written
+The first run on a placed netlist failed because it read a netlist written
 before the layout was last placed. Its ``wave_first`` and ``wave_last``
-outputs were unknown from the first cycles. It is to be rerun on a fresh
-netlist.
+outputs were unknown from the first cycles. The netlist run
+(``make xcheck XCHECK_GATES=1``) first stopped on the filler and decap cells
+of the routed netlist in their LVT and SLVT flavours, which the kit's models
+give in RVT only; the check now writes copies of those empty models too. On
+the routed netlist of run rc4 it then passed in the four-state simulator
+with the kit's cell models. A copy of that netlist whose ``reg_ack`` register
+has its data input left undriven failed from the first cycles.
 
 Lines from the runs::
 
@@ -66,6 +81,12 @@ Lines from the runs::
    xcheck: PASS (2118 cycles sampled, no control output unknown)
 
    ERROR: /work/main/scripts/xcheck.sv:88: xcheck: wave_first is 0000000000000000x at 15.620 ns
+
+   xcheck: netlist: pass (exit 0, log build/checks/rc4/xcheck/netlist.log)
+   xcheck: PASS (rtl, netlist)
+
+   ERROR: /work/main/scripts/xcheck.sv:88: xcheck: reg_ack is 0000000000000000x at 15.620 ns
+   xcheck: FAIL (netlist)
 
 Power ratio
 ===========
@@ -83,6 +104,12 @@ parasitics::
    virus           479 to   2251    2499               62.071  (+test=virus)
    sustained       692 to   2322    2299               51.469  (+test=sustained)
    power_ratio: PASS (virus / sustained = 1.206, at least 1.2)
+
+On the routed layout of run rc4 the check gave 62.066 and 51.464 mW (1.206)
+when built with Verilator, and 62.066 and 51.645 mW (1.202) when built with
+the simulator's front end, which ``make power-ratio`` now uses (16 minutes
+against 31). The two builds toggle the same nets in the virus run and ten
+nets apart in the sustained one, out of 153,328.
 
 The post-tree layout of the netlist before the RTL freeze gave 59.562 and
 48.253 mW, a ratio of 1.234. The margin over 1.2 is small, because the
@@ -103,18 +130,17 @@ Results
 ================  ==========================================  =====================================
 Check             Result on the design                        Result on the bad input
 ================  ==========================================  =====================================
-scan shift        pass, 17 chains, 31,028 flops (route2)      fail, chain 5 (one flop bypassed)
-Vt share          pass, 9.37% SLVT of 149,233 (route2)        fail, 28.96% SLVT
+scan shift        pass, 17 chains, 31,028 flops (rc4)         fail, chain 5 (one flop bypassed)
+Vt share          pass, 9.31% SLVT of 149,466 (rc4)           fail, 28.96% SLVT
 reset, RTL        pass, 2,118 cycles                          fail, 440 unknown of 2,118 cycles
-reset, netlist    fail on a stale netlist                     not run
-power ratio       pass, 1.206 (rc3)                           fail, 1.000 with sustained as virus
+reset, netlist    pass, 2,118 cycles (rc4)                    fail, reg_ack unknown (input cut)
+power ratio       pass, 1.202 (rc4)                           fail, 1.000 with sustained as virus
 IR map            VDD 1.34% (sign-off run 1)                  fail, VSS file missing
 ================  ==========================================  =====================================
 
 Notes
 =====
 
-The netlist run of the reset check is still open.
-Both simulations of these checks run in Verilator, which the sign-off
-command also uses; the team's four-state simulator was not tried on the
-150,000-cell netlist for them.
+The scan shift and power ratio checks simulate in two states, with the
+simulator's Verilator-compatible front end. The power ratio's margin over
+1.2 is small (1.202 on rc4).

@@ -89,7 +89,7 @@ def prepare(layout, work, threads):
     return files
 
 
-def build(work, netlist, models, threads, bench_files):
+def build(work, netlist, models, threads, bench_files, compiler):
     obj = work / "obj"
 
     # trace the nets of the netlist's top level alone
@@ -98,7 +98,7 @@ def build(work, netlist, models, threads, bench_files):
                       'tracing_off -scope "*"\n'
                       f'tracing_on -scope "{TOP}.u_bench.dut" -levels 1\n')
 
-    command = ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore",
+    command = compiler + ["--binary", "--timing", "--trace-saif", "--trace-underscore",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
                "--top-module", TOP, "--Mdir", str(obj), "-o", "bench",
                "-j", str(threads), "--build-jobs", str(threads), str(config)]
@@ -120,7 +120,7 @@ def build(work, netlist, models, threads, bench_files):
         log(f"reusing {binary}, built from the same sources")
         return binary
 
-    log(f"compiling the testbench around {netlist.name} with Verilator")
+    log(f"compiling the testbench around {netlist.name} with {' '.join(compiler)}")
     stamp.unlink(missing_ok=True)
     started = time.time()
     if run_parallel([(command, work / "verilate.log", None)], 1)[0] != 0 or not binary.exists():
@@ -326,6 +326,8 @@ def main():
     parser.add_argument("--variant", default=os.environ.get("VARIANT", "base"))
     parser.add_argument("--work", default=str(ROOT / "build/checks/power_ratio"))
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--compiler", default="verilator",
+                        help="command that compiles the testbench with Verilator's options")
     parser.add_argument("--limit", type=float, default=LIMIT)
     parser.add_argument("--virus", default="virus", help="test of the bench that gives the virus load")
     parser.add_argument("--sustained", default="sustained", help="test of the bench that gives the sustained load")
@@ -344,7 +346,8 @@ def main():
     # simulate the layout's own netlist, so that every net name matches
     files = prepare(layout, work, args.threads)
     pins = read_pins(files["PINS"])
-    binary = build(work, files["NETLIST"], cell_models(work, files["NETLIST"]), args.threads, args.bench)
+    binary = build(work, files["NETLIST"], cell_models(work, files["NETLIST"]), args.threads, args.bench,
+                   args.compiler.split())
     tests = list(dict.fromkeys((args.virus, args.sustained)))
     windows, saifs = simulate(binary, work, tests, pins, args.threads)
     results = power(files, saifs, pins, work, args.threads)

@@ -127,10 +127,10 @@ def read_chains(chain_file):
     return {chain: len(chains[chain]) for chain in sorted(chains)}
 
 
-def build(work, netlist, models, threads):
-    log(f"compiling {netlist} with Verilator")
+def build(work, netlist, models, threads, compiler):
+    log(f"compiling {netlist} with {' '.join(compiler)}")
     obj = work / "obj"
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = compiler + ["--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", "scan_shift_tb", "--Mdir", str(obj), "-o", "scan_shift",
                "-j", str(threads), "-CFLAGS", "-O1",
                str(ROOT / "scripts/scan_shift.sv"), str(netlist)]
@@ -183,6 +183,8 @@ def main():
     parser.add_argument("--work", default=str(ROOT / "build/checks/scan_shift"))
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--compiler", default="verilator",
+                        help="command that compiles the testbench with Verilator's options")
     args = parser.parse_args()
 
     netlist = Path(args.netlist) if args.netlist else default_netlist(args.variant)
@@ -214,7 +216,7 @@ def main():
         print(f"scan_shift: {scan_flops} scan flops in the netlist, {sum(lengths.values())} in the chain file")
         print("scan_shift: FAIL")
         return 1
-    binary = build(work, netlist, models, args.threads)
+    binary = build(work, netlist, models, args.threads, args.compiler.split())
     samples = simulate(binary, work, longest + MARGIN, args.seed)
 
     # compare every chain

@@ -32,9 +32,9 @@ def rtl_files(swaps):
 
 def kit_models(work):
     """List the kit's RVT models and write LVT and SLVT copies of them, which the kit lacks."""
-    files = [KIT_MODELS / "empty.v"]
-    for group in KIT_GROUPS:
-        source = next(KIT_MODELS.glob(f"asap7sc7p5t_{group}_RVT_TT_*.v"))
+    files = []
+    sources = [KIT_MODELS / "empty.v"] + [next(KIT_MODELS.glob(f"asap7sc7p5t_{group}_RVT_TT_*.v")) for group in KIT_GROUPS]
+    for source in sources:
         files.append(source)
         text = source.read_text()
         modules = re.sub(r"^\s*primitive\b.*?^\s*endprimitive\b", "", text, flags=re.M | re.S)
