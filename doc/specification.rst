@@ -466,6 +466,12 @@ reset (valids, counters, pointers and states). Each clock gate is a wrapped
 integrated clock gate whose test enable is ``scan_en``, and it is forced on
 while its domain is in reset so that the reset reaches the flops behind it.
 
+In shift mode the tester drives ``rst_n`` like a test input, so its release
+is checked for removal at the synchronizer's asynchronous set. The
+synchronizer is clocked later than the mean arrival that starts the port's
+budget, and the layout has a delay cell (HB4xp67) in front of the two set
+pins, which the route stage inserts.
+
 ========  =========  ========  =========  ======================================
 Mode      test_mode  scan_en   bist_en    Use
 ========  =========  ========  =========  ======================================
@@ -522,7 +528,7 @@ registers. Every register reads its output through an inverter, because the
 kit's scan flops have only an inverted output and synthesis keeps each
 register's polarity, so about a quarter of the cells are these inverters.
 Placement, the clock tree, hold repair and the routed-layout ECO bring the
-final layout to 149,233 cells (run route2).
+final layout to 149,466 cells (run rc4).
 
 Floorplan
 =========
@@ -718,7 +724,12 @@ hang on a BUFx16f beside each macro, fed from the input of the nearest
 register leaf, so that a macro is clocked at about the latency of its
 registers. Hold repair may use the kit's hold cells. After detailed routing
 the routed tree is evened out again under the same bound, because global
-routing detours clock wires through the crowded inner corner. The tree has no
+routing detours clock wires through the crowded inner corner. A clock gate
+sits high in its branch, so its enable has less time than a register's data.
+After routing, every gate whose enable has under 10 ps of setup slack takes
+the SLVT cell of the same footprint, whose enable setup is about 35 ps at SS
+against 60 ps in RVT. In run rc4 these are the eight staging ports' row-read
+gates and the record buffer's two L1 response-buffer gates. The tree has no
 explicit trunk, and its root sits at the notch's inner corner. A hand-built
 trunk into four regions was tried and spread the registers over 313 ps, so
 it was dropped. The register clock has a small tree of its own in the top

@@ -424,6 +424,26 @@ Runs
      - 0
      - 63.9%, 148,245 cells
      - `route2 <route2.rst>`__
+   * - rc4
+     - final report and GDS, routed clean, skew met; rc3 with the reset pad and
+       the SLVT clock gates (layout of record)
+     - +0.54
+     - 0
+     - +3.92
+     - 1,096
+     - 0
+     - 64.1%, 149,466 cells
+     - `closure <closure.rst>`__
+   * - pr
+     - final report, port-register skew fails; setup repair at placement, not
+       kept
+     - +0.48
+     - 0
+     - +4.90
+     - 227
+     - 0
+     - 63.9%, 148,425 cells
+     - `closure <closure.rst>`__
 
 Records
 =======
@@ -443,3 +463,4 @@ Records
 * `CI flow on a fresh clone <ci.rst>`__
 * `First clean route <route2.rst>`__
 * `Whole sign-off runs <signoff.rst>`__
+* `Closure on the routed layout <closure.rst>`__

@@ -1,0 +1,118 @@
+======================================
+Closure on the routed layout (run rc4)
+======================================
+
+Sign-off run 2 on run rc3 left two kinds of timing miss. Both are now fixed in
+the route stage, after detailed routing and ahead of the routed-layout ECO, so
+that ``make final`` rebuilds the fixed layout from the same placement and tree.
+Run rc4 redid the route stage from rc3's global route with these changes.
+
+Reset removal in shift mode
+===========================
+
+In shift mode the tester drives ``rst_n`` like any test input, and sign-off
+checks its removal at the asynchronous set of the core reset synchronizer::
+
+   Startpoint: rst_n (input port clocked by clk)
+   Endpoint: u_core_reset.stages[0]$_DFF_PN1_
+             (removal check against rising-edge clock clk)
+      0.3590   data arrival time
+      0.4108   data required time
+     -0.0518   slack (VIOLATED)
+
+The port's budget starts at the mean clock arrival (311 ps), and the
+synchronizer sits on a leaf clocked at 354 ps, with 48 ps of removal time
+and 8 ps of uncertainty, so ``rst_n`` needs about 60 ps more wire than it
+has. The implementation view false-paths both reset pins for hold, because
+in the functional modes each enters through its synchronizer, so hold repair
+never saw the path. The route stage now inserts one HB4xp67 between the
+input buffer and the two set pins. In the flow's analysis with the shift
+mode's constraints it adds 144 ps at SS and 53 ps at FF:
+
+==========================  =============  =============
+Removal slack, shift mode   SS             FF
+==========================  =============  =============
+rc3, sign-off run 2         -51.8 ps       -25.2 ps
+rc3, flow's analysis        -50.6 ps       -28.2 ps
+rc3 with the cell, flow     +68.3 ps       +25.3 ps
+==========================  =============  =============
+
+(The flow's figures were read with the sign-off run's shift-mode SDC and the
+flow's slow and fast extraction, with the 8 ps uncertainty added by hand.)
+Recovery in shift mode has nearly the whole 5 ns period, and in func and bist
+the reset pins keep their 709 ps bound, of which the path now takes about
+200 ps.
+
+Setup into the staging ports' clock gates
+=========================================
+
+The four setup misses of sign-off run 2 all ended at the enable of a staging
+port's row-read clock gate (``u_last_gate``). The gate is clocked at about
+225 ps, high in the tree, because the 192 registers behind it need the rest
+of the insertion delay, while the former's registers that start the path are
+clocked at 364 ps. The RVT gate's enable setup is 67 ps at SS. The SLVT gate
+of the same footprint needs about 35 ps. The route stage now swaps every gate
+whose enable has under 10 ps of setup slack, once before the ECO (on a route
+without violations) and once after it.
+
+=====================  =========================  =========================
+Gate (flow, rc3)       enable slack, RVT gate     enable slack, SLVT gate
+=====================  =========================  =========================
+port 7                 -20.3 ps                   +1.9 ps
+port 2                 -13.5 ps                   +13.4 ps
+port 0                 -12.9 ps                   +5.0 ps
+port 3                 -9.5 ps                    +13.2 ps
+=====================  =========================  =========================
+
+The earlier gated clock costs the paths that start at the ports' registers a
+few ps of hold (11.0 to 4.8 ps at the fast corner in this trial), and gives
+them as much setup.
+
+Run rc4
+=======
+
+============================  ===========  ===========
+Figure (flow's final report)  run rc3      run rc4
+============================  ===========  ===========
+setup WNS                     -20.3 ps     +0.54 ps
+setup TNS                     -67 ps       0 ps
+hold WNS                      +3.9 ps      +3.92 ps
+skew slow / fast              50.6 / 42.5  50.5 / 41.2
+port registers slow / fast    18.0 / 25.1  19.4 / 24.6
+router violations             0            0
+cells                         149,491      149,466
+SLVT share                                 9.31%
+============================  ===========  ===========
+
+Nine clock gates took the SLVT cell before the ECO and one more after it (the
+eight row-read gates and the record buffer's two L1 response-buffer gates). The
+routed netlist of rc4 is proved equal to the RTL (77 s), and the scan shift
+passes through all 17 chains of its final netlist (31,028 flops, 9 minutes).
+
+A trial of setup repair at placement, not kept (run pr)
+=======================================================
+
+The placed design of record misses setup by 146.4 ps (TNS -129,310 ps),
+because the flow repairs setup only once the tree is built. Run pr added a
+setup repair with ideal clocks at the end of detailed placement, on rc3's
+placement, and went on through the same tree, route and ECO:
+
+=============================  ====================  ====================
+Figure                         rc3 and rc4           run pr
+=============================  ====================  ====================
+setup after placement          -146.4 ps             -41.5 ps
+setup after the tree           -66.3 ps              -60.6 ps
+router markers, first route    79                    125
+setup, routed                  +0.54 ps (rc4)        +0.48 ps
+hold, routed                   +3.92 ps (rc4)        +4.90 ps
+skew slow                      50.5 ps               58.6 ps
+port registers slow            19.4 ps               34.0 ps, 40 over 30
+cells                          149,466               148,425
+=============================  ====================  ====================
+
+The placed figure came within 6.5 ps of the trial netlist's -35 ps target,
+with the address units' index adders of lane 0 worst, but the routed tree
+put 40 of lane 1's input registers more than 30 ps off the mean arrival,
+the same detour round the inner corner that runs rc and split showed. The
+repair at placement was taken out again, and the placed-timing target stays
+open.
