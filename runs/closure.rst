@@ -116,3 +116,14 @@ put 40 of lane 1's input registers more than 30 ps off the mean arrival,
 the same detour round the inner corner that runs rc and split showed. The
 repair at placement was taken out again, and the placed-timing target stays
 open.
+
+CI on a fresh clone
+===================
+
+``.ci/run`` ran on a fresh clone at commit af863f0 with an empty home folder
+and passed all ten steps in 24 minutes 49 seconds, with no listed miss. Its
+route stage rebuilt the layout of run rc4 from synthesis: 149,466 cells, no
+router violation, nine and then one clock gate swapped, and on the route
+stage's extraction setup +0.72 ps and hold +3.91 ps. The routed netlist was
+proved equal to the RTL in 59 s. The route-check row has left the pending
+list.
