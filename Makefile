@@ -182,10 +182,10 @@ sources: final
 	cp $(SOURCES_BUILT) signoff/hwp.sources.toml
 
 # whole sign-off from a clean checkout, then the project's own checks
-SIGNOFF_JOBS ?= 2
+SIGNOFF_JOBS ?= 4
 signoff: sources-check
 	$(SIGNOFF) run signoff/hwp.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) -k check-floorplan skew scan-shift xcheck vt-share power-ratio ir-map STAGE=6_final
+	$(MAKE) -k check-floorplan skew scan-shift xcheck vt-share power-ratio ir-map STAGE=6_final XCHECK_GATES=1
 
 clean:
 	rm -rf build/hwp build/flow
