@@ -183,8 +183,9 @@ sources: final
 
 # whole sign-off from a clean checkout, then the project's own checks
 SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
 signoff: sources-check
-	$(SIGNOFF) run signoff/hwp.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/hwp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) -k check-floorplan skew scan-shift xcheck vt-share power-ratio ir-map STAGE=6_final XCHECK_GATES=1
 
 clean:

@@ -46,3 +46,21 @@ which no output can show. A stuck bit in the free-slot picker matters only
 when 37 slots are held at once, while at most 32 bins hold slots. Both are
 left as probable equivalents; the sign-off command's own proof did not finish
 on them.
+
+Whole sign-off run 4 drew the same two survivors over all modules and one in
+control logic (the bar is met: the run passed ``mutants``)::
+
+   note: survivor 1 (all): rtl/hwp_record.sv:485: u_record.macro_ce[2] stuck at 1
+   note: survivor 18 (all): rtl/hwp_record_first.sv:23: u_record.u_unused_pick.prefix[292] stuck at 1
+   note: survivor 90 (control): rtl/hwp_staging_port.sv:99: bit 0 of a constant inverted in
+     'if (rst) begin', in the logic of u_staging.g_port[4].u_port.head_valid
+
+The control survivor resets one staging port's write-head valid bit to 1.
+The port then writes its head register, which the forced-on clock gate
+loaded with zeros during reset, into row 0 in the first cycle after reset,
+and counts one write in flight for that cycle. No bin holds a slot of that
+row yet, since CONTROL.ENABLE keeps the hit port closed until software sets
+it, and a position is always written before it is read, so neither the
+waves nor the stop rule can show the write at a port. It is left as a
+probable equivalent with the other two; no test was added for it, and the
+sign-off command's proof did not settle it.

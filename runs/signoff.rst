@@ -133,3 +133,72 @@ blocks also break is the check's own judgement, which it had not given.
 In sign-off run 1 the mutants and the timing group had not finished either.
 Mutants need only the sources, and the bench target that CI runs passes them
 on the frozen RTL (28 of 30, 19 of 20).
+
+Run 3: layout rc4, stopped
+==========================
+
+Run 3 ran on run rc4 (``signoff run signoff/hwp.toml -D variant=rc4 -j 4``),
+with the timing and DRC rows taken off the pending list, since a pending row
+under which nothing fails fails its check. It was stopped after an hour,
+when it was clear that its last check, ``record``, would fail: the
+comparison with ``runs/signoff.csv`` needs a first run with ``--record``,
+and no such file existed. Run 4 was started in its place. What run 3 had
+finished::
+
+   PASS  structure    7 of 7 items passed, 168 s
+   PASS  grid         7 of 7 items passed, 210 s
+   PASS  crossings    9 of 9 items passed, 470 s
+   PASS  coverage     3 of 3 items passed, 521 s
+   PASS  lvs          7 of 7 items passed, 1035 s
+   PASS  bench        16 of 16 items passed, 1258 s
+   PASS  equiv        6 of 6 items passed, 1281 s
+   PASS  macros       11 of 11 items passed, 2274 s
+   PASS  rtl          7 of 7 items passed, 2432 s
+   PASS  power        4 of 4 items passed, 2572 s
+   PASS  parasitics   3 of 3 items passed, 3228 s
+   PASS  electrical   19 of 19 items passed, 3229 s
+   PASS  slack        66 of 66 items passed, 3243 s
+   PASS  corners      14 of 14 items passed, 3244 s
+   PASS  ir           2 of 2 items passed, 3391 s
+
+(lock, design, size and placement passed too.) The worst slack of each mode
+and corner, from its reports:
+
+==========  ===================  ==================  ===================
+Mode        SS setup / hold      TT setup / hold     FF setup / hold
+==========  ===================  ==================  ===================
+func        +1.1 / +20.5 ps      +112.4 / +10.9 ps   +152.0 / +5.1 ps
+bist        +1.1 / +20.5 ps      +112.4 / +10.9 ps   +152.0 / +5.1 ps
+shift       +450.9 / +11.7 ps    +540.6 / +4.4 ps    +590.5 / +1.0 ps
+==========  ===================  ==================  ===================
+
+The delay cell took the core reset's removal in shift mode from -51.8,
+-32.4 and -25.2 ps to +61.6, +39.4 and +28.7 ps at SS, TT and FF. The
+closest check in shift mode is now the register port's reset synchronizer
+(``reg_rst_n``), at +11.7, +4.4 and +1.0 ps. Setup in func mode is met by
+1.1 ps at SS. DRC had read 51 of its 159 windows when the run was stopped.
+
+Run 4: layout rc4, cut off
+==========================
+
+Run 4 ran on run rc4 with the record written at its end
+(``signoff run signoff/hwp.toml -D variant=rc4 -j 6 --record``). The
+machine was shut down about 1 h 40 min in, while the timing audit of modes
+shift and bist at SS was still running, so the run has no verdict line and
+wrote no ``runs/signoff.csv``. Its largest memory use left 20.4 GB free.
+Every check that had finished passed::
+
+   PASS  lock, size, placement, design, structure, grid, crossings, coverage,
+         equiv, bench, lvs, rtl, macros, power, parasitics, electrical
+   PASS  slack        66 of 66 items passed
+   PASS  corners      14 of 14 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed, 4082 s
+   PASS  drc          3 of 3 items passed, 5108 s
+   PASS  mutants      2 of 2 items passed, 5180 s
+
+DRC read 159 of the 792 windows of the layout and found 339,603 markers of
+the kit's deck in 19 rules, none of them in a class beyond a stock block's.
+The timing audit had finished mode func at SS, so clocks, sdc, constrained,
+exceptions and the record have no verdict from this run.
