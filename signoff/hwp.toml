@@ -3,6 +3,10 @@
 include = ["signoff/hwp.limits.toml", "signoff/hwp.sources.toml"]
 design = "design.json"
 
+# The timing audit of one mode at SS takes about an hour at 150,000 cells
+# beside the other checks, which is the edge of the stock time-out.
+patience = 6
+
 [vars]
 variant = "base"
 
