@@ -701,11 +701,12 @@ Static drop under the virus load           VDD       VSS
 placed run of the timing round, 2.0/5.4    5.97%     3.52%
 clock-tree run, 2.0/5.4                    1.97%     1.66%
 routed run rc3, 0.40/1.08, sign-off run 2  1.34%     1.09%
+routed run rc4, 0.40/1.08, sign-off run 5  1.34%     1.09%
 =========================================  ========  ========
 
 The first two rows are the flow's own analysis with M8 and M9 straps of
-2.0 µm every 5.4 µm, the last is the sign-off command's analysis of the
-routed layout, fed at the 159 feed points of each rail under the bumps over
+2.0 µm every 5.4 µm, the last two are the sign-off command's analysis of the
+routed layouts, fed at the 159 feed points of each rail under the bumps over
 the L. The placed design drops more because each clock gate drives its
 registers alone before the tree is built, which concentrates the clock
 current at the gates. The limit applies to the design with its clock tree.

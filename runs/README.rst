@@ -444,6 +444,16 @@ Runs
      - 0
      - 63.9%, 148,425 cells
      - `closure <closure.rst>`__
+   * - base
+     - final report and GDS from an empty build folder; rc4 again, exactly,
+       for sign-off runs 5 and 6
+     - +0.54
+     - 0
+     - +3.92
+     - 1,096
+     - 0
+     - 64.1%, 149,466 cells
+     - `signoff <signoff.rst>`__
 
 Records
 =======

@@ -202,3 +202,83 @@ DRC read 159 of the 792 windows of the layout and found 339,603 markers of
 the kit's deck in 19 rules, none of them in a class beyond a stock block's.
 The timing audit had finished mode func at SS, so clocks, sdc, constrained,
 exceptions and the record have no verdict from this run.
+
+Run 5: a fresh build of rc4, time-out in the timing audit
+=========================================================
+
+Run 5 started on a new machine with an empty build folder. ``make final``
+and ``make views`` rebuilt the layout of run rc4 exactly (the flow's final
+report gives +0.54 ps setup and +3.92 ps hold, skew 50.5 and 41.2 ps, port
+registers 19.4 and 24.6 ps off the mean, 149,466 cells). Then
+``make signoff SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`` ran the whole sign-off
+in 2 h 42 min, with at least 19.2 GB of memory free throughout. Lines from its
+output::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 68 s
+   PASS  design       14 of 14 items passed, 110 s
+   PASS  structure    7 of 7 items passed, 133 s
+   PASS  placement    4 of 4 items passed, 167 s
+   PASS  grid         7 of 7 items passed, 262 s
+   PASS  crossings    9 of 9 items passed, 420 s
+   PASS  equiv        6 of 6 items passed, 946 s
+   PASS  bench        16 of 16 items passed, 1340 s
+   PASS  coverage     3 of 3 items passed, 1353 s
+   PASS  lvs          7 of 7 items passed, 1683 s
+   PASS  rtl          7 of 7 items passed, 2450 s
+   PASS  parasitics   3 of 3 items passed, 2463 s
+   PASS  electrical   19 of 19 items passed, 2464 s
+   PASS  slack        66 of 66 items passed, 2489 s
+   PASS  corners      14 of 14 items passed, 2492 s
+   PASS  macros       11 of 11 items passed, 2647 s
+   PASS  power        4 of 4 items passed, 2770 s
+   PASS  ir           2 of 2 items passed, 4134 s
+   PASS  gatesim      24 of 24 items passed, 4531 s
+   PASS  routing      6 of 6 items passed, 4815 s
+   PASS  drc          3 of 3 items passed, 6312 s
+   PASS  mutants      2 of 2 items passed, 6369 s
+   ERROR sdc          0 of 1 items passed, 9697 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every
+           time-out); see .../timing/func/SS/audit.log
+   ERROR exceptions, constrained, clocks: the same
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL hwp (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions
+
+The timing audit runs once for each mode at SS, on one thread. The audits of
+modes shift and bist finished in 59 and 63 minutes, and that of mode func
+was stopped at 60 minutes. All three ran beside DRC, the mutants and the
+netlist simulations, which held the other cores. Run 4, which started the
+func audit on a quieter machine, had finished it. The fix is in the
+configuration, not the design: ``patience = 6`` gives every tool six times
+its time-out. Run 6 repeats the whole run with it and compares its figures
+with the record that run 5 wrote.
+
+The worst path of each mode and corner in run 5's reports, with its slack
+in ps (the crossings' set_max_delay paths included):
+
+=====  ======  =======================================================  ======
+Mode   Corner  Worst setup path                                         Slack
+=====  ======  =======================================================  ======
+func   SS      staging port 2 macro read to ``u_former.out_attr[1]``    +1.1
+func   TT      ``scan_in[10]`` to a staging port 3 waiting register     +112.4
+func   FF      ``u_former.wave_attr[326]`` to ``wave_attr[326]``        +152.0
+shift  SS      ``u_bridge.xfer_wdata[6]`` to ``u_regs.held_wdata[6]``   +450.9
+bist   SS      as func                                                  +1.1
+=====  ======  =======================================================  ======
+
+=====  ======  =======================================================  ======
+Mode   Corner  Worst hold path                                          Slack
+=====  ======  =======================================================  ======
+func   SS      ``u_record.last_alloc[2]`` to slot 36's ``filling``      +20.5
+func   TT      ``reg_wdata[12]`` to ``u_bridge.xfer_wdata[12]``         +10.9
+func   FF      ``reg_wdata[12]`` to ``u_bridge.xfer_wdata[12]``         +5.1
+shift  SS      ``reg_rst_n`` to ``u_reg_reset.stages[0]`` (removal)     +11.7
+shift  TT      the same                                                 +4.4
+shift  FF      the same                                                 +1.0
+bist   all     as func                                                  
+=====  ======  =======================================================  ======
+
+The project's IR map of this run gives the same drop as run 4: VDD 9.36 mV
+(1.34%) at (326.2, 102.3) µm and VSS 7.62 mV (1.09%) at (252.4, 103.1) µm,
+against 2.5% (``ir_VDD.png``, ``ir_VSS.png``).
