@@ -282,3 +282,19 @@ bist   all     as func
 The project's IR map of this run gives the same drop as run 4: VDD 9.36 mV
 (1.34%) at (326.2, 102.3) µm and VSS 7.62 mV (1.09%) at (252.4, 103.1) µm,
 against 2.5% (``ir_VDD.png``, ``ir_VSS.png``).
+
+The project's own checks ran on the same fresh build, beside run 6
+(``make -k check-floorplan skew scan-shift xcheck vt-share power-ratio
+STAGE=6_final XCHECK_GATES=1``), and all passed::
+
+   PASS utilization: 61.5 % of the L core (cells 20498, macros 12966, L 54438 um2; 55 to 70 %)
+   PASS scan_chains: 17 chains stitched scan_in to scan_out, 0 flops left out, 0 twice; broken:
+   Skew: clk      slow   30943 registers  latency   316.5 to   367.0, mean   337.1  skew   50.5 ps (limit 60.0 ps)  ok
+   Skew: clk      fast   30943 registers  latency   177.5 to   218.6, mean   193.6  skew   41.2 ps (limit 60.0 ps)  ok
+   scan_shift: PASS (17 chains, 31028 flops)
+   xcheck: PASS (rtl, netlist)
+   vt_share: PASS (SLVT 9.31% of 149466 cells, limit 25%)
+   power_ratio: PASS (virus / sustained = 1.202, at least 1.2)
+
+The floorplan check reads the placed layout (61.5%); the routed layout fills
+64.1% of the L.
