@@ -298,3 +298,41 @@ STAGE=6_final XCHECK_GATES=1``), and all passed::
 
 The floorplan check reads the placed layout (61.5%); the routed layout fills
 64.1% of the L.
+
+Run 6: run 5 again with longer time-outs
+========================================
+
+Run 6 (``make signoff SIGNOFF_JOBS=7``, with ``patience = 6``) ran on the
+same build as run 5 and took 2 h 27 min. The timing audits of the three
+modes at SS started together 40 minutes in and took about 1 h 50 min,
+slowed by the project's own checks and a CI run that shared the machine.
+Every check passed but the record::
+
+   PASS  lock, size, design, structure, bench, placement, grid, coverage,
+         crossings, equiv, macros, lvs, rtl, electrical, parasitics
+   PASS  slack        66 of 66 items passed, 2409 s
+   PASS  corners      14 of 14 items passed, 2412 s
+   PASS  gatesim      24 of 24 items passed, 3165 s
+   PASS  power        4 of 4 items passed, 3271 s
+   PASS  ir           2 of 2 items passed, 5129 s
+   PASS  drc          3 of 3 items passed, 6280 s
+   PASS  routing      6 of 6 items passed, 6362 s
+   PASS  mutants      2 of 2 items passed, 6414 s
+   PASS  exceptions   3 of 3 items passed, 8778 s
+   PASS  clocks       24 of 24 items passed, 8782 s
+   PASS  constrained  26 of 26 items passed, 8783 s
+   PASS  sdc          33 of 33 items passed, 8788 s
+   PASS  goals        2 of 2 items passed, 0 s
+   FAIL  record       17 of 18 items passed, 0 s
+           fail listed: 4 figures are not in runs/signoff.csv (--record writes them):
+           excepted_endpoints, exceptions, max_delays_ns, timed_endpoints
+   SIGNOFF FAIL hwp (not signed off): 28 passed; failed: record
+
+The 14 figures that run 5 recorded are within their bounds. The four that
+fail are the timing audit's, which run 5 could not record because its audit
+timed out (run 6 gives about 203,860 timed endpoints, 15 exceptions, 522 excepted
+endpoints and 0.709 ns of largest max delay). ``runs/signoff.csv`` is the
+sign-off command's own file, so it is renewed only by a run with
+``--record``: ``signoff run --only clocks,sdc,constrained,exceptions --record``
+adds the four, and the next whole run then compares all 18. The item is
+listed in ``signoff/pending`` until then.
