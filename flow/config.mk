@@ -64,6 +64,13 @@ export HWP_PORT_GAP        ?= 6.0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HWP_FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(HWP_FLOW_DIR)/place_release.tcl
 export POST_DETAIL_PLACE_TCL = $(HWP_FLOW_DIR)/place_report.tcl
+# Setup repair with ideal clocks at the end of placement (1 to run it). Off in
+# the layout of record, rc4.
+export HWP_PLACE_REPAIR    ?= 0
+# Full adders on paths short of setup move to a faster Vt at placement, after
+# the tree and after routing (1 to run it), slowest cell first. Off in rc4.
+export HWP_ADDER_VT        ?= 0
+export HWP_ADDER_CELLS      = FAx1_ASAP7_75t_R FAx1_ASAP7_75t_L FAx1_ASAP7_75t_SL
 
 # clock tree
 # The macro clock pins come off before the tree and hang on its register leaves

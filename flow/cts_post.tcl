@@ -165,6 +165,10 @@ if {[info exists ::env(HWP_HOLD_CELLS)] && $::env(HWP_HOLD_CELLS) ne ""} {
 }
 
 # setup and hold repair, then legalize
+if {$::env(HWP_ADDER_VT)} {
+  source [file join [file dirname [info script]] adder_vt.tcl]
+  hwp_adder_vt 10
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,6 +1,21 @@
 # Placement report
 
 source [file join [file dirname [info script]] outline.tcl]
+source [file join [file dirname [info script]] adder_vt.tcl]
+
+# setup repair with ideal clocks, the full adders first
+if {$::env(HWP_PLACE_REPAIR)} {
+  estimate_parasitics -placement
+  if {$::env(HWP_ADDER_VT)} {
+    hwp_adder_vt 20
+  }
+  repair_timing_helper -setup
+  if {$::env(HWP_ADDER_VT)} {
+    hwp_adder_vt 10
+  }
+  detailed_placement
+  check_placement -verbose
+}
 
 set block [ord::get_db_block]
 set outline [hwp_outline]

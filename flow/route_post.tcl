@@ -1,6 +1,7 @@
 # Detailed route, ECO and report
 
 source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] adder_vt.tcl]
 
 # count the violations that the router left
 proc route_violations {} {
@@ -81,6 +82,9 @@ puts "Route: $violations violations after the reset pad"
 if {$violations == 0} {
   hwp_extract
   hwp_fast_gates
+  if {$::env(HWP_ADDER_VT)} {
+    hwp_adder_vt 10
+  }
 }
 
 # ECO on the routed database with the place-and-route tool's own commands
@@ -92,6 +96,9 @@ if {[info exists ::env(HWP_ROUTE_ECO_TCL)] && $::env(HWP_ROUTE_ECO_TCL) ne ""} {
 # timing of the routed design on extracted parasitics
 hwp_extract
 hwp_fast_gates
+if {$::env(HWP_ADDER_VT)} {
+  hwp_adder_vt 0
+}
 hwp_stage_report 5_2_route_timing
 
 set report [file join $::env(REPORTS_DIR) 5_2_route_hwp.rpt]
