@@ -444,9 +444,20 @@ Runs
      - 0
      - 63.9%, 148,425 cells
      - `closure <closure.rst>`__
+   * - pr4
+     - route stage failed: 32 router markers after the ECO, extraction
+       refused; setup repair at placement with faster full adders, placed
+       WNS -30.5, not kept
+     - -5.9 (ECO)
+     - -782 (global route)
+     - +0.2 (ECO)
+     - 
+     - 32
+     - 63.5%, 144,340 cells (global route)
+     - `closure <closure.rst>`__
    * - base
      - final report and GDS from an empty build folder; rc4 again, exactly,
-       for sign-off runs 5 and 6
+       for sign-off runs 5 to 8 (runs 7 and 8 on a new machine)
      - +0.54
      - 0
      - +3.92

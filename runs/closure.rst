@@ -127,3 +127,35 @@ router violation, nine and then one clock gate swapped, and on the route
 stage's extraction setup +0.72 ps and hold +3.91 ps. The routed netlist was
 proved equal to the RTL in 59 s. The route-check row has left the pending
 list.
+
+A second trial of setup repair at placement, with faster full adders (run pr4)
+==============================================================================
+
+The placement's setup repair resizes and swaps the Vt of single-output cells
+but never moved a two-output full adder (FAx1) off the Vt that synthesis gave
+it, and the address units' index adders, the worst placed paths of run pr,
+are strings of them. Run pr4 (``make final VARIANT=pr4 FLOW_THREADS=4
+HWP_PLACE_REPAIR=1 HWP_ADDER_VT=1``) moves the adders on paths with less than
+20 ps of slack to a faster Vt before the placement's setup repair (55 of 257),
+and those under 10 ps after it (9), after the tree (67) and after routing.
+
+=============================  ====================  ====================
+Figure                         rc4                   run pr4
+=============================  ====================  ====================
+setup after placement          -146.4 ps             -30.5 ps (TNS -816 ps)
+setup after the tree           -66.3 ps              -58.5 ps
+setup after global routing     -52.9 ps (route2)     -36.0 ps
+router markers, first route    79                    133
+router markers after the ECO   0                     32 (shorts in staging ports 0, 1, 4, 6, 7)
+setup after the ECO            +0.54 ps              -5.9 ps
+=============================  ====================  ====================
+
+The placed figure meets the trial netlist's -35 ps; the worst placed paths
+are then the former's ``out_attr[269]`` (-30.5 ps) and the binner's B1
+match registers (-28.7 ps). The route failed: the ECO left 32 markers, and
+extraction refused the layout for ten shorts. An earlier trial of the same
+steps, before this machine was replaced and with code that was not kept,
+routed clean (placed -30.4 ps, routed +0.68 ps) but put two port registers
+33.5 ps off the mean clock arrival, over the 30 ps window. The two switches
+are committed and off; the layout of record is rc4, and placed timing stays
+in ``signoff/pending``.

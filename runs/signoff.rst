@@ -336,3 +336,114 @@ sign-off command's own file, so it is renewed only by a run with
 ``--record``: ``signoff run --only clocks,sdc,constrained,exceptions --record``
 adds the four, and the next whole run then compares all 18. The item is
 listed in ``signoff/pending`` until then.
+
+Run 7: a fresh build of rc4, signed off
+=======================================
+
+Run 7 started on a new machine with an empty build folder:
+``make signoff SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record`` synthesized the RTL,
+built the layout of run rc4 again, exactly (114,614 cells after synthesis,
+149,466 routed; the route stage's extraction gives +0.72 ps setup and
++3.91 ps hold; skew 50.5 ps slow; port registers 19.4 ps slow and 24.6 ps
+fast off the mean; no router violation), checked the bump feed points
+against the final grid and ran the whole sign-off in 63 minutes on a quiet
+machine. Every check passed. Lines from its output::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 36 s
+   PASS  placement    4 of 4 items passed, 65 s
+   PASS  structure    7 of 7 items passed, 69 s
+   PASS  design       14 of 14 items passed, 91 s
+   PASS  grid         7 of 7 items passed, 128 s
+   PASS  bench        16 of 16 items passed, 132 s
+   PASS  equiv        6 of 6 items passed, 185 s
+   PASS  crossings    9 of 9 items passed, 192 s
+   PASS  coverage     3 of 3 items passed, 208 s
+   PASS  lvs          7 of 7 items passed, 668 s
+   PASS  rtl          7 of 7 items passed, 691 s
+           note: not a full proof: 40 of 99654 compare points rest on 20000 random cycles
+           (g_lane[0].u_address.index[10], g_lane[0].u_address.index[11], ... and 37 more)
+   PASS  macros       11 of 11 items passed, 720 s
+   PASS  parasitics   3 of 3 items passed, 887 s
+   PASS  electrical   19 of 19 items passed, 887 s
+   PASS  slack        66 of 66 items passed, 894 s
+   PASS  corners      14 of 14 items passed, 895 s
+   PASS  power        4 of 4 items passed, 1004 s
+   PASS  gatesim      24 of 24 items passed, 1142 s
+   PASS  ir           2 of 2 items passed, 1750 s
+   PASS  routing      6 of 6 items passed, 2577 s
+   PASS  drc          3 of 3 items passed, 2623 s
+           note: the deck ran on 159 of the die's 792 windows; --seed draws others
+           note: 339603 markers lie in 19 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 2668 s
+           note: survivor 1 (all): rtl/hwp_record.sv:485: u_record.macro_ce[2] stuck at 1
+           note: survivor 18 (all): rtl/hwp_record_first.sv:23: u_record.u_unused_pick.prefix[292] stuck at 1
+           note: survivor 90 (control): rtl/hwp_staging_port.sv:99: bit 0 of a constant inverted in 'if (rst) begin'
+   PASS  exceptions   3 of 3 items passed, 3760 s
+   PASS  clocks       24 of 24 items passed, 3762 s
+   PASS  constrained  26 of 26 items passed, 3762 s
+   PASS  sdc          33 of 33 items passed, 3764 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS hwp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures it wrote: setup slack 1.094 ps and hold slack 0.997 ps (the
+worst over modes and corners), 114.93 mW, 1,454,840 µm of wire, 203,858
+timed endpoints, 15 exceptions over 522 endpoints, 0.709 ns of largest max
+delay, 0.9475 sustained hits a cycle a lane. Because run 7 wrote the record,
+its record check compared nothing; run 8 compares it.
+
+The run's equivalence of the RTL with the layout's netlist rests, for 40
+compare points at the outputs of lane 0's index adders, on 20,000 random
+cycles rather than a proof; the check passes with that, and its note says so.
+CI's own equivalence step (``make equiv-layout EQUIV_STAGE=5_route``)
+checks the route stage's netlist separately; the sign-off check's note is not
+settled by it.
+
+The project's own checks ran after it on the same build (``make -k
+check-floorplan skew scan-shift xcheck vt-share power-ratio ir-map
+STAGE=6_final XCHECK_GATES=1``) and all passed::
+
+   PASS utilization: 61.5 % of the L core (cells 20498, macros 12966, L 54438 um2; 55 to 70 %)
+   PASS scan_chains: 17 chains stitched scan_in to scan_out, 0 flops left out, 0 twice; broken:
+   Skew: clk      slow   30943 registers  latency   316.5 to   367.0, mean   337.1  skew   50.5 ps (limit 60.0 ps)  ok
+   Skew: clk      slow    2745 port registers, worst   19.4 ps off the mean (limit 30.0 ps), 0 over  ok
+   Skew: clk      fast   30943 registers  latency   177.5 to   218.6, mean   193.6  skew   41.2 ps (limit 60.0 ps)  ok
+   Skew: clk      fast    2745 port registers, worst   24.6 ps off the mean (limit 30.0 ps), 0 over  ok
+   Skew: pass
+   scan_shift: PASS (17 chains, 31028 flops)
+   xcheck: PASS (rtl, netlist)
+   vt_share: PASS (SLVT 9.31% of 149466 cells, limit 25%)
+   power_ratio: PASS (virus / sustained = 1.202, at least 1.2)
+   ir_map: VDD: worst drop 9.36 mV = 1.34% of 0.7 V at (326.2, 102.3) um (limit 2.5%)  ok
+   ir_map: VSS: worst drop 7.62 mV = 1.09% of 0.7 V at (252.4, 103.1) um (limit 2.5%)  ok
+
+Run 8: run 7's build again, with the record compared
+====================================================
+
+Run 8 (``signoff run signoff/hwp.toml -j 7``, without ``--record``) ran on
+the same build as run 7 and took 64 minutes, beside the 4-thread trial run
+pr4. It compared the 20 figures that run 7 wrote, and every check passed::
+
+   PASS  lock, size, design, placement, structure, bench, grid, crossings,
+         coverage, equiv, macros, lvs, power, parasitics, electrical
+   PASS  slack        66 of 66 items passed, 974 s
+   PASS  corners      14 of 14 items passed, 975 s
+   PASS  rtl          7 of 7 items passed, 1014 s
+   PASS  gatesim      24 of 24 items passed, 1258 s
+   PASS  ir           2 of 2 items passed, 1480 s
+   PASS  routing      6 of 6 items passed, 2343 s
+   PASS  drc          3 of 3 items passed, 2544 s
+   PASS  mutants      2 of 2 items passed, 2656 s
+   PASS  exceptions   3 of 3 items passed, 3799 s
+   PASS  constrained  26 of 26 items passed, 3800 s
+   PASS  clocks       24 of 24 items passed, 3800 s
+   PASS  sdc          33 of 33 items passed, 3803 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS hwp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are run 7's to the last digit. Run 8 is the sign-off of record
+of the layout rc4. The notes of runs 7 and 8 are the same: DRC read 159 of
+the 792 windows, the equivalence of the layout's netlist rests for 40
+compare points on random cycles, and mutants 1, 18 and 90 survive.
