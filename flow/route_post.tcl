@@ -1,5 +1,6 @@
 # Detailed route, ECO and report
 
+source [file join [file dirname [info script]] outline.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 source [file join [file dirname [info script]] adder_vt.tcl]
 
@@ -27,6 +28,58 @@ for {set round 1} {$round <= $rounds && $violations > 0} {incr round} {
   puts "Route: $violations violations left, further call $round of $rounds"
   detailed_route {*}$::all_args
   set violations [route_violations]
+}
+
+# Rip up and route again the nets that the router's markers name, with the
+# nets on the neighbouring pins of the same macro. The router's repair passes
+# keep the wires that reach a marked macro pin, and a few markers at the
+# staging macros' M4 pins (end-of-line and metal spacing) then outlast every
+# pass (run pr4).
+proc hwp_reroute_marked {} {
+  set block [ord::get_db_block]
+  set drc [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
+  set names {}
+  set handle [open $drc r]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {srcs:(.*)$} $line -> sources]} {
+      foreach source [split [string trim $sources]] {
+        if {[string match net:* $source]} {
+          dict set names [string range $source 4 end] 1
+        }
+      }
+    }
+  }
+  close $handle
+  set nets {}
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set nets $name $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] ne "BLOCK"} continue
+      lassign [$iterm getAvgXY] ok x y
+      foreach other [$inst getITerms] {
+        set other_net [$other getNet]
+        if {$other_net eq "NULL" || [$other_net isSpecial]} continue
+        lassign [$other getAvgXY] ok other_x other_y
+        if {$ok && abs($other_x - $x) < [hwp_dbu 1.0] && abs($other_y - $y) <= [hwp_dbu 0.3]} {
+          dict set nets [$other_net getName] $other_net
+        }
+      }
+    }
+  }
+  set ripped 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr ripped
+    }
+  }
+  puts "Route: wires of $ripped nets taken up around the markers"
+  detailed_route {*}$::all_args
+  return [route_violations]
 }
 
 # extract the routed wires for timing at every corner
@@ -76,6 +129,10 @@ global_route -end_incremental
 detailed_route {*}$::all_args
 set violations [route_violations]
 puts "Route: $violations violations after the reset pad"
+for {set round 1} {$round <= 2 && $violations > 0} {incr round} {
+  set violations [hwp_reroute_marked]
+  puts "Route: $violations violations after taking up marked nets, round $round"
+}
 
 # Extraction refuses a layout with shorts, so with violations left the gates wait
 # for the pass after the ECO.
@@ -91,6 +148,11 @@ if {$violations == 0} {
 # (tools/), which leaves the remaining violation count in $violations
 if {[info exists ::env(HWP_ROUTE_ECO_TCL)] && $::env(HWP_ROUTE_ECO_TCL) ne ""} {
   source $::env(HWP_ROUTE_ECO_TCL)
+}
+
+for {set round 1} {$round <= 2 && $violations > 0} {incr round} {
+  set violations [hwp_reroute_marked]
+  puts "Route: $violations violations after the ECO and taking up marked nets, round $round"
 }
 
 # timing of the routed design on extracted parasitics
