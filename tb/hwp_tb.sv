@@ -8,6 +8,7 @@ module hwp_tb;
   import hwp_ref::hwp_ref_model;
   import hwp_ref::line_t;
   import hwp_ref::line_data_t;
+  import hwp_ref::granule_t;
 
   localparam int LANES = 2;
   localparam int BEATS = beats(LANES);
@@ -129,6 +130,7 @@ module hwp_tb;
 
   l1_entry_t l1_queue[$];
   int        l1_version[line_t];
+  bit        power_lines;
   int        l1_floor[line_t];
   int        l1_line_delay[line_t];
   int        l1_ready_pct;
@@ -361,9 +363,25 @@ module hwp_tb;
     return 0;
   endfunction
 
+  // L1 content: the model's lines, or for the power workload lines whose two
+  // records share a shader identifier, so that a bin leaves as one wave. The
+  // argument halves of a response beat flip every beat and the identifier
+  // halves every line.
+  function automatic line_data_t memory_line(input line_t line, input int version);
+    granule_t shader;
+    granule_t args;
+    if (!power_lines)
+      return hwp_ref_model::line_content(line, version);
+    shader = {8{32'h3c3c_c3c3}};
+    args = {8{32'h9696_6969}};
+    if (line[0])
+      shader = ~shader;
+    return {~args, shader, args, shader};
+  endfunction
+
   function automatic void predict_close(input line_t line);
     if (pbins.exists(line) && pbins[line].open) begin
-      predicted_waves += hwp_ref_model::group_count(hwp_ref_model::group_records(hwp_ref_model::line_content(line, line_version(line)),
+      predicted_waves += hwp_ref_model::group_count(hwp_ref_model::group_records(memory_line(line, line_version(line)),
                                                    pbins[line].records));
       pbins[line].open = 0;
     end
@@ -550,7 +568,7 @@ module hwp_tb;
         l1_rsp_valid <= 1'b1;
       end else if (l1_queue.size() > 0 && l1_queue[0].due <= cycle &&
                    (l1_rsp_pct >= 100 || $urandom_range(99) < l1_rsp_pct)) begin
-        data = hwp_ref_model::line_content(l1_queue[0].line, l1_queue[0].version);
+        data = memory_line(l1_queue[0].line, l1_queue[0].version);
         l1_rsp_valid <= 1'b1;
         l1_rsp_data <= l1_beat == 0 ? data[511:0] : data[1023:512];
       end else begin
@@ -656,7 +674,7 @@ module hwp_tb;
     high_version = line_version(line);
     found = 0;
     for (version = high_version; version >= low_version && !found; version--) begin
-      data = hwp_ref_model::line_content(line, version);
+      data = memory_line(line, version);
       match = 1;
       foreach (wave_lanes[i])
         if (hwp_ref_model::shader_id(data, outstanding[wave_lanes[i].serial].granule) != wave_shader_id)
@@ -665,7 +683,7 @@ module hwp_tb;
         found = 1;
     end
     if (!found) begin
-      data = hwp_ref_model::line_content(line, high_version);
+      data = memory_line(line, high_version);
       fail($sformatf("wave shader id %h does not match line %h records %b (expected %h for granule %0d)",
                      wave_shader_id[63:0], line, records, hwp_ref_model::shader_id(data, lowest), lowest));
     end else begin
@@ -1445,6 +1463,7 @@ module hwp_tb;
     full_reset();
     configure_l1(100, 100, 6, 6);
     program_table(48'h0000_1000_0000, 64, 2);
+    power_lines = 1;
 
     $display("hwp_tb: virus, a new line every other cycle");
     start_traffic(3, 0, 2, 1 << 21, 0, 0);
@@ -1463,6 +1482,7 @@ module hwp_tb;
     $display("hwp_tb: record fills per cycle %0.3f", real'(l1_beats) / real'(window));
     $display("hwp_tb: record line reads per cycle %0.3f", real'(bins_seen) / real'(window));
     drain();
+    power_lines = 0;
     $display("FIGURE cycles %0d", cycle);
   endtask
 
@@ -2261,7 +2281,7 @@ module hwp_tb;
       records = (k % 3 == 0) ? 4'hf : 4'($urandom_range(15));
       if ($countones(records) < 2)
         records = 4'hf;
-      data = hwp_ref_model::line_content(line, line_version(line));
+      data = memory_line(line, line_version(line));
       groups = hwp_ref_model::group_records(data, records);
       useful = 0;
       for (int n = 0; n < 4; n++) begin
