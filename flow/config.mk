@@ -64,12 +64,14 @@ export HWP_PORT_GAP        ?= 6.0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HWP_FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(HWP_FLOW_DIR)/place_release.tcl
 export POST_DETAIL_PLACE_TCL = $(HWP_FLOW_DIR)/place_report.tcl
-# Setup repair with ideal clocks at the end of placement (1 to run it). Off in
-# the layout of record, rc4.
-export HWP_PLACE_REPAIR    ?= 0
+# Setup is repaired with ideal clocks at the end of placement, and again once
+# the tree is built. Without the first repair the placed design misses by
+# 146 ps (run rc4).
+export HWP_PLACE_REPAIR    ?= 1
 # Full adders on paths short of setup move to a faster Vt at placement, after
-# the tree and after routing (1 to run it), slowest cell first. Off in rc4.
-export HWP_ADDER_VT        ?= 0
+# the tree and after routing, slowest cell first, because timing repair never
+# moves a two-output cell off its Vt.
+export HWP_ADDER_VT        ?= 1
 export HWP_ADDER_CELLS      = FAx1_ASAP7_75t_R FAx1_ASAP7_75t_L FAx1_ASAP7_75t_SL
 
 # clock tree
@@ -99,6 +101,9 @@ export POST_GLOBAL_ROUTE_TCL = $(HWP_FLOW_DIR)/route_global_post.tcl
 export POST_DETAIL_ROUTE_TCL = $(HWP_FLOW_DIR)/route_post.tcl
 # further router calls while violations remain, ahead of the timing ECO
 export HWP_ROUTE_ROUNDS    ?= 3
+# setup slack in ps that the timing ECO aims for, over the gap between the
+# flow's extraction and sign-off's
+export HWP_ROUTE_SETUP_MARGIN ?= 5
 # delay cell on the core reset's asynchronous set, and the clock gate that takes
 # over where an enable has less than HWP_GATE_SLACK ps of setup slack
 export HWP_RESET_PAD_CELL  ?= HB4xp67_ASAP7_75t_R
