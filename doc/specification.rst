@@ -528,7 +528,7 @@ registers. Every register reads its output through an inverter, because the
 kit's scan flops have only an inverted output and synthesis keeps each
 register's polarity, so about a quarter of the cells are these inverters.
 Placement, the clock tree, hold repair and the routed-layout ECO bring the
-final layout to 149,466 cells (run rc4).
+final layout to 147,828 cells (run rc5).
 
 Floorplan
 =========
@@ -625,6 +625,15 @@ placement holds each port's queue and read registers in a region over the
 channels its macros face. The regions are released before repair and the
 clock tree. The BIST stage of each macro group sits in that group's channel.
 
+Setup is repaired with ideal clocks at the end of placement, and again once
+the tree is built and after routing. Repair resizes cells and changes their
+Vt, but never moves a two-output full adder off the Vt that synthesis gave
+it, and the address units' index adders are strings of them. So a full adder
+on a path with under 20 ps of setup slack moves to the next faster Vt before
+the placement's repair, and one with under 10 ps after it, after the tree
+and after routing. The placed design then misses setup by 30.5 ps at SS
+(run rc5), within 5% of the period.
+
 This arrangement still overflows at global route by 764 tracks, in a column
 where the middle channel meets the upper staging row (run fp3 j).
 
@@ -679,15 +688,22 @@ drop is linear in current, so the limit at the virus power is
 3% / 1.2 = 2.5%.
 
 The virus load has all lanes valid in each cycle, maximum data toggling, a
-new L1 line every other cycle and all macros accessed in each cycle. The
-macros' abstract Liberty carries placeholder power, so the analysis charges
-each register file 1.4 mW and each SRAM 3.0 mW, 45.6 mW in all, with the
-macros' own power groups removed from run-time copies of their views. The
-virus cannot access each SRAM in each cycle (fills write each pair every
-other cycle and a line is read once per bin). The virus run reports the
-access rate of each macro group, and the analysis still charges the full
-figures. The virus must also draw at least 1.2 times the standard-cell power
-of the sustained run, both taken from simulation activity.
+new L1 line every other cycle and all macros accessed in each cycle. Each
+lane's hits complement every attribute and index bit from one hit to the
+next. The two records of each virus line share one shader identifier and
+carry complementary arguments, so the argument half of each L1 response
+beat flips every beat and the identifier half every line. Lines with two
+identifiers would split each bin into two waves, and the former's wave rate
+would then hold the intake down (1.22 hits a cycle, against 1.5 with one
+wave a bin). The macros' abstract Liberty carries placeholder power, so the
+analysis charges each register file 1.4 mW and each SRAM 3.0 mW, 45.6 mW in
+all, with the macros' own power groups removed from run-time copies of their
+views. The virus cannot access each SRAM in each cycle (fills write each
+pair every other cycle and a line is read once per bin). The virus run
+reports the access rate of each macro group, and the analysis still charges
+the full figures. The virus must also draw at least 1.2 times the
+standard-cell power of the sustained run, both taken from simulation
+activity.
 
 A reference grid of this kit gives 1.3% at 1.6 W/mm² with each rail's bumps
 50 µm apart, one per 2,500 µm². Here the estimate is about 2 W/mm² with one
@@ -702,16 +718,19 @@ placed run of the timing round, 2.0/5.4    5.97%     3.52%
 clock-tree run, 2.0/5.4                    1.97%     1.66%
 routed run rc3, 0.40/1.08, sign-off run 2  1.34%     1.09%
 routed run rc4, 0.40/1.08, sign-off run 5  1.34%     1.09%
+routed run rc5, 0.40/1.08, sign-off run 9  1.42%     1.21%
 =========================================  ========  ========
 
 The first two rows are the flow's own analysis with M8 and M9 straps of
-2.0 µm every 5.4 µm, the last two are the sign-off command's analysis of the
+2.0 µm every 5.4 µm, the last three are the sign-off command's analysis of the
 routed layouts, fed at the 159 feed points of each rail under the bumps over
 the L. The placed design drops more because each clock gate drives its
 registers alone before the tree is built, which concentrates the clock
 current at the gates. The limit applies to the design with its clock tree.
-At 1.2 times the virus power the routed drop is 1.61% on VDD and 1.31% on
-VSS, against 3%.
+Run rc5 is the first with the virus lines that leave each bin as one wave,
+which draws 127.8 mW in all at the power corner, against 114.9 mW before. At
+1.2 times the virus power its routed drop is 1.70% on VDD and 1.45% on VSS,
+against 3%.
 
 Clock tree
 ==========
@@ -729,8 +748,8 @@ routing detours clock wires through the crowded inner corner. A clock gate
 sits high in its branch, so its enable has less time than a register's data.
 After routing, every gate whose enable has under 10 ps of setup slack takes
 the SLVT cell of the same footprint, whose enable setup is about 35 ps at SS
-against 60 ps in RVT. In run rc4 these are the eight staging ports' row-read
-gates and the record buffer's two L1 response-buffer gates. The tree has no
+against 60 ps in RVT. In run rc5 these are the row-read gates of staging
+ports 0, 2, 3, 4 and 7 and one write-queue gate of port 2. The tree has no
 explicit trunk, and its root sits at the notch's inner corner. A hand-built
 trunk into four regions was tried and spread the registers over 313 ps, so
 it was dropped. The register clock has a small tree of its own in the top
@@ -763,17 +782,5 @@ The RTL is frozen at commit ad2e316 ("Chain the staging read words by row
 and keep the granules beside the former"), after the first clean route. A
 later change to the RTL needs a reason from a report, a review or a failing
 test. At the 60% start the frozen netlist gives a box of 355.536 x 213.300 µm,
-the notch from (177.768, 106.650) µm, an L core area of 53,819 µm², and 64.1%
-utilization when routed.
-
-Figures still open
-==================
-
-These figures are entered here, once, when the run named beside them has
-finished.
-
-============================================  =======================================
-Figure                                        Fixed by
-============================================  =======================================
-virus power                                   a sign-off run that passes
-============================================  =======================================
+the notch from (177.768, 106.650) µm, an L core area of 53,819 µm², and 63.8%
+utilization when routed (run rc5).

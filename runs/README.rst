@@ -426,7 +426,7 @@ Runs
      - `route2 <route2.rst>`__
    * - rc4
      - final report and GDS, routed clean, skew met; rc3 with the reset pad and
-       the SLVT clock gates (layout of record)
+       the SLVT clock gates (layout of record until rc5)
      - +0.54
      - 0
      - +3.92
@@ -455,6 +455,17 @@ Runs
      - 32
      - 63.5%, 144,340 cells (global route)
      - `closure <closure.rst>`__
+   * - pr4, again
+     - final report and GDS on a new machine, with the marked nets routed
+       again: routed clean, but sign-off's timing check missed setup by
+       2.4 ps, not kept
+     - +1.29
+     - 0
+     - +5.94
+     - 193
+     - 0
+     - 63.8%, 147,828 cells
+     - `closure <closure.rst>`__
    * - base
      - final report and GDS from an empty build folder; rc4 again, exactly,
        for sign-off runs 5 to 8 (runs 7 and 8 on a new machine)
@@ -464,6 +475,27 @@ Runs
      - 1,096
      - 0
      - 64.1%, 149,466 cells
+     - `signoff <signoff.rst>`__
+   * - rc5
+     - final report and GDS, routed clean, skew met; setup repair and faster
+       full adders at placement (placed WNS -30.5), marked nets routed
+       again, ECO aimed at +5 ps (layout of record)
+     - +5.39
+     - 0
+     - +5.94
+     - 193
+     - 0
+     - 63.8%, 147,828 cells
+     - `closure <closure.rst>`__
+   * - base
+     - final report and GDS from an empty build folder; rc5, for sign-off
+       runs 9 and 10
+     - +5.39
+     - 0
+     - +5.94
+     - 193
+     - 0
+     - 63.8%, 147,828 cells
      - `signoff <signoff.rst>`__
 
 Records

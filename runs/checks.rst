@@ -112,9 +112,26 @@ against 31). The two builds toggle the same nets in the virus run and ten
 nets apart in the sustained one, out of 153,328.
 
 The post-tree layout of the netlist before the RTL freeze gave 59.562 and
-48.253 mW, a ratio of 1.234. The margin over 1.2 is small, because the
-virus run's new line every other cycle keeps the bins short, so it takes
+48.253 mW, a ratio of 1.234. The margin over 1.2 was small, because the
+virus run's new line every other cycle keeps the bins short, so it took
 fewer hits (1.22 a cycle) than the sustained run (1.93).
+
+The layout of trial pr4, run again on a new machine, then gave 61.487 and
+51.412 mW, a ratio of 1.196, and failed. The virus's pseudo-random lines
+often gave a line's two records different shader identifiers, so each such
+bin left as two waves and the former's wave rate held the intake down. The
+virus lines now share one identifier between the two records and carry
+complementary arguments. The run then takes 1.5 hits a cycle and its L1
+data flips more often than random data:
+
+=======================  ==================  ==================
+Layout                   old virus           new virus
+=======================  ==================  ==================
+rc4                      1.202 (62.1 mW)     1.458 (75.3 mW)
+pr4, again               1.196 (61.5 mW)     1.453 (74.7 mW)
+=======================  ==================  ==================
+
+The sustained run is unchanged (51.6 and 51.4 mW).
 
 IR map
 ======
@@ -130,17 +147,17 @@ Results
 ================  ==========================================  =====================================
 Check             Result on the design                        Result on the bad input
 ================  ==========================================  =====================================
-scan shift        pass, 17 chains, 31,028 flops (rc4)         fail, chain 5 (one flop bypassed)
-Vt share          pass, 9.31% SLVT of 149,466 (rc4)           fail, 28.96% SLVT
+scan shift        pass, 17 chains, 31,028 flops (rc5)         fail, chain 5 (one flop bypassed)
+Vt share          pass, 10.16% SLVT of 147,828 (rc5)          fail, 28.96% SLVT
 reset, RTL        pass, 2,118 cycles                          fail, 440 unknown of 2,118 cycles
-reset, netlist    pass, 2,118 cycles (rc4)                    fail, reg_ack unknown (input cut)
-power ratio       pass, 1.202 (rc4)                           fail, 1.000 with sustained as virus
-IR map            VDD 1.34% (sign-off run 1)                  fail, VSS file missing
+reset, netlist    pass, 2,118 cycles (rc5)                    fail, reg_ack unknown (input cut)
+power ratio       pass, 1.452 (rc5)                           fail, 1.000 with sustained as virus
+IR map            VDD 1.42% (sign-off run 9)                  fail, VSS file missing
 ================  ==========================================  =====================================
 
 Notes
 =====
 
 The scan shift and power ratio checks simulate in two states, with the
-simulator's Verilator-compatible front end. The power ratio's margin over
-1.2 is small (1.202 on rc4).
+simulator's Verilator-compatible front end. With the new virus lines the
+power ratio stands at 1.452 on rc5, where it was 1.202 on rc4.

@@ -159,3 +159,65 @@ routed clean (placed -30.4 ps, routed +0.68 ps) but put two port registers
 33.5 ps off the mean clock arrival, over the 30 ps window. The two switches
 are committed and off; the layout of record is rc4, and placed timing stays
 in ``signoff/pending``.
+
+Layout rc5: setup repair at placement, kept
+===========================================
+
+Run pr4 was repeated on a new machine and gave the same placement and the
+same route to the last marker: 133 markers after the first route, 105 after
+the further router calls and the reset pad, and 95 after the ECO's mending
+step. The markers that outlasted every pass all lay at the staging macros'
+M4 pins, on the pin edge, for example::
+
+   violation type: Lef58SpacingEndOfLine
+     srcs: net:u_staging.g_port\[1\].u_port/_0914_ inst:u_staging.g_port\[1\].u_port/g_slice\[1\].u_macro.u_macro
+     bbox = (231.7080, 72.0080) - (231.7240, 72.1120) on Layer M4
+
+The pins stand 0.144 µm apart on the macro's edge, and the router's repair
+passes keep the wires that already reach a marked pin, so they retry the
+same access. The route stage now takes up the wires of every net that a
+marker names, with the nets on the macro pins within 0.3 µm of it, and routes
+them again. On pr4 that was 161 nets, and the route came out with no marker
+before the ECO.
+
+Whole sign-off's timing check on that layout (``signoff run --only
+slack,electrical``) then failed setup by 2.4 ps on one path, from a record
+macro's read data through two weak inverters into the former's
+``group_dword_equal[22]``, where the flow's extraction read +1.29 ps::
+
+   fail setup/func/SS: -0.002385 ns (at least 0), u_record.g_macro[0].u_sram.u_macro/rd_out[203]
+        to u_former.group_dword_equal[22]$_DFF_P_/D; 1 of 66727 endpoints miss
+
+The routed-layout ECO aimed at zero slack. It now aims at 5 ps
+(``HWP_ROUTE_SETUP_MARGIN``), and its first round reached +5.37 ps. With both
+placement switches on, the marked nets routed again and the ECO's margin,
+this is layout rc5, the layout of record, built by ``make final`` from an
+empty build folder (the 4- and 8-thread runs give the same netlist):
+
+=============================  ====================  ====================
+Figure (flow's reports)        rc4                   rc5
+=============================  ====================  ====================
+setup after placement          -146.4 ps             -30.5 ps (TNS -816 ps)
+setup after the tree           -66.3 ps              -58.5 ps
+setup after global routing     -52.9 ps (route2)     -36.0 ps
+global-route overflow          1,096 tracks          193 tracks
+router markers, first route    79                    133
+router markers before the ECO  0                     0 (161 nets routed again)
+setup, final report            +0.54 ps              +5.39 ps
+hold, final report             +3.92 ps              +5.94 ps
+skew slow / fast               50.5 / 41.2 ps        54.5 / 54.2 ps
+port registers slow / fast     19.4 / 24.6 ps        23.3 / 25.9 ps
+SLVT clock gates               10                    6
+cells                          149,466               147,828
+utilization, routed            64.1%                 63.8%
+=============================  ====================  ====================
+
+The placed figure meets the trial netlist's -35 ps. The worst placed paths
+are the former's ``out_attr[269]`` (-30.5 ps) and the binner's B1 match
+registers (-28.7 ps). The routed tree is wider than rc4's, within the 60 ps
+and 30 ps bounds.
+
+Whole sign-off run 9 on a build of rc5 from an empty folder passed every
+check, with setup +5.047 ps and hold +5.433 ps, where sign-off run 7 gave
+rc4 +1.094 ps and +0.997 ps. The placed-timing item has left
+``signoff/pending``, which is now empty and removed.

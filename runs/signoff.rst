@@ -447,3 +447,78 @@ Its figures are run 7's to the last digit. Run 8 is the sign-off of record
 of the layout rc4. The notes of runs 7 and 8 are the same: DRC read 159 of
 the 792 windows, the equivalence of the layout's netlist rests for 40
 compare points on random cycles, and mutants 1, 18 and 90 survive.
+
+Run 9: layout rc5 from an empty build folder, signed off
+========================================================
+
+Run 9 (``make signoff SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record``) ran on the
+build of layout rc5 that ``make final`` had made from an empty build folder
+at the same commit: 114,614 cells after synthesis, placed setup -30.5 ps,
+147,828 cells routed, no router violation, and +5.39 ps setup and +5.94 ps
+hold in the flow's final report. It found the bump feed points equal to the
+final grid's and ran the whole sign-off in 137 minutes, more than twice run
+7's 63 on the previous machine. The single-threaded timing audit of each
+mode ran from about 45 minutes into the run to its end. Every check passed::
+
+   PASS  lock, size, design, bench, placement, structure, grid, coverage,
+         crossings, equiv, lvs, macros, parasitics, electrical
+   PASS  slack        66 of 66 items passed, 2551 s
+   PASS  corners      14 of 14 items passed, 2557 s
+   PASS  rtl          7 of 7 items passed, 3075 s
+           note: not a full proof: 41 of 99654 compare points rest on 20000 random cycles
+           (g_lane[0].u_address.index[10], g_lane[0].u_address.index[11], ... and 38 more)
+   PASS  power        4 of 4 items passed, 3402 s
+   PASS  gatesim      24 of 24 items passed, 3715 s
+   PASS  ir           2 of 2 items passed, 4791 s
+   PASS  routing      6 of 6 items passed, 5148 s
+   PASS  drc          3 of 3 items passed, 5720 s
+           note: the deck ran on 159 of the die's 792 windows; --seed draws others
+           note: 338149 markers lie in 19 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 5813 s
+           note: survivor 1 (all): rtl/hwp_record.sv:485: u_record.macro_ce[2] stuck at 1
+           note: survivor 18 (all): rtl/hwp_record_first.sv:23: u_record.u_unused_pick.prefix[292] stuck at 1
+           note: survivor 90 (control): rtl/hwp_staging_port.sv:99: bit 0 of a constant inverted in 'if (rst) begin'
+   PASS  exceptions   3 of 3 items passed, 8200 s
+   PASS  clocks       24 of 24 items passed, 8205 s
+   PASS  constrained  26 of 26 items passed, 8205 s
+   PASS  sdc          33 of 33 items passed, 8226 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS hwp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+========================  ======================  ======================
+Figure                    run 7 (rc4)             run 9 (rc5)
+========================  ======================  ======================
+setup slack               +1.094 ps               +5.047 ps
+hold slack                +0.997 ps (shift, FF)   +5.433 ps (FF)
+power, virus workload     114.93 mW               127.77 mW
+IR drop, VDD / VSS        1.34% / 1.09%           1.42% / 1.21%
+wire                      1,454,840 µm            1,424,369 µm
+cell area                 21,947 µm²              21,789 µm²
+========================  ======================  ======================
+
+The higher power is the new virus workload's (see the checks' record), not
+the layout's. The record check of run 9 compared nothing, since run 9 wrote
+the record; a later whole run without ``--record`` compares it. The rtl
+check's random-cycle note now covers 41 compare points, all at lane 0's
+index adders, against 40 on rc4.
+
+The project's own checks ran after it on the same build and all passed.
+A call of the same checks made by hand during the timing audit was stopped
+at the power ratio, and the ``make signoff`` call's power ratio reused the
+testbench that it had compiled from the same netlist::
+
+   PASS utilization: 61.4 % of the L core (cells 20472, macros 12966, L 54438 um2; 55 to 70 %)
+   PASS scan_chains: 17 chains stitched scan_in to scan_out, 0 flops left out, 0 twice; broken:
+   Skew: clk      slow   30943 registers  latency   314.9 to   369.3, mean   337.7  skew   54.5 ps (limit 60.0 ps)  ok
+   Skew: clk      slow    2745 port registers, worst   23.3 ps off the mean (limit 30.0 ps), 0 over  ok
+   Skew: clk      fast   30943 registers  latency   172.7 to   226.9, mean   193.1  skew   54.2 ps (limit 60.0 ps)  ok
+   Skew: clk      fast    2745 port registers, worst   25.9 ps off the mean (limit 30.0 ps), 0 over  ok
+   scan_shift: PASS (17 chains, 31028 flops)
+   xcheck: PASS (rtl, netlist)
+   vt_share: PASS (SLVT 10.16% of 147828 cells, limit 25%)
+   power_ratio: PASS (virus / sustained = 1.452, at least 1.2)
+   ir_map: VDD: worst drop 9.95 mV = 1.42% of 0.7 V at (315.6, 102.3) um (limit 2.5%)  ok
+   ir_map: VSS: worst drop 8.46 mV = 1.21% of 0.7 V at (37.8, 49.7) um (limit 2.5%)  ok
+
+Run 9 is the sign-off of record of layout rc5.
