@@ -221,3 +221,10 @@ Whole sign-off run 9 on a build of rc5 from an empty folder passed every
 check, with setup +5.047 ps and hold +5.433 ps, where sign-off run 7 gave
 rc4 +1.094 ps and +0.997 ps. The placed-timing item has left
 ``signoff/pending``, which is now empty and removed.
+
+``.ci/run`` then ran on a fresh clone at commit 93203f0 with an empty home
+folder, beside whole sign-off run 10, and passed all ten steps in about 32
+minutes with no listed miss. Its route stage rebuilt rc5's route: the same
+133, 131, 117 and 105 markers, 161 nets routed again, none left, and on the
+route stage's extraction setup +5.35 ps and hold +5.89 ps on 147,828 cells.
+The routed netlist was proved equal to the RTL in 73 s.
