@@ -223,8 +223,21 @@ rc4 +1.094 ps and +0.997 ps. The placed-timing item has left
 ``signoff/pending``, which is now empty and removed.
 
 ``.ci/run`` then ran on a fresh clone at commit 93203f0 with an empty home
-folder, beside whole sign-off run 10, and passed all ten steps in about 32
-minutes with no listed miss. Its route stage rebuilt rc5's route: the same
+folder, beside a first start of whole sign-off run 10 that the machine's
+shutdown ended, and passed all ten steps in about 32 minutes with no listed
+miss. Its route stage rebuilt rc5's route: the same
 133, 131, 117 and 105 markers, 161 nets routed again, none left, and on the
 route stage's extraction setup +5.35 ps and hold +5.89 ps on 147,828 cells.
 The routed netlist was proved equal to the RTL in 73 s.
+
+On the replacement machine, ``.ci/run`` ran again on a fresh clone at commit
+2cd15b7 with an empty home folder and passed all ten steps in 28 minutes.
+Its route stage gave the same figures to the last digit (161 nets routed
+again, no marker left, setup +5.35 ps and hold +5.89 ps), and the routed
+netlist was proved equal to the RTL in 69 s::
+
+   PASS router_violations: 0
+   PASS setup_slack: 5.35 ps after routing
+   PASS hold_slack: 5.89 ps after routing
+   equiv layout: PASS (69 s)
+   10 passed, 0 failed
