@@ -180,7 +180,10 @@ The Makefile builds these views from a clean checkout.
    * - Liberty
      - Timing of the ports against ``clk`` and ``reg_clk`` at the slow and
        fast corners, made from the routed block. The macro timing inside it
-       rests on abstract views, so it is an estimate.
+       rests on abstract views, so it is an estimate. The model leaves out
+       exceptions given with ``-to``, which in these constraints are the
+       bounds between ``clk`` and ``reg_clk``, so an arc that one of them
+       relaxes is modelled tighter than the block needs, never looser.
    * - Netlist
      - The routed Verilog netlist with the scan chains stitched.
    * - SPEF

@@ -521,4 +521,41 @@ testbench that it had compiled from the same netlist::
    ir_map: VDD: worst drop 9.95 mV = 1.42% of 0.7 V at (315.6, 102.3) um (limit 2.5%)  ok
    ir_map: VSS: worst drop 8.46 mV = 1.21% of 0.7 V at (37.8, 49.7) um (limit 2.5%)  ok
 
-Run 9 is the sign-off of record of layout rc5.
+Run 10: rc5 again on a new machine, with the record compared
+============================================================
+
+A first start of run 10, beside a CI run, was ended by the machine's
+shutdown before it finished. Run 10 was started again on the replacement
+machine (``make signoff SIGNOFF_JOBS=7``, without ``--record``, at commit
+2cd15b7) from an empty build folder. It rebuilt layout rc5 with the same
+figures at every stage (placed setup -30.48 ps, -58.54 ps after the tree,
+-35.99 ps at global route), ran the whole sign-off in 132 minutes and passed
+all 29 checks, the comparison with the record among them::
+
+   PASS  slack        66 of 66 items passed, 2383 s
+   PASS  ir           2 of 2 items passed, 4188 s
+   PASS  drc          3 of 3 items passed, 5315 s
+   PASS  routing      6 of 6 items passed, 5767 s
+   PASS  mutants      2 of 2 items passed, 5859 s
+   PASS  sdc          33 of 33 items passed, 7920 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS hwp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are run 9's to the last digit: setup +5.047 ps (func and bist,
+SS), hold +5.433 ps (FF), 127.77 mW on the virus workload, IR drop 1.42% on
+VDD and 1.21% on VSS, 1,424,369 µm of wire and 21,789 µm² of cell area.
+Its notes are also run 9's: DRC read 159 of the 792 windows, 41 compare
+points of the layout's netlist rest on random cycles, and mutants 1, 18 and
+90 survive. The project's own checks passed after it on the same build,
+with the same figures as after run 9 (skew 54.5 and 54.2 ps, port registers
+23.3 and 25.9 ps, SLVT 10.16%, power ratio 1.452).
+
+``make views`` then wrote the hand-off views from the same build in two
+minutes: GDS, LEF abstract, Liberty of the slow and fast corners (each in a
+session of its own), netlist, SPEF, the SDC of each mode and the pin order.
+Its only warnings came from the timing model, which leaves out exceptions
+given with ``-to`` (the bounds between ``clk`` and ``reg_clk``) and may
+therefore be tighter than the block.
+
+Run 10 is the sign-off of record of layout rc5. Run 9 wrote the record that
+it compared.
