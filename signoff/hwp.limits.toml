@@ -73,3 +73,7 @@ min = 0.75
 [[goal]]
 figure = "bench_resident_wave_latency_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 75836
