@@ -33,15 +33,14 @@ export PRE_FLOORPLAN_TCL    = $(HWP_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL   = $(HWP_FLOW_DIR)/floorplan_post.tcl
 export REMOVE_ABC_BUFFERS   = 0
 
-# macros and pins
+# macros
 export MACRO_PLACEMENT_TCL  = $(HWP_FLOW_DIR)/macros.tcl
-export POST_MACRO_PLACE_TCL = $(HWP_FLOW_DIR)/pins.tcl
 export MACRO_PLACE_HALO     = 2 2
 
-# taps and power grid
+# taps, power grid, and the pins on the tracks that the grid leaves free
 export TAPCELL_TCL          = $(HWP_FLOW_DIR)/tapcell.tcl
 export PDN_TCL              = $(HWP_FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL         = $(HWP_FLOW_DIR)/pdn_trim.tcl
+export POST_PDN_TCL         = $(HWP_FLOW_DIR)/pdn_post.tcl
 export HWP_TOP_STRAP_WIDTH ?= 0.40
 export HWP_TOP_STRAP_PITCH ?= 1.08
 

@@ -48,26 +48,105 @@ proc snap {value layer} {
   return [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]
 }
 
-# spread ports evenly over a stretch of an edge, alternating two layers
+# Pins come after the power grid, on tracks that no strap of their own layer
+# covers. A pin in line with a strap has to leave it sideways on the layer
+# below the macros, and 213 of the 1,170 wave outputs did so under the lower
+# staging row, which overflowed the bottom gcells (run rc5).
+set ::pin_spacing {M4 0.024 M5 0.024 M6 0.032 M7 0.032}
+set ::strap_reach 5.0
+
+# straps of a layer that run up to an edge, as intervals along it
+proc strap_intervals {layer axis fixed} {
+  set block [ord::get_db_block]
+  set clearance [expr {[dict get $::pin_spacing $layer] + [dict get $::pin_width $layer] / 2.0}]
+  set intervals {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+        set x0 [hwp_um [$box xMin]]
+        set y0 [hwp_um [$box yMin]]
+        set x1 [hwp_um [$box xMax]]
+        set y1 [hwp_um [$box yMax]]
+        if {$axis eq "x"} {
+          lassign [list $y0 $y1] low high
+          set span [list $x0 $x1]
+        } else {
+          lassign [list $x0 $x1] low high
+          set span [list $y0 $y1]
+        }
+        set near [expr {$low <= $fixed && $high >= $fixed ? 0.0 : min(abs($low - $fixed), abs($high - $fixed))}]
+        if {$near > $::strap_reach} continue
+        lassign $span from to
+        lappend intervals [list [expr {$from - $clearance}] [expr {$to + $clearance}]]
+      }
+    }
+  }
+  return $intervals
+}
+
+# tracks of a layer between two points that no strap covers
+proc free_tracks {layer axis fixed from to} {
+  lassign [dict get $::pin_tracks $layer] offset pitch
+  set blocked [strap_intervals $layer $axis $fixed]
+  set free {}
+  set first [expr {int(ceil(($from - $offset) / $pitch))}]
+  set last [expr {int(floor(($to - $offset) / $pitch))}]
+  for {set track $first} {$track <= $last} {incr track} {
+    set along [expr {$offset + $track * $pitch}]
+    set clear 1
+    foreach interval $blocked {
+      if {$along > [lindex $interval 0] && $along < [lindex $interval 1]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend free $along
+    }
+  }
+  return $free
+}
+
+# spread ports evenly over a stretch of an edge, alternating two layers,
+# each layer's pins evenly over its free tracks
 # edge: a fixed coordinate, the side the block lies on, and the running axis
 proc spread {names axis fixed side from to layers} {
   set count [llength $names]
-  set step [expr {double($to - $from) / $count}]
   set centre [expr {$fixed + $side * $::pin_depth / 2.0}]
-  for {set i 0} {$i < $count} {incr i} {
-    set layer [lindex $layers [expr {$i % [llength $layers]}]]
-    set along [snap [expr {$from + ($i + 0.5) * $step}] $layer]
-    set width [dict get $::pin_width $layer]
-    if {$axis eq "x"} {
-      set location [list $along $centre]
-      set size [list $width $::pin_depth]
-    } else {
-      set location [list $centre $along]
-      set size [list $::pin_depth $width]
+  set layer_count [llength $layers]
+  set in_line 0
+  for {set slot 0} {$slot < $layer_count} {incr slot} {
+    set layer [lindex $layers $slot]
+    set on_layer {}
+    for {set i $slot} {$i < $count} {incr i $layer_count} {
+      lappend on_layer [lindex $names $i]
     }
-    place_pin -pin_name [lindex $names $i] -layer $layer -location $location -pin_size $size
+    set free [free_tracks $layer $axis $fixed $from $to]
+    set all_tracks [expr {int(($to - $from) / [lindex [dict get $::pin_tracks $layer] 1])}]
+    incr in_line [expr {$all_tracks - [llength $free]}]
+    if {[llength $free] < [llength $on_layer]} {
+      error [format "pins: %d free %s tracks from %.2f to %.2f for %d pins" \
+        [llength $free] $layer $from $to [llength $on_layer]]
+    }
+    set share [expr {double([llength $free]) / [llength $on_layer]}]
+    set width [dict get $::pin_width $layer]
+    set k 0
+    foreach name $on_layer {
+      set along [lindex $free [expr {int(($k + 0.5) * $share)}]]
+      if {$axis eq "x"} {
+        set location [list $along $centre]
+        set size [list $width $::pin_depth]
+      } else {
+        set location [list $centre $along]
+        set size [list $::pin_depth $width]
+      }
+      place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+      incr k
+    }
   }
-  puts [format "Pins: %4d on %s from %.2f to %.2f (%.3f um apart)" $count [join $layers /] $from $to $step]
+  puts [format "Pins: %4d on %s from %.2f to %.2f (%.3f um apart), clear of %d strap tracks" \
+    $count [join $layers /] $from $to [expr {double($to - $from) / $count}] $in_line]
 }
 
 # split the lanes between the notch's two inner edges
