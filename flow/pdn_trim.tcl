@@ -17,8 +17,24 @@ foreach inst [$block getInsts] {
   set record_x1 [expr {max($record_x1, [hwp_um [$box xMax]])}]
   set record_y1 [expr {max($record_y1, [hwp_um [$box yMax]])}]
 }
-set ::sparse [list [list 0 0 [expr {$record_x1 + 2.0}] $record_y1]]
+set ::sparse [list [list {M5 M6 M7} [list 0 0 [expr {$record_x1 + 2.0}] $record_y1]]]
 puts [format "Power: sparse straps over the record block, up to (%.1f, %.1f)" [expr {$record_x1 + 2.0}] $record_y1]
+
+# Over a staging macro M6 is the only horizontal layer left to signals, and
+# the write crossbar and the port logic cross both rows on it. Every second
+# M6 pair comes out over the macros, whose own current comes in on M5. The
+# cut reaches 1 um past each macro, so that no sliver of strap is left
+# between back-to-back macros or next to the record block.
+set staging_macros 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  set box [$inst getBBox]
+  set x0 [expr {[hwp_um [$box xMin]] - 1.0}]
+  set x1 [expr {[hwp_um [$box xMax]] + 1.0}]
+  lappend ::sparse [list {M6} [list $x0 [hwp_um [$box yMin]] $x1 [hwp_um [$box yMax]]]]
+  incr staging_macros
+}
+puts "Power: sparse M6 straps over $staging_macros staging macros"
 
 # The rails on the last rows below and beside the notch stay whole, so the
 # cut starts just past them.
@@ -92,7 +108,13 @@ foreach key [array names lines] {
 }
 
 set notch [rect_dbu $::notch_zone]
-set sparse [lmap rect $::sparse {rect_dbu $rect}]
+set sparse {}
+foreach area $::sparse {
+  lassign $area layers rect
+  foreach layer $layers {
+    dict lappend sparse $layer [rect_dbu $rect]
+  }
+}
 set cut_straps 0
 set cut_vias 0
 foreach name {VDD VSS} {
@@ -114,8 +136,8 @@ foreach name {VDD VSS} {
         if {$line < 0} {
           error "pdn_trim: $name strap on $layer_name at $centre is not numbered"
         }
-        if {$line % 2 == 1} {
-          lappend cuts {*}$sparse
+        if {$line % 2 == 1 && [dict exists $sparse $layer_name]} {
+          lappend cuts {*}[dict get $sparse $layer_name]
         }
       }
       if {$vertical} {
