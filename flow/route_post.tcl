@@ -121,9 +121,21 @@ if {[llength $reset_pins] != 2} {
 }
 global_route -start_incremental
 unset_dont_use $::env(HWP_RESET_PAD_CELL)
-set pad [insert_buffer -buffer_cell $::env(HWP_RESET_PAD_CELL) -load_pins $reset_pins \
-  -buffer_name reset_pad -net_name reset_pad]
-set_dont_touch $pad
+
+# Repair can leave the two set pins on nets of their own: pad each net once.
+set pad_nets {}
+foreach pin $reset_pins {
+  dict lappend pad_nets [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set pad_count 0
+dict for {net pins} $pad_nets {
+  set suffix [expr {$pad_count == 0 ? "" : "_$pad_count"}]
+  set pad [insert_buffer -buffer_cell $::env(HWP_RESET_PAD_CELL) -load_pins $pins \
+    -buffer_name reset_pad$suffix -net_name reset_pad$suffix]
+  set_dont_touch $pad
+  incr pad_count
+}
+puts "Route: $pad_count reset pads on the synchronizer's set pins"
 detailed_placement
 global_route -end_incremental
 detailed_route {*}$::all_args
