@@ -107,6 +107,25 @@ views:
 	fi
 	ls -l $(VIEWS)
 
+# read-back of the hand-off views as a top takes them: the abstract in an empty
+# floorplan, the netlist and parasitics timed flat in each mode, the timing
+# model at the ports of a top against the flat figures, and the GDS
+.PHONY: views-check
+VIEWS_IN    ?= build/hwp/$(VARIANT)/views
+VIEWS_CHECK ?= build/views_check
+VIEWS_MODES ?= func shift bist
+views-check:
+	@mkdir -p $(VIEWS_CHECK)
+	@rm -f $(VIEWS_CHECK)/hwp_top.v $(VIEWS_CHECK)/timing_*.tsv $(VIEWS_CHECK)/model_*.tsv
+	@export HWP_VIEWS_DIR=$(VIEWS_IN) HWP_VIEWS_WORK=$(VIEWS_CHECK); status=0; \
+	run() { log=$(VIEWS_CHECK)/$$1.log; shift; echo "views-check: $$* (log $$log)"; \
+	  "$$@" > $$log 2>&1 || status=1; grep -E '^(PASS|FAIL|Views|Timing|Model|GDS|[0-9]+ passed)' $$log; }; \
+	run abstract openroad -no_splash -threads 2 -exit scripts/views_check.tcl; \
+	for mode in $(VIEWS_MODES); do export HWP_MODE=$$mode; run timing_$$mode sta -no_splash -threads 2 -exit scripts/views_timing.tcl; done; \
+	for corner in slow fast; do export HWP_CORNER=$$corner; run model_$$corner sta -no_splash -exit scripts/views_model.tcl; done; \
+	run gds klayout -zz -r scripts/views_gds.py; \
+	echo "views-check: $$([ $$status = 0 ] && echo pass || echo FAIL), logs in $(VIEWS_CHECK)"; exit $$status
+
 # clock skew check of a saved stage: 3_place, 4_cts, 5_route or 6_final
 STAGE ?= 4_cts
 skew:
