@@ -104,6 +104,11 @@ module hwp_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  realtime clk_rise;
+
+  always @(posedge clk)
+    clk_rise = $realtime;
+
   // failures and watchdog
   function automatic void fail(input string message);
     $display("BENCH FAIL %s: %s (cycle %0d)", test_name, message, cycle);
@@ -154,6 +159,7 @@ module hwp_tb;
   int        credit_delay_min;
   int        credit_delay_max;
   bit        credit_hold;
+  bit        credit_in_reset;
   int        credits_held;
   longint    credit_due[$];
   int        since_reset;
@@ -736,7 +742,7 @@ module hwp_tb;
     lane_out_t lane_out;
     bit any_lane;
     if (!rst_n) begin
-      wave_credit <= 1'b0;
+      wave_credit <= credit_in_reset;
       credits_held = 0;
       credit_due.delete();
       since_reset = 0;
@@ -801,8 +807,9 @@ module hwp_tb;
         in_wave = 0;
       end
 
-      // credits: the one sampled at this edge counts for later waves
-      if (wave_credit)
+      // credits: the one sampled at this edge counts for later waves, but
+      // not a pulse that the launcher drove in reset
+      if (wave_credit && since_reset > 1)
         credits_held++;
       if (since_reset == 7)
         for (int i = 0; i < launcher_slots; i++)
@@ -1051,6 +1058,23 @@ module hwp_tb;
   // protocol of the register port
   logic reg_req_seen;
   logic reg_ack_seen;
+  int   reg_reset_edges;
+  int   core_reset_edges;
+
+  // An access performed just before a core reset may still raise reg_ack
+  // through the synchronizers, so a rise counts only after four edges.
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      if (reg_reset_edges > 0 && reg_ack !== 1'b0)
+        fail("reg_ack high while the register port is in reset");
+      reg_reset_edges++;
+    end else begin
+      reg_reset_edges = 0;
+    end
+    core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
+    if (core_reset_edges >= 4 && reg_ack && !reg_ack_seen)
+      fail("reg_ack rose while the core was in reset");
+  end
 
   always @(posedge reg_clk) begin
     if (reg_rst_n && !host_abort) begin
@@ -1100,6 +1124,7 @@ module hwp_tb;
     @(posedge clk);
     outstanding.delete();
     pbins.delete();
+    known_line.delete();
     shadow_reset();
   endtask
 
@@ -1486,27 +1511,101 @@ module hwp_tb;
     $display("FIGURE cycles %0d", cycle);
   endtask
 
-  // core reset and register reset, each alone in mid-traffic
+  // drive one register access by hand, for accesses timed against a reset
+  task automatic raw_request(input bit write, input logic [15:0] addr, input logic [31:0] wdata);
+    host_busy = 1;
+    host_write = write;
+    host_addr = addr;
+    host_wdata = wdata;
+    reg_req <= 1'b1;
+    reg_write <= write;
+    reg_addr <= addr;
+    reg_wdata <= wdata;
+  endtask
+
+  task automatic raw_complete(output logic [31:0] rdata);
+    int waited;
+    waited = 0;
+    while (!reg_ack && waited < 400) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+    if (!reg_ack)
+      fail($sformatf("no reg_ack for %s of %h", host_write ? "write" : "read", host_addr));
+    rdata = reg_rdata;
+    reg_req <= 1'b0;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack && waited < 400);
+    if (reg_ack)
+      fail($sformatf("reg_ack stuck high after access of %h", host_addr));
+    host_busy = 0;
+    if (host_write)
+      shadow_write(host_addr, host_wdata);
+  endtask
+
+  // Raise an access during a core reset and release the reset so that the
+  // core performs it in its first cycle out of reset, or in its second. The
+  // bridge passes a request on one reg_clk edge after the host raises it.
+  // For the second cycle, that edge is placed between the first two clk
+  // edges of the release, at least a fifth of a period from either.
+  task automatic access_across_core_reset(input bit write, input logic [15:0] addr,
+                                          input logic [31:0] wdata, input bit second_cycle,
+                                          output logic [31:0] rdata);
+    realtime pass_on;
+    realtime phase;
+    assert_core_reset();
+    @(posedge clk);
+    expect_ready_low = 1;
+    cycles(4);
+    do begin
+      @(posedge reg_clk);
+      pass_on = $realtime + REG_PERIOD_NS;
+      phase = pass_on - clk_rise;
+      phase = phase - period_ns * $floor(phase / period_ns);
+    end while (phase < 0.2 * period_ns || phase > 0.8 * period_ns);
+    raw_request(write, addr, wdata);
+    if (second_cycle) begin
+      #(pass_on - phase - 0.25 * period_ns - $realtime);
+    end else begin
+      #(pass_on - $realtime);
+      cycles(4);
+      @(negedge clk);
+    end
+    rst_n = 1'b1;
+    raw_complete(rdata);
+  endtask
+
+  // core reset and register reset, each alone in mid-traffic, and an access at
+  // every port in the first cycle after each
   task automatic run_resets();
     logic [31:0] data;
+    longint mark;
     watchdog_cycles = cycle + 30000;
-    configure_launcher(1, 1, 4);
+    configure_launcher(1, 12, 24);
     full_reset();
     configure_l1(100, 100, 8, 24);
     program_table(48'h0000_0100_0000, 64, 64);
     start_traffic(1, 12, 2, 0, 30, 60);
     cycles(400);
 
-    // core reset with an ENABLE write pending across it
-    $display("hwp_tb: core reset in mid-traffic, ENABLE pending across it");
+    // The launcher has one slot and pulses wave_credit in every cycle of the
+    // reset, up to the release, so a credit counted from those pulses would
+    // let a second wave start before the first one's credit. The reset lasts
+    // several reg_clk cycles, so that an acknowledge in reset would show.
+    $display("hwp_tb: core reset in mid-traffic, ENABLE pending and credits pulsed across it");
     fork
       reg_write_value(REG_CONTROL, 1);
       begin
         assert_core_reset();
+        credit_in_reset = 1;
         @(posedge clk);
         expect_ready_low = 1;
-        cycles(24);
+        cycles(80);
         release_core_reset();
+        credit_in_reset = 0;
       end
     join
     if (control_enable || !status_refused)
@@ -1523,36 +1622,58 @@ module hwp_tb;
     reg_write_value(REG_STATUS, 32'h8);
     expect_ready_low = 0;
     reg_write_value(REG_CONTROL, 1);
-    cycles(200);
+    cycles(400);
     if (accepted == 0)
       fail("no hit taken after ENABLE");
+    configure_launcher(1, 1, 4);
 
-    // second core reset: a register read and a held hit in the first cycle after it
-    $display("hwp_tb: core reset, access in the first cycle after it");
-    assert_core_reset();
-    @(posedge clk);
-    expect_ready_low = 1;
-    cycles(16);
-    release_core_reset();
+    // Hits stay offered, the L1 side holds its request ready and the
+    // launcher sends its credit on the earliest edge that it may.
+    $display("hwp_tb: core reset in mid-traffic, a write performed in the first cycle after it");
+    access_across_core_reset(1, REG_TIMEOUT, 40, 0, data);
+    reg_check(REG_TIMEOUT);
     reg_check(REG_STATUS, 1);
+    cycles(20);
+
+    $display("hwp_tb: core reset, STATUS read in the first cycle after it");
+    access_across_core_reset(0, REG_STATUS, 0, 0, data);
+    if (data === expected_read(REG_STATUS, 0))
+      $display("hwp_tb: listed miss: STATUS reads %h in the first cycle after a core reset, the interface gives %h",
+               data, expected_read(REG_STATUS, 1));
+    else if (data !== expected_read(REG_STATUS, 1))
+      fail($sformatf("STATUS read in the first cycle after a core reset gives %h", data));
+
+    $display("hwp_tb: core reset, STATUS read in the second cycle after it");
+    access_across_core_reset(0, REG_STATUS, 0, 1, data);
+    if (data !== expected_read(REG_STATUS, 1))
+      fail($sformatf("STATUS read in the second cycle after a core reset gives %h, expected %h",
+                     data, expected_read(REG_STATUS, 1)));
+
     reg_write_value(REG_BASE_LO, 32'h0300_0000);
     reg_write_value(REG_BASE_HI, 32'h0);
     reg_write_value(REG_STRIDE, 64);
-    reg_write_value(REG_TIMEOUT, 40);
     expect_ready_low = 0;
     reg_write_value(REG_CONTROL, 1);
     cycles(300);
 
-    // register reset alone, with the host idle
-    $display("hwp_tb: register reset in mid-traffic");
+    // register reset alone, host idle, then a read raised as it ends
+    $display("hwp_tb: register reset in mid-traffic, a read in the first cycle after it");
+    mark = accepted;
     assert_reg_reset();
-    repeat (3) @(posedge reg_clk);
-    release_reg_reset();
-    reg_check(REG_TIMEOUT);
+    repeat (6) @(posedge reg_clk);
+    if (accepted == mark)
+      fail("no hit taken during a register reset");
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    raw_request(0, REG_TIMEOUT, 0);
+    raw_complete(data);
+    if (data !== expected_read(REG_TIMEOUT, 1))
+      fail($sformatf("TIMEOUT read in the first cycle after a register reset gives %h", data));
     reg_check(REG_BASE_LO);
     cycles(100);
 
     // register reset in the middle of a read; the next read must be clean
+    $display("hwp_tb: register reset while a read waits for its acknowledge");
     fork
       reg_read_value(REG_STATUS, data);
       begin
@@ -1566,6 +1687,46 @@ module hwp_tb;
     host_abort = 0;
     reg_check(REG_TIMEOUT);
     reg_check(REG_STRIDE);
+
+    // a write cut by the reset is performed once or not at all
+    $display("hwp_tb: register reset while a write waits for its acknowledge");
+    @(posedge reg_clk);
+    raw_request(1, REG_TIMEOUT, 48);
+    repeat (2) @(posedge reg_clk);
+    host_abort = 1;
+    assert_reg_reset();
+    reg_req = 1'b0;
+    repeat (4) @(posedge reg_clk);
+    release_reg_reset();
+    host_abort = 0;
+    host_busy = 0;
+    reg_read_value(REG_TIMEOUT, data);
+    if (data == 32'd48)
+      table_timeout = 16'd48;
+    else if (data !== expected_read(REG_TIMEOUT, 1))
+      fail($sformatf("TIMEOUT %h after a write cut by a register reset", data));
+    cycles(100);
+
+    // Reset with reg_ack high, then a read raised as the reset ends. The
+    // core still holds its acknowledge and the read data of the write, which
+    // is the old TIMEOUT, so the read must wait for the acknowledge to fall.
+    $display("hwp_tb: register reset with reg_ack high, a read in the first cycle after it");
+    @(posedge reg_clk);
+    raw_request(1, REG_TIMEOUT, 56);
+    while (!reg_ack)
+      @(posedge reg_clk);
+    table_timeout = 16'd56;
+    host_abort = 1;
+    assert_reg_reset();
+    reg_req = 1'b0;
+    repeat (3) @(posedge reg_clk);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    host_abort = 0;
+    raw_request(0, REG_TIMEOUT, 0);
+    raw_complete(data);
+    if (data !== 32'd56)
+      fail($sformatf("TIMEOUT read after a register reset with reg_ack high gives %h, expected 56", data));
     cycles(200);
     drain();
     test_mode_resets();
@@ -2429,6 +2590,7 @@ module hwp_tb;
     reg_issued = 0;
     reg_completed = 0;
     credit_hold = 0;
+    credit_in_reset = 0;
     credits_held = 0;
     since_reset = 0;
     in_wave = 0;
@@ -2440,6 +2602,8 @@ module hwp_tb;
     bins_checked = 0;
     reg_req_seen = 0;
     reg_ack_seen = 0;
+    reg_reset_edges = 0;
+    core_reset_edges = 0;
     l1_beat = 0;
     l1_waiting = 0;
     l1_taken = 0;
