@@ -497,6 +497,35 @@ Runs
      - 0
      - 63.8%, 147,828 cells
      - `signoff <signoff.rst>`__
+   * - pins1
+     - global route; pins on tracks clear of the straps
+     - -41.22
+     - -1,063
+     - +5.0
+     - 128
+     -
+     - rc5's netlist
+     - `congestion <congestion.rst>`__
+   * - strap1
+     - final report and GDS, routed clean; pins1 and every second M6 pair
+       taken out over the staging macros (rc6)
+     - +6.35
+     - 0
+     - +5.01
+     - 91
+     - 0
+     - 63.0%, 145,156 cells
+     - `congestion <congestion.rst>`__
+   * - gap1
+     - global route; strap1 and a 6 um gap between neighbouring ports'
+       slabs, not kept
+     - -31.21
+     - -296
+     - +5.3
+     - 90
+     -
+     - rc5's netlist
+     - `congestion <congestion.rst>`__
 
 Records
 =======
@@ -517,3 +546,4 @@ Records
 * `First clean route <route2.rst>`__
 * `Whole sign-off runs <signoff.rst>`__
 * `Closure on the routed layout <closure.rst>`__
+* `Global-route congestion of rc5 and rc6 <congestion.rst>`__
