@@ -35,6 +35,15 @@ def fail(kind, text):
     sys.exit(1)
 
 
+def shown(path):
+    """Give a path under the current folder relative to it, so that logs name no machine path."""
+    absolute = Path(path).absolute()
+    try:
+        return absolute.relative_to(Path.cwd())
+    except ValueError:
+        return path
+
+
 def liberty_files(vts):
     lib_dir = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
     files = []
@@ -122,7 +131,7 @@ def main():
     parser.add_argument("kind", choices=["synth", "layout"])
     parser.add_argument("--synth", required=True, help="synthesis folder with reference.v and stages")
     parser.add_argument("--netlist", help="synthesized netlist (synth)")
-    parser.add_argument("--def", dest="def_file", help="placed or routed DEF (layout)")
+    parser.add_argument("--def", dest="def_file", help="placed, routed or final DEF (layout)")
     parser.add_argument("--work", required=True)
     parser.add_argument("--vt", default="LVT RVT")
     parser.add_argument("--remove-port", action="append", default=[])
@@ -160,7 +169,7 @@ def main():
         shutil.rmtree(work)
     inputs = work / "in"
     inputs.mkdir(parents=True)
-    say(f"work folder {work}")
+    say(f"work folder {args.work}")
     for name in ("reference.v", "reference.v.boxes"):
         shutil.copyfile(synth / name, inputs / name)
     shutil.copytree(synth / "stages", inputs / "stages")
@@ -171,7 +180,7 @@ def main():
         shutil.copyfile(source, netlist)
         say(f"netlist {source}")
     else:
-        say(f"exporting {source}")
+        say(f"exporting {shown(source)}")
         environment = dict(os.environ, EQUIV_DEF=str(source.resolve()), EQUIV_NETLIST=str(netlist))
         script = Path(__file__).resolve().with_suffix(".tcl")
         with open(work / "export.log", "w") as log:
@@ -193,7 +202,7 @@ def main():
 
     # run the proof
     job = write_job(work, libraries, args)
-    say(f"job {job}: clocks {' '.join(CLOCKS)}, constants {' '.join(args.constant) or 'none'}, "
+    say(f"job {Path(args.work) / job.name}: clocks {' '.join(CLOCKS)}, constants {' '.join(args.constant) or 'none'}, "
         f"{args.threads} threads, {args.wall} s budget")
     with open(work / "run.log", "w") as log:
         try:
@@ -216,7 +225,7 @@ def main():
             objects = " ".join(str(item) for item in reason.get("objects", [])[:8])
             say(f"  {reason.get('code')}: {reason.get('detail')} {objects}".rstrip())
     elapsed = time.monotonic() - start
-    say(f"exit {code} ({EXIT_WORDS.get(code, 'unknown')}) after {elapsed:.0f} s, log in {work / 'run.log'}")
+    say(f"exit {code} ({EXIT_WORDS.get(code, 'unknown')}) after {elapsed:.0f} s, log in {Path(args.work) / 'run.log'}")
     if code != 0:
         print(f"equiv {kind}: FAIL", flush=True)
         sys.exit(code if code > 0 else 1)

@@ -25,7 +25,7 @@ verilate_cmd = $(SIM_TOOL) verilate
 sim_gate_run = $(SIM_TOOL) sim -nospecify --threads 3 --build-threads 3 -f $(1) --top $(2) $(3)
 
 # equivalence of a netlist with the RTL: $(call equiv_run,KIND,SYNTH_DIR,INPUT,WORK_DIR)
-# KIND synth takes the synthesized netlist, KIND layout a placed or routed DEF
+# KIND synth takes the synthesized netlist, KIND layout a placed, routed or final DEF
 # with its scan chains, checked with scan and test mode held off.
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S  ?= 300
