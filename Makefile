@@ -182,13 +182,20 @@ ir-map:
 # EQUIV_STAGE (3_place, or a later stage that wrote a DEF) with its scan chains
 EQUIV       := build/equiv/$(VARIANT)
 EQUIV_STAGE ?= 3_place
-.PHONY: equiv-synth equiv-layout sources sources-check
+.PHONY: equiv-synth equiv-layout equiv-final sources sources-check
 
 equiv-synth: $(BUILD)/synth/hwp.v
 	$(call equiv_run,synth,$(BUILD)/synth,$<,$(EQUIV)/synth)
 
 equiv-layout: $(if $(filter 5_route,$(EQUIV_STAGE)),route,place)
 	$(call equiv_run,layout,$(BUILD)/synth,$(RESULTS)/$(EQUIV_STAGE).def,$(EQUIV)/layout)
+
+# the final netlist, which sign-off and the hand-off views take
+# Its proof of run rc5 took 53 to 85 s with the export, the longer on a loaded
+# machine, so the budget is 600 s.
+equiv-final: EQUIV_WALL_S = 600
+equiv-final: final
+	$(call equiv_run,layout,$(BUILD)/synth,$(RESULTS)/6_final.def,$(EQUIV)/final)
 
 # bump feed points: the committed list must be the one that the final grid gives
 SOURCES_BUILT := $(RESULTS)/power_sources.toml
@@ -205,7 +212,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 signoff: sources-check
 	$(SIGNOFF) run signoff/hwp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-	$(MAKE) -k check-floorplan skew scan-shift xcheck vt-share power-ratio ir-map STAGE=6_final XCHECK_GATES=1
+	$(MAKE) -k check-floorplan skew scan-shift xcheck vt-share power-ratio ir-map equiv-final STAGE=6_final XCHECK_GATES=1
 
 clean:
 	rm -rf build/hwp build/flow

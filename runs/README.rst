@@ -270,6 +270,15 @@ Runs
      -
      - 28,844 scan flops
      - `equivalence <equivalence.rst>`__
+   * - equiv final, rc5
+     - equivalence of the final netlist, passes
+     -
+     -
+     -
+     -
+     -
+     - 147,828 cells
+     - `equivalence <equivalence.rst>`__
    * - checks base
      - scan shift, Vt share and reset checks (netlist reset check open)
      -

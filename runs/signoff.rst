@@ -394,7 +394,7 @@ delay, 0.9475 sustained hits a cycle a lane. Because run 7 wrote the record,
 its record check compared nothing; run 8 compares it.
 
 The run's equivalence of the RTL with the layout's netlist rests, for 40
-compare points at the outputs of lane 0's index adders, on 20,000 random
+compare points at the outputs of the index adders, on 20,000 random
 cycles rather than a proof; the check passes with that, and its note says so.
 CI's own equivalence step (``make equiv-layout EQUIV_STAGE=5_route``)
 checks the route stage's netlist separately; the sign-off check's note is not
@@ -500,8 +500,8 @@ cell area                 21,947 µm²              21,789 µm²
 The higher power is the new virus workload's (see the checks' record), not
 the layout's. The record check of run 9 compared nothing, since run 9 wrote
 the record; a later whole run without ``--record`` compares it. The rtl
-check's random-cycle note now covers 41 compare points, all at lane 0's
-index adders, against 40 on rc4.
+check's random-cycle note now covers 41 compare points, at the index adders
+of both lanes, against 40 on rc4 (see the equivalence record).
 
 The project's own checks ran after it on the same build and all passed.
 A call of the same checks made by hand during the timing audit was stopped
