@@ -555,4 +555,5 @@ Records
 * `First clean route <route2.rst>`__
 * `Whole sign-off runs <signoff.rst>`__
 * `Closure on the routed layout <closure.rst>`__
+* `Hand-off views read back <views.rst>`__
 * `Global-route congestion of rc5 and rc6 <congestion.rst>`__

@@ -1,0 +1,153 @@
+========================
+Hand-off views read back
+========================
+
+The views check on rc5 (``make views-check``) read the hand-off views of
+layout rc5, which ``make views`` had written after sign-off run 10, as a top
+takes them. OpenROAD placed the LEF abstract in an empty floorplan under a
+generated top, the open timer timed the routed netlist with its SPEF and the
+SDC of each mode and then linked the Liberty model into the top, and KLayout
+read the GDS. The run took 14 minutes on two threads at commit ea7f539, most
+of it in the three flat timing sessions. Logs and tables are in
+``build/views_check``.
+
+What was read and seen
+======================
+
+============  ==========================================  =========================
+Step          Read                                        Verdict
+============  ==========================================  =========================
+abstract      LEF, netlist header, pin order, bump list   15 of 16 pass, bump sites
+timing        netlist, both SPEF files, SDC of each mode  8 of 8 pass in each mode
+model         Liberty of each corner, top, flat figures   5 of 5 pass at each corner
+GDS           GDS, pin order                              6 of 7 pass, notch
+============  ==========================================  =========================
+
+The abstract is a BLOCK of the die box, with every pin where the interface
+document places it and the pin order file in agreement::
+
+   PASS size: SIZE 355.536 x 213.3 um against the die box 355.536 x 213.300 um
+   PASS ports: 2312 netlist ports; only in the LEF: ; only in the netlist: ; direction differs:
+   PASS pin_edges: 2312 pins on their edges; wrong:
+   Views: left               564 pins on M4,M6   from    2.208 to   95.968 um
+   Views: bottom            1170 pins on M5,M7   from   94.704 to  176.736 um
+   Views: notch_vertical     228 pins on M4,M6   from  108.864 to  209.120 um
+   Views: notch_horizontal   226 pins on M5,M7   from  178.800 to  194.720 um
+   Views: top                124 pins on M5,M7   from   12.768 to  167.136 um
+   PASS notch: no pin, strap or obstruction in the notch; found:
+   PASS supply_layers: VDD 323 and VSS 324 shapes on M9
+   PASS feed_points: straps under the bumps: VDD 159, VSS 159; listed in hwp.sources.toml: VDD 159 VSS 159
+   FAIL bump_sites: bump sites free of obstructions on the Pad layer; covered: 22 {(25.0, 25.0)} ...
+
+The netlist links with 147,856 instances, and each SPEF file annotates every
+loaded net. The three unannotated drivers are unused adder outputs
+(``_100131_/CON``, ``_115820_/CON``, ``_144984_/CON``). The two SPEF files
+are the same file, because one set of RC rules serves both corners::
+
+   Timing: hwp_slow.spef holds 151680 nets, read for corner slow
+   PASS annotation: 3 unannotated drivers, 3 on dangling nets; on loaded nets:
+   Timing: func  slow setup macro_read         5.42 ps  u_staging.g_port[2].u_port/g_slice[0].u_macro.u_macro/rdata_out[2] to u_former.out_attr[2]$_DFF_P_/D
+   Timing: func  fast hold  clk                5.91 ps  u_staging.g_port[4].u_port/last_attr[136]$_DFF_P_/QN to u_staging.g_port[4].u_port/g_wait[1].attr[134]$_DFF_P_/SI
+   Timing: func  slow max clk     reference arrival  361.46 ps
+
+The path groups of every mode are the margins in the integration notes,
+section Timing at the boundary. The worst figures lie within 0.5 ps of sign-off
+run 10 inside the block (5.42 against 5.05 ps setup, 5.91 against 5.43 ps
+hold at FF). At the outputs the views give 41.94 ps against sign-off's
+49.68 ps, because each run places the budgets' reference register on the
+mean arrival of its own extraction.
+
+The model has setup and hold arcs on every data input, clock-to-output arcs
+on every output, and clock tree path arcs on both clocks. Pins without an arc
+are ``scan_en``, ``test_mode`` and ``bist_en``, which the model holds at 0,
+and ``l1_req_addr[6:0]``, which are constant. Its minimum period of ``clk``
+is 703.64 ps at SS, 5.36 ps under the period against the flat 5.42 ps.
+
+The GDS has the single top cell ``hwp`` on the die box, the drawing of M1 to
+M9, a label for each of the 2,312 ports on its pin's metal, VDD and VSS
+labels on M9, and empty cells only for the two abstract macros.
+
+The timing model needs the top's derate
+=======================================
+
+The first link of the model into the top used ideal clocks and no derate, and
+every input read about 313 ps short, the early insertion delay of ``clk``.
+The model carries the insertion delay as clock tree path arcs, which only a
+propagated clock takes up. With propagated clocks the outputs still read up
+to 30 ps more slack than the block, because the model's arcs carry no on-chip
+variation. The top now derates the model by the block's 5%, and the model
+then comes within 2.2 ps of the flat block everywhere:
+
+==========================  ============  ============  ============  ============
+Worst slack (ps)            ideal clock   propagated    and derated   flat block
+==========================  ============  ============  ============  ============
+hit inputs, SS setup        -274.61       39.16         37.74         38.31
+wave outputs, SS setup      455.59        71.01         41.79         41.94
+wave outputs, SS hold       -163.34       150.85        127.24        127.42
+wave outputs, FF hold       -103.65       68.54         55.70         55.76
+``wave_credit``, FF hold    267.71        33.51         32.39         30.26
+==========================  ============  ============  ============  ============
+
+The only ports at which the derated model is looser than the block are
+``wave_credit`` hold, by 1.19 ps at SS and 2.13 ps at FF, within the
+check's 2.5 ps. The crossing bounds between ``clk`` and ``reg_clk`` are left
+out of the model, as its writer warned, but no port arc depends on them
+(register port inputs 1958.46 ps in the model, 1958.80 ps flat).
+
+Faults found in the views
+=========================
+
+The Pad layer is obstructed over the whole L. The abstract writer blocks
+every layer that the layout uses and more, and the views script cuts the
+obstructions back only at the notch, so the 22 bump sites are covered on the
+layer where the chip's bumps land. The GDS has nothing above M9. The abstract
+should leave the Pad layer, or at least the bump sites, open.
+
+The routed layout enters the notch by up to 59 nm. The flow's route
+obstruction over the notch starts 0.1 µm inside it, and the router used that
+strip::
+
+   GDS: layer 20/0 enters the notch with 25 shapes, at most 59 nm deep
+   GDS: layer 30/0 enters the notch with 26 shapes, at most 59 nm deep
+   GDS: layer 31/0 enters the notch with 1 shapes, at most 106650 nm deep
+   GDS: layer 50/0 enters the notch with 35 shapes, at most 41 nm deep
+   FAIL notch: no shape in the notch from (177.768, 106.650); entering: ...
+
+Layer 31/0 is not in the kit's layer list. Its one rectangle, from
+(175.608, 104.490) µm to the top-right corner, is the notch's placement
+blockage written into the GDS. Neither fault was mended here, since both
+lie in the flow and views scripts and need a new ``make views``. The
+integration notes tell the chip how to work round them meanwhile.
+
+Two more gaps do not fail the check. The scan chain order is not among the
+views, and the LEF marks ``clk`` and ``reg_clk`` as signals rather than
+clocks.
+
+The check on a bad input
+========================
+
+A copy of the views with ``hit_attr[383]`` moved into the notch in the LEF
+and without ``hwp_fast.lib`` (``make views-check
+VIEWS_IN=build/views_check/bad_views VIEWS_CHECK=build/views_check/bad
+VIEWS_MODES=func``) failed as it should::
+
+   FAIL views: 11 views expected in build/views_check/bad_views; missing or empty: hwp_fast.lib
+   FAIL pin_edges: 2312 pins on their edges; wrong: {hit_attr[383] on inside}
+   FAIL pin_order: 2312 rows of hwp_pins.tsv against 2312 pins of the LEF; differing: {hit_attr[383] (notch_horizontal 194.704 M7 against inside 200.016 M7)}
+   FAIL notch: no pin, strap or obstruction in the notch; found: {pin hit_attr[383]}
+   FAIL inputs: model of corner fast, top from the abstract, flat timing of mode func; missing: build/views_check/bad_views/hwp_fast.lib
+   views-check: FAIL, logs in build/views_check/bad
+
+Not read or checked
+===================
+
+* No wire was routed at the top, so pin access through the abstract's
+  obstructions and the bump connections to the M9 pins are untried.
+* The GDS was not checked for DRC or LVS here, nor merged into a top, and its
+  pin shapes were compared with the LEF only through their labels.
+* Timing covered SS and FF with the kit's NLDM libraries, without the TT
+  corner, crosstalk or the sign-off run's own extraction. The model exists
+  for mode func only, so shift and bist were timed on the netlist alone.
+* The power data of the Liberty views was not read.
+* The netlist was not simulated or compared with the RTL here. Sign-off run
+  10 covers both on the same layout.
