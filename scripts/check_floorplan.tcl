@@ -505,7 +505,8 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-# the source of a net behind the buffers and inverters that repair added
+# the source of a net behind the buffers and inverters that repair added,
+# clock inverters among them, which setup repair also takes for data (run rc6)
 proc source_of {net} {
   while {$net ne "NULL"} {
     if {[llength [$net getBTerms]] && ![llength [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? 1 : [continue]}}]]} {
@@ -521,7 +522,7 @@ proc source_of {net} {
       return none
     }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(CK)?(BUF|INV)|^HB} [[$inst getMaster] getName]]} {
       return "pin [$inst getName]/[[$driver getMTerm] getName]"
     }
     set net [[$inst findITerm A] getNet]
