@@ -96,6 +96,7 @@ export SKIP_REPORT_METRICS  = 1
 
 # global and detailed routing
 export FASTROUTE_TCL        = $(HWP_FLOW_DIR)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(HWP_FLOW_DIR)/route_global_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HWP_FLOW_DIR)/route_global_post.tcl
 export POST_DETAIL_ROUTE_TCL = $(HWP_FLOW_DIR)/route_post.tcl
 # further router calls while violations remain, ahead of the timing ECO
