@@ -7,20 +7,50 @@ dict with outline {}
 set lef [file join $views hwp.lef]
 write_abstract_lef -bloat_occupied_layers $lef
 
-# The writer blocks the whole box, notch included, but the notch belongs to the
-# neighbour: cut every obstruction back to the L.
+# find the top metal of the power grid
+set tech [ord::get_db_tech]
+set top_metal ""
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} continue
+      set layer [$wire getTechLayer]
+      if {$top_metal eq "" || [$layer getNumber] > [$top_metal getNumber]} {
+        set top_metal $layer
+      }
+    }
+  }
+}
+if {$top_metal eq ""} {
+  error "views: no power grid in the layout"
+}
+
+# The writer blocks the whole box on every layer up to the bump layer, notch
+# included. Drop the layers above the grid's top metal, which the block never
+# draws on and where the chip lands its bumps, and cut every other obstruction
+# back to the L, since the notch belongs to the neighbour.
 set handle [open $lef r]
 set lines [split [read $handle] \n]
 close $handle
 set out {}
 set in_obstruction 0
+set above 0
+set dropped {}
 set cut 0
 foreach line $lines {
   if {[regexp {^\s*OBS\s*$} $line]} {
     set in_obstruction 1
   } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
     set in_obstruction 0
+    set above 0
+  } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
+    set above [expr {[[$tech findLayer $name] getNumber] > [$top_metal getNumber]}]
+    if {$above} {
+      lappend dropped $name
+    }
   }
+  if {$above} continue
   if {!$in_obstruction || ![regexp {^(\s*)RECT\s+(?:MASK\s+\d+\s+)?([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;} $line -> indent x0 y0 x1 y1]} {
     lappend out $line
     continue
@@ -41,6 +71,7 @@ set handle [open $lef w]
 puts -nonewline $handle [join $out \n]
 close $handle
 puts "Views: abstract $lef, $cut obstructions cut back from the notch"
+puts "Views: obstructions dropped above [$top_metal getName] on: $dropped"
 
 # no pin may lie in the notch
 foreach bterm [$block getBTerms] {
