@@ -3,6 +3,16 @@
 set outline [hwp_outline]
 dict with outline {}
 
+# The writer takes a pin's use from its port, not from the port's net, and
+# only the nets carry the clock type: mark the ports of clock nets as well.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    $bterm setSigType CLOCK
+    puts "Views: [$bterm getName] is a clock pin"
+  }
+}
+
 # write the abstract with every used layer blocked
 set lef [file join $views hwp.lef]
 write_abstract_lef -bloat_occupied_layers $lef
