@@ -87,7 +87,7 @@ ir-cts: cts
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/ir_cts.tcl RUN_LOG_NAME_STEM=ir_cts
 
 # hand-off views: constraints of each mode, timing of each corner in a session
-# of its own, abstract, pin order, netlist and parasitics
+# of its own, abstract, pin order, netlist, parasitics and scan chain order
 # (VIEWS_STAGE=4_cts gives early views on estimated parasitics, and no GDS)
 VIEWS_STAGE ?= 6_final
 VIEWS := $(abspath build/hwp/$(VARIANT)/views)

@@ -141,3 +141,99 @@ if {$stage eq "6_final"} {
   write_verilog -remove_cells [find_physical_only_masters] [file join $views hwp.v]
   puts "Views: no parasitics before routing"
 }
+
+# follow a net back through buffers and inverters to the pin or port behind it
+proc scan_source {net} {
+  set buffers 0
+  set inverters 0
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      if {[llength [$net getBTerms]]} {
+        return [list "port [[lindex [$net getBTerms] 0] getName]" $buffers $inverters]
+      }
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^INV} $master]} {
+      incr inverters
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      incr buffers
+    } else {
+      return [list "pin [$inst getName]/[[$driver getMTerm] getName]" $buffers $inverters]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list none $buffers $inverters]
+}
+
+# read the chain order that the stitch wrote
+set chain_file [file join $::env(RESULTS_DIR) scan_chains.tsv]
+if {![file exists $chain_file]} {
+  error "views: no scan chain order $chain_file"
+}
+set chains {}
+set handle [open $chain_file r]
+while {[gets $handle line] >= 0} {
+  if {[string match #* $line] || $line eq ""} continue
+  lassign [split $line \t] chain position name
+  dict lappend chains $chain $name
+}
+close $handle
+
+# Trace every link of each chain in this layout, because repair puts buffers
+# and inverter pairs on the scan nets. A link through an odd number of
+# inverters would undo the rule that each stage inverts, so it stops the view.
+set broken {}
+set flops 0
+set link_buffers 0
+set link_inverters 0
+foreach chain [lsort -integer [dict keys $chains]] {
+  set previous "port scan_in\[$chain\]"
+  foreach name [dict get $chains $chain] {
+    incr flops
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm SI] eq "NULL"} {
+      lappend broken "$chain: no scan flop $name"
+      break
+    }
+    lassign [scan_source [[$inst findITerm SI] getNet]] from buffers inverters
+    incr link_buffers $buffers
+    incr link_inverters $inverters
+    if {$from ne $previous || $inverters % 2} {
+      lappend broken "$chain: SI of $name from $from through $inverters inverters"
+      break
+    }
+    set previous "pin $name/QN"
+  }
+  lassign [scan_source [[$block findBTerm "scan_out\[$chain\]"] getNet]] from buffers inverters
+  incr link_buffers $buffers
+  incr link_inverters $inverters
+  if {$from ne $previous || $inverters % 2} {
+    lappend broken "$chain: scan_out from $from through $inverters inverters"
+  }
+}
+if {[llength $broken]} {
+  error "views: scan chains of $chain_file differ from the layout: [lrange $broken 0 2]"
+}
+
+# write the chain order
+set scan_view [file join $views hwp_scan_chains.tsv]
+set handle [open $scan_view w]
+puts $handle "chain\tposition\tinstance"
+foreach chain [lsort -integer [dict keys $chains]] {
+  set position 0
+  foreach name [dict get $chains $chain] {
+    puts $handle "$chain\t$position\t[string map {\\ {}} $name]"
+    incr position
+  }
+}
+close $handle
+puts "Views: [dict size $chains] scan chains of $flops flops traced in $stage through $link_buffers buffers and $link_inverters inverters"
+puts "Views: scan chain order in $scan_view"
