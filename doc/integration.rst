@@ -33,9 +33,10 @@ would take them (see Checking the views below).
    * - LEF
      - ``hwp.lef``
      - The abstract: class BLOCK, SIZE of the whole box, one shape for each
-       signal pin, the supply pins on M9, and obstructions over the L on M1 to
-       M9, the Pad layer and the implant layers. The notch is free on every
-       layer.
+       signal pin, ``clk`` and ``reg_clk`` as clock pins, the supply pins on
+       M9, and obstructions over the L on M1 to M9 and the implant layers.
+       The Pad layer above M9 is left free for the bumps, and the notch is
+       free on every layer.
    * - Liberty
      - ``hwp_slow.lib``, ``hwp_fast.lib``
      - Timing model of mode func at SS (0.63 V, 100 C) and FF (0.77 V, 0 C),
@@ -57,10 +58,10 @@ would take them (see Checking the views below).
      - ``hwp_pins.tsv``
      - One row a pin: edge, position along the edge in µm, layer and port,
        in the order of the pins along each edge.
-
-The scan chain order is not among the views. The flow writes it to
-``build/flow/results/asap7/hwp/base/scan_chains.tsv`` (chain, position,
-instance).
+   * - Scan chain order
+     - ``hwp_scan_chains.tsv``
+     - One row a flop: chain, position from ``scan_in`` and instance name as
+       in the netlist (see Scan below).
 
 Outline
 =======
@@ -133,9 +134,8 @@ and layer of each pin.
        ``bist_done``, ``bist_fail``
 
 The spans are those of the pin shapes in the LEF of rc5 (views check on rc5).
-The right edge and the notch corner carry no pins. The clock pins are marked
-``USE SIGNAL`` in the LEF, so declare ``clk`` and ``reg_clk`` as clocks in the
-top's constraints.
+The right edge and the notch corner carry no pins. The LEF marks ``clk`` and
+``reg_clk`` as ``USE CLOCK``.
 
 Power
 =====
@@ -175,12 +175,11 @@ of its pads. The sign-off IR analysis fed the rails at exactly these points
 (``signoff/hwp.sources.toml``, written by ``flow/bumps.tcl``), and the views
 check finds the same 159 a rail in the LEF.
 
-Note that the LEF obstructs the Pad layer over the whole L, bump sites
-included, while the GDS has nothing above M9. A top that lands its bumps on
-the Pad layer and drops vias to the M9 pins will see them blocked by the
-abstract (views check on rc5). Until the abstract opens the bump sites, take
-the bump connections from the GDS or remove the Pad obstruction from your
-copy of the LEF.
+The block draws nothing above M9, so the LEF leaves the Pad layer free over
+the whole outline, and every bump site lies over M9 supply pins of its rail
+(views of rc6). Land the bumps on the Pad layer and drop V9 vias onto those
+pins. Note that the LEF also obstructs M9 over the whole L, pins included,
+and no bump connection has yet been routed through it at a top.
 
 Power and static drop
 ---------------------
@@ -483,11 +482,14 @@ The block has 17 chains, chain i from ``scan_in[i]`` to ``scan_out[i]``.
 Chains 0 to 15 are on ``clk`` and hold 1,933 flops (chains 0, 4 and 8) or
 1,934 flops (the others). Chain 16 is on ``reg_clk`` and holds 87 flops, for
 31,028 in all (run rc5). Every stage takes its scan input from the previous
-flop's inverted output, so each stage inverts the shifted data, and the chain
-order file gives the order your patterns must follow. The clock gates pass
-the clock while ``scan_en`` is 1. With ``test_mode`` at 1 the reset pins
-reach the flops directly, so hold ``rst_n`` and ``reg_rst_n`` high unless a
-pattern asks for a reset. The two flops of each reset synchronizer and the
+flop's inverted output, so each stage inverts the shifted data.
+``hwp_scan_chains.tsv`` gives the order your patterns must follow. Position 0
+is the flop that ``scan_in[i]`` feeds. ``make views`` traces every link of
+the order through the routed netlist, across the buffers and inverter pairs
+that repair added, and writes no order that differs from the layout. The
+clock gates pass the clock while ``scan_en`` is 1. With ``test_mode`` at 1
+the reset pins reach the flops directly, so hold ``rst_n`` and ``reg_rst_n``
+high unless a pattern asks for a reset. The two flops of each reset synchronizer and the
 macros are in no chain.
 
 #. Set ``test_mode`` to 1 and run both clocks at 200 MHz.
