@@ -115,13 +115,13 @@ strip::
 
 Layer 31/0 is not in the kit's layer list. Its one rectangle, from
 (175.608, 104.490) µm to the top-right corner, is the notch's placement
-blockage written into the GDS. Neither fault was mended here, since both
-lie in the flow and views scripts and need a new ``make views``. The
-integration notes tell the chip how to work round them meanwhile.
+blockage written into the GDS. Neither fault was mended in this run. The
+abstract is mended in the views of rc6 below, and the notch strip lies in the
+layout, whose routing the integration notes tell the chip how to work round.
 
 Two more gaps do not fail the check. The scan chain order is not among the
 views, and the LEF marks ``clk`` and ``reg_clk`` as signals rather than
-clocks.
+clocks. Both are mended in the views of rc6.
 
 The check on a bad input
 ========================
@@ -151,3 +151,99 @@ Not read or checked
 * The power data of the Liberty views was not read.
 * The netlist was not simulated or compared with the RTL here. Sign-off run
   10 covers both on the same layout.
+
+Views of rc6
+============
+
+The views scripts were then mended for the bump layer, the clock pins and
+the scan chain order, and the views of layout rc6, which is complete through
+its final stage, were written with them and read back. ``make views
+VARIANT=rc6 FLOW_THREADS=2`` wrote them in 4 minutes, with ``RESULTS``,
+``RESULTS_DIR``, ``LOG_DIR`` and ``VIEWS`` pointed into ``build/views_fix``
+and a results folder there that links to the files of rc6, so nothing was
+written beside the layout. ``make views-check
+VIEWS_IN=build/views_fix/views_rc6 VIEWS_CHECK=build/views_fix/check_rc6``
+read them back in 17 minutes on two threads. The views of rc5 in
+``build/hwp/base/views`` were not rewritten.
+
+The abstract writer blocks every layer that the block uses, and the Pad layer
+above them. The views script now finds the top metal of the power grid (M9)
+and drops every obstruction above it, so M1 to M9 and the implant layers stay
+obstructed over the L with the notch free, the supply pins stay on M9 under
+the bumps, and the Pad layer is free. The writer takes a pin's use from its
+port, while only the nets of ``clk`` and ``reg_clk`` carried the clock type,
+so the script now marks the ports of clock nets as clocks before it writes
+the abstract. The scan chain order is a view of its own,
+``hwp_scan_chains.tsv``, written from the stitch's order only after every
+link has been traced in the routed layout::
+
+   Views: clk is a clock pin
+   Views: reg_clk is a clock pin
+   Views: obstructions dropped above M9 on: Pad
+   Views: 17 scan chains of 31028 flops traced in 6_final through 11908 buffers and 1260 inverters
+   PASS obstructions: M1 to M9 obstructed over the L (56876.9 um2); short: ; layers with obstructions: LVTN LVTP M1 M2 M3 M4 M5 M6 M7 M8 M9 RVTN RVTP SLVTN SLVTP
+   PASS feed_points: straps under the bumps: VDD 159, VSS 159; listed in hwp.sources.toml: VDD 159 VSS 159
+   PASS bump_sites: bump sites free of obstructions on the Pad layer; covered: 0
+
+==================  ==========================  ==========================
+Step or view        Views of rc5                Views of rc6
+==================  ==========================  ==========================
+abstract            15 of 16 pass, bump sites   16 of 16 pass
+Pad layer in LEF    obstructed over the L       free
+clock pins in LEF   ``USE SIGNAL``              ``USE CLOCK``
+scan chain order    not a view                  17 chains, 31,028 flops
+timing              8 of 8 pass in each mode    8 of 8 pass in func and
+                                                bist, 4 fail in shift
+model               5 of 5 pass at each corner  5 of 5 pass at each corner
+GDS                 6 of 7 pass, notch          6 of 7 pass, notch
+==================  ==========================  ==========================
+
+The clock pins' use was read from the LEF, because the read-back has no check
+of it. The model is within 2.5 ps of the flat block, or tighter, at every
+interface.
+
+The GDS still enters the notch, because rc6 was routed before the flow closed
+the strip along the notch edges. It has 136 shapes on M2 to M7 and the vias
+between them, at most 59 nm deep, and the placement blockage on layer 31/0::
+
+   GDS: layer 20/0 enters the notch with 11 shapes, at most 59 nm deep
+   GDS: layer 30/0 enters the notch with 12 shapes, at most 59 nm deep
+   GDS: layer 31/0 enters the notch with 1 shapes, at most 106650 nm deep
+   GDS: layer 50/0 enters the notch with 33 shapes, at most 18 nm deep
+   GDS: layer 60/0 enters the notch with 36 shapes, at most 11 nm deep
+
+Mode shift fails in the read-back of rc6, on a fault outside the views
+scripts::
+
+   FAIL reference_clk: no path from hit_valid[0] at slow max
+   FAIL reference_clk: no path from hit_valid[0] at slow min
+   FAIL reference_clk: no path from hit_valid[0] at fast max
+   FAIL reference_clk: no path from hit_valid[0] at fast min
+
+The path groups of the hit, L1 and wave ports are missing from mode shift
+as well. The SDC of every mode of rc6 places the mean arrival of ``clk`` on
+``u_former.out_args[42]$_DFF_P_``, where rc5 had
+``g_lane[0].u_intake.in_attr[79]$_DFF_P_``. In mode shift no timed path ends
+at that register's D or SI pin, so the port delays that count from it time
+nothing. A copy of the shift SDC with
+rc5's register in its place times ``hit_valid[0]`` again, with 2202.83 ps of
+setup at SS to ``g_lane[0].u_intake.occupancy[3]$_DFF_P_/D``. The ports of
+``clk`` are therefore untimed in the shift SDC of rc6, and the choice of the
+reference register must be mended before views of rc6 are handed over.
+
+A copy of the stitch's order with flops 100 and 101 of chain 3 swapped
+(``build/views_fix/results_bad``) stopped the abstract view, and no order
+was written::
+
+   Error: views.tcl, 69 views: scan chains of build/views_fix/results_bad/scan_chains.tsv differ from the layout: {3: SI of u_former.send_line\[957\]$_DFF_P_ from pin u_former.send_line\[185\]$_DFF_P_/QN through 0 inverters} {3: scan_out from pin u_staging.granule_store\[13\]\[26\]$_DFFE_PP_/QN through 0 inverters}
+
+Not checked in the views of rc6:
+
+* No bump was connected at a top, so V9 vias onto the M9 supply pins, which
+  the M9 obstruction also covers, are untried.
+* The scan chain order was not simulated here.
+* Whether sign-off picks the same reference register in mode shift was not
+  looked at.
+* ``hwp.v`` and the SPEF files in ``build/views_fix/views_rc6`` are links to
+  the files of rc6, since the views script copies them from the folder of
+  links.
