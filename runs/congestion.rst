@@ -99,13 +99,33 @@ Run strap1 routed to 0 violations and ended at +6.35 ps setup and +5.01 ps
 hold on the flow's extraction (rc5: +5.39 and +5.94), with 145,156 cells
 of 21,303 um2 (rc5: 147,828 and 21,789 um2). Skew on its final layout is
 48.2 ps slow and 50.0 ps fast, and the worst port register is 23.6 and
-25.0 ps off the mean (``make skew``). It becomes layout rc6, the
-candidate for the layout of record, which ``make final`` now builds.
+25.0 ps off the mean (``make skew``).
+
+The read-back of the hand-off views then found wires of strap1 up to 59 nm
+inside the notch, in the 100 nm strip that the floorplan's obstruction
+leaves open along the notch edges. Closing the strip on every layer before
+global routing (run notch2) shorted each notch-edge pin to it, and the
+router kept 908 markers through all its rounds. Closing it on every layer
+but the pin layers of its edge (run notch3, ``flow/route_global_pre.tcl``)
+leaves placement and the tree exactly as in strap1 and routes clean without
+marked nets: global routing ends with 85 tracks over (79 after repair), the
+first detailed pass with 14,973 markers, and the flow's extraction gives
++10.07 ps setup and +5.24 ps hold. No shape of its GDS lies in the notch
+but the die boundary and the notch's placement blockage. Run notch3 is
+layout rc6, which ``make final`` now builds.
+
+=========  ===============  =============  ============  ==========  ========
+Run        Overflow         First pass     Marked nets   Setup       Hold
+=========  ===============  =============  ============  ==========  ========
+strap1     91, then 69      15,318         87            +6.35       +5.01
+notch2     89, then 81      15,108         454           +5.46       +5.27
+notch3     85, then 79      14,973         0             +10.07      +5.24
+=========  ===============  =============  ============  ==========  ========
 
 What is left
 ============
 
-Global routing of rc6 still ends with 91 tracks of overflow against the
+Global routing of rc6 still ends with 85 tracks of overflow against the
 adjusted capacity, every edge with free tracks, so the target of none is
 missed after three attempts and stands in ``signoff/pending`` with this
 figure. What limits it is the meeting point of the read words above the
@@ -113,6 +133,6 @@ shared channel of ports 5 and 6, where the wave former collects the rows
 of every port. Moving that point needs a floorplan in which the shared
 channels lie outside the wave-output field, or a former placed by a region
 of its own, and neither was tried. The first detailed-route pass left
-15,318 markers against 15,798, so not far fewer: those markers come from
-pin access in every channel, not from the overflow, and the router's
-rounds still remove them.
+14,973 markers against 15,798, so not far fewer: those markers come from
+pin access in every channel, not from the overflow. The router's rounds
+remove them, and rc6 needs no marked nets routed again (rc5: 161).
