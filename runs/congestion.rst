@@ -77,7 +77,7 @@ and judged there. The flow is otherwise that of rc5.
 
 .. image:: congestion_rc6.png
    :width: 640
-   :alt: congestion map of strap1 (rc6), the remaining overflow at the top of the shared channel of ports 5 and 6
+   :alt: congestion map of rc6 (run notch3), the remaining overflow at the top of the shared channel of ports 5 and 6
 
 Results
 =======
