@@ -517,7 +517,7 @@ Runs
      - `congestion <congestion.rst>`__
    * - strap1
      - final report and GDS, routed clean; pins1 and every second M6 pair
-       taken out over the staging macros (rc6)
+       taken out over the staging macros
      - +6.35
      - 0
      - +5.01
@@ -534,6 +534,27 @@ Runs
      - 90
      -
      - rc5's netlist
+     - `congestion <congestion.rst>`__
+   * - notch2
+     - final report and GDS; strap1 with the notch-edge strip closed on
+       every layer before routing, pins shorted to it, not kept
+     - +5.46
+     - 0
+     - +5.27
+     - 89
+     - 908 before mending
+     - strap1's placement
+     - `congestion <congestion.rst>`__
+   * - notch3
+     - final report and GDS, routed clean without marked nets; strap1 with
+       the strip closed but on each edge's pin layers (rc6, layout of record
+       once sign-off run 11 passes)
+     - +10.07
+     - 0
+     - +5.24
+     - 85
+     - 0
+     - strap1's placement
      - `congestion <congestion.rst>`__
 
 Records
