@@ -214,7 +214,9 @@ The block's drop is from sign-off run 10 (static, at 0.70 V, with ideal
 supplies at the 159 feed points of each rail under the bumps). The chip grid,
 the bumps and the package together must therefore keep their drop at the
 block's feed points within 9.06 mV on VDD and 10.85 mV on VSS at 1.2 times
-the block's virus current.
+the block's virus current. The run record Power grid and IR drop
+describes the virus run and gives the block's drop before and after each
+change of its grid.
 
 Clocks
 ======
