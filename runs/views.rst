@@ -152,12 +152,14 @@ Not read or checked
 * The netlist was not simulated or compared with the RTL here. Sign-off run
   10 covers both on the same layout.
 
-Views of rc6
-============
+Views of variant rc6
+====================
 
 The views scripts were then mended for the bump layer, the clock pins and
-the scan chain order, and the views of layout rc6, which is complete through
-its final stage, were written with them and read back. ``make views
+the scan chain order, and the views of variant rc6, which is complete through
+its final stage, were written with them and read back. Variant rc6 was
+routed before the flow closed the strip along the notch edges. Layout rc6 is
+now run notch3, whose views are recorded in the next section. ``make views
 VARIANT=rc6 FLOW_THREADS=2`` wrote them in 4 minutes, with ``RESULTS``,
 ``RESULTS_DIR``, ``LOG_DIR`` and ``VIEWS`` pointed into ``build/views_fix``
 and a results folder there that links to the files of rc6, so nothing was
@@ -212,8 +214,7 @@ between them, at most 59 nm deep, and the placement blockage on layer 31/0::
    GDS: layer 50/0 enters the notch with 33 shapes, at most 18 nm deep
    GDS: layer 60/0 enters the notch with 36 shapes, at most 11 nm deep
 
-Mode shift fails in the read-back of rc6, on a fault outside the views
-scripts::
+Mode shift fails in the read-back of variant rc6::
 
    FAIL reference_clk: no path from hit_valid[0] at slow max
    FAIL reference_clk: no path from hit_valid[0] at slow min
@@ -229,7 +230,9 @@ nothing. A copy of the shift SDC with
 rc5's register in its place times ``hit_valid[0]`` again, with 2202.83 ps of
 setup at SS to ``g_lane[0].u_intake.occupancy[3]$_DFF_P_/D``. The ports of
 ``clk`` are therefore untimed in the shift SDC of rc6, and the choice of the
-reference register must be mended before views of rc6 are handed over.
+reference register must be mended before views of rc6 are handed over. The
+cause, a clock gate that passes no rising edge in mode shift, and the mend
+are given in the next section.
 
 A copy of the stitch's order with flops 100 and 101 of chain 3 swapped
 (``build/views_fix/results_bad``) stopped the abstract view, and no order
@@ -247,3 +250,133 @@ Not checked in the views of rc6:
 * ``hwp.v`` and the SPEF files in ``build/views_fix/views_rc6`` are links to
   the files of rc6, since the views script copies them from the folder of
   links.
+
+Views of rc6 (layout of record)
+===============================
+
+Layout rc6 is run notch3, complete through its final stage in
+``build/flow/results/asap7/hwp/notch3``. ``make -n views VARIANT=notch3``
+showed only the views recipe and the flow's ``run`` target, so no stage was
+rebuilt. ``make views VARIANT=notch3 FLOW_THREADS=2`` wrote the views into
+``build/hwp/notch3/views`` in 4 minutes, and ``make views-check
+VIEWS_IN=build/hwp/notch3/views VIEWS_CHECK=build/views_rc6/check_before``
+read them back in 15 minutes on two threads. After the mend below (commit
+9aa59e7) the views were written again into the same folder and read back
+into ``build/views_rc6/check_after``. ``hwp.v`` and the SPEF files are
+copies of the files of rc6. The timing view leaves its scratch constraints,
+``hwp_views.sdc``, in the results folder of notch3.
+
+=============  ============================  ============================
+Step           Before the mend               After the mend
+=============  ============================  ============================
+abstract       16 of 16 pass                 16 of 16 pass
+timing, func   8 of 8 pass                   8 of 8 pass
+timing, shift  8 pass, 4 fail (``clk``       8 of 8 pass
+               reference)
+timing, bist   8 of 8 pass                   8 of 8 pass
+model          5 of 5 pass at each corner    5 of 5 pass at each corner
+GDS            6 of 7 pass, layer 31/0       6 of 7 pass, layer 31/0
+=============  ============================  ============================
+
+The abstract, the pin order and the scan chain order are the same files as
+those of variant rc6. The routing of rc6 stays out of the notch, and the GDS
+check now fails only on the notch's placement blockage, which was not
+mended::
+
+   GDS: layer 31/0 enters the notch with 1 shapes, at most 106650 nm deep
+   FAIL notch: no shape in the notch from (177.768, 106.650); entering: ['31/0 1 shapes, 106650 nm deep']
+
+Mode shift and the clock gates
+------------------------------
+
+Before the mend, mode shift lost the hit, L1 and wave groups and the
+``clk`` reference, as it had in variant rc6::
+
+   PASS paths_slow_setup: 10 path groups timed
+   FAIL reference_clk: no path from hit_valid[0] at slow max
+   FAIL reference_clk: no path from hit_valid[0] at fast min
+
+The views script does evaluate each mode's constraints in that mode, with
+propagated clocks and the final layout's parasitics: the mode's case
+analysis is set before the constraints call ``at_mean_arrival``, and the
+mean that it finds (317.35 ps at SS, 185.65 ps at FF) is that of the skew
+check. The reference register, ``g_lane[0].u_intake.head_entry[8]$_DFF_P_``
+in every mode, is clocked through the clock gate ``u_head_gate``, as
+``u_former.out_args[42]$_DFF_P_`` of variant rc6 is through
+``u_output_gate``. The kit's clock gate has two falling arcs from CLK to
+GCLK with conditions and one arc without, which alone carries the rising
+edge. In mode shift ``scan_en`` holds SE at 1, so the condition ``(ENA) +
+(!ENA * SE)`` is always true, and the open timer then disables the arc
+without a condition. No register behind a clock gate gets a rising clock,
+and neither do the port delays that count from one. The router's timer,
+in which the views are written, passes the rising edge, so its pick may
+land on a gated register. In func and bist SE is held at 0 and the arc
+stays.
+
+The open timer on the views of rc6 in mode shift, with the kit's libraries
+and with a copy in which that condition is removed
+(``build/views_rc6/probe``):
+
+================================  ====================================
+Sequential libraries              ``clk`` registers with a rising clock
+================================  ====================================
+the kit's                         9,408 of 30,971
+condition removed                 30,971 of 30,971
+================================  ====================================
+
+The sign-off command times with such a copy of the kit's sequential
+libraries (``build/signoff/hwp/liberty`` of sign-off run 10), so sign-off
+clocks every register in shift and its own reference registers, gated or
+not, serve there.
+
+``flow/views.tcl`` now keeps the constraints' mean over all registers and
+moves each clock's reference to the register nearest that mean at both
+corners among those that the clock reaches through buffers and inverters
+alone. These are the 9,408 registers that the open timer clocks in shift,
+so a top that reads the kit's libraries times the ports in every mode::
+
+   Views: clk reaches 9408 of 30971 registers through no clock gate
+   Views: clk reference g_lane[0].u_intake.head_entry[8]$_DFF_P_/CLK is behind a clock gate, moved to u_record.u_bist_stage.pin_data[14]$_DFF_P_/CLK, 0.46 ps off the mean (317.35 ps at slow, 185.65 ps at fast)
+   Views: reg_clk reaches 89 of 89 registers through no clock gate
+   Views: reg_clk reference u_bridge.xfer_wdata[28]$_DFFE_PP_/CLK is kept, no clock gate feeds it
+
+==================================  =====================  =====================
+Mode shift, views of rc6            Before the mend        After the mend
+==================================  =====================  =====================
+``clk`` reference register          ``head_entry[8]``,     ``pin_data[14]``,
+                                    gated                  no gate
+reference arrival at SS             none                   295.61 to 339.65 ps
+path groups timed, setup SS         10                     16
+path groups timed, hold SS and FF   9 and 9                15 and 15
+``hit_valid[0]``, setup SS          no path                2107.78 ps
+``wave_credit``, setup SS           no path                2248.22 ps
+==================================  =====================  =====================
+
+In func and bist the new reference moves the port figures by at most
+1.93 ps (hold at SS, where its early arrival lies 1.92 ps later), and no
+path inside the block changes.
+
+The read-back itself still reads the kit's libraries, so in mode shift it
+times only paths between the 9,408 ungated registers and the ports. Read
+once more with the condition removed (``FLOW_HOME`` pointed at a platform
+folder in ``build/views_rc6/probe/home`` whose sequential libraries are
+such copies, log in ``build/views_rc6/shift_mended``), mode shift gives the
+hold figures of mode func in every group, the resets 16.48 ps at SS and
+4.23 ps at FF, and at least 1,785 ps of setup in every group but the
+crossings, which keep 399.26 ps.
+
+Without the top's 5% derate (``scripts/views_model.tcl`` run with its two
+derate lines removed, logs in ``build/views_rc6/model_plain``) the model's
+outputs read 19.8 to 28.5 ps more setup slack at SS and 7.5 to 24.6 ps more
+hold slack than the flat block, as on rc5.
+
+Not checked in the views of rc6:
+
+* The reference registers of these views were not compared with those that
+  sign-off picks on rc6, one for each corner and mode. Sign-off run 11 gives
+  them.
+* The views check was not changed, so its shift figures still leave out
+  the gated registers. Only the run above read the mended libraries.
+* The notch's placement blockage on layer 31/0 is still in the GDS.
+* No bump was connected at a top, and the scan chain order was not
+  simulated.
