@@ -7,16 +7,18 @@ whose top-right quarter is left free for the traversal unit's ray-state
 storage. It has two asynchronous clocks, two resets, 2,312 signal pins on five
 edge segments and 22 supply bumps. These notes give what you need to place,
 power, time and test the block at the next level. The figures are those of
-the layout of record, run rc5, and each names the run that gave it. The
-behaviour at the ports is specified in the interface document, and the
-design behind it in the specification.
+layout rc6 (flow variant notch3), which follows rc5 as the layout of record,
+and each names the run that gave it. Figures that only a whole sign-off run
+gives are still those of sign-off run 10 on rc5 until sign-off run 11, which
+times rc6, has ended. The behaviour at the ports is specified in the
+interface document, and the design behind it in the specification.
 
 Hand-off views
 ==============
 
-``make views`` writes the views from the routed layout into
-``build/hwp/base/views``, and ``make views-check`` reads them back as a top
-would take them (see Checking the views below).
+``make views VARIANT=notch3`` writes the views of rc6 from the routed layout
+into ``build/hwp/notch3/views``, and ``make views-check`` reads them back as
+a top would take them (see Checking the views below).
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +55,8 @@ would take them (see Checking the views below).
    * - SDC
      - ``hwp_func.sdc``, ``hwp_shift.sdc``, ``hwp_bist.sdc``
      - The constraints of each mode, resolved against the netlist. Port
-       budgets count from a reference register inside the block.
+       budgets count from a reference register inside the block that no
+       clock gate feeds (see Budgets).
    * - Pin order
      - ``hwp_pins.tsv``
      - One row a pin: edge, position along the edge in µm, layer and port,
@@ -72,14 +75,11 @@ lower-left corner of the block. The LEF gives the whole box as its SIZE and
 keeps every obstruction and pin out of the notch. The block owns every
 routing layer over the L, so no wire of the top may cross it.
 
-Note that the routed layout reaches a few tens of nanometres past the notch
-edges. The flow obstructs routing only from 0.1 µm inside the notch, so that
-pins on the notch edges keep their spacing, and 160 wire and via shapes on M2
-to M7 lie in that strip, at most 59 nm deep (views check on rc5). The GDS also
-carries the notch's placement blockage as one rectangle on layer 31/0, from
-(175.608, 104.490) µm to the top-right corner. Keep the neighbour's shapes at
-least 0.1 µm plus the layer's spacing from the notch edges, and drop layer
-31/0 when you merge the GDS.
+No wire or via of the routed layout enters the notch, because the flow
+closes the strip along the notch edges before routing, on every layer but
+the pin layers of each edge (views of rc6). The GDS still carries the notch's
+placement blockage as one rectangle on layer 31/0, from (175.608, 104.490) µm
+to the top-right corner, so drop layer 31/0 when you merge the GDS.
 
 Pins
 ====
@@ -104,36 +104,36 @@ and layer of each pin.
    * - left (x = 0)
      - 564
      - M4, M6
-     - y 2.208 to 95.968
+     - y 2.304 to 95.880
      - upward: ``l1_req_valid``, ``l1_req_ready``, ``l1_rsp_valid``,
        ``l1_rsp_ready``, ``l1_req_addr``, ``l1_rsp_data``
    * - bottom (y = 0)
      - 1,170
      - M5, M7
-     - x 94.704 to 176.736
+     - x 94.656 to 176.736
      - rightward: ``wave_valid``, ``wave_first``, ``wave_last``,
        ``wave_beat``, ``wave_lane_valid``, ``wave_credit``,
        ``wave_shader_id``, ``wave_uniform``, ``wave_attr``, ``wave_args``
    * - notch vertical (x = 177.768)
      - 228
      - M4, M6
-     - y 108.864 to 209.120
+     - y 108.928 to 208.872
      - upward: ``clk``, ``rst_n``, hit lane 0
    * - notch horizontal (y = 106.650)
      - 226
      - M5, M7
-     - x 178.800 to 194.720
+     - x 178.848 to 194.712
      - rightward: hit lane 1
    * - top of the left arm (y = 213.300)
      - 124
      - M5, M7
-     - x 12.768 to 167.136
+     - x 13.056 to 166.624
      - rightward: ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``,
        ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``,
        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``bist_en``,
        ``bist_done``, ``bist_fail``
 
-The spans are those of the pin shapes in the LEF of rc5 (views check on rc5).
+The spans are those of the pin shapes in the LEF of rc6 (views of rc6).
 The right edge and the notch corner carry no pins. The LEF marks ``clk`` and
 ``reg_clk`` as ``USE CLOCK``.
 
@@ -172,8 +172,9 @@ x     y     Rail  Straps  x     y     Rail  Straps
 
 Each rail has 159 feed points, one where a strap of its rail passes under one
 of its pads. The sign-off IR analysis fed the rails at exactly these points
-(``signoff/hwp.sources.toml``, written by ``flow/bumps.tcl``), and the views
-check finds the same 159 a rail in the LEF.
+(``signoff/hwp.sources.toml``, written by ``flow/bumps.tcl``). The final
+grid of rc6 gives the same list, and the views check finds the same 159 a
+rail in the LEF of rc6.
 
 The block draws nothing above M9, so the LEF leaves the Pad layer free over
 the whole outline, and every bump site lies over M9 supply pins of its rail
@@ -187,8 +188,8 @@ Power and static drop
 ============================================  =========  ==================================
 Load                                          Power      Run
 ============================================  =========  ==================================
-virus run, whole block at TT                  127.8 mW   sign-off run 10
-of which the macros (estimate)                46.9 mW    sign-off run 10
+virus run, whole block at TT                  127.8 mW   sign-off run 10 on rc5
+of which the macros (estimate)                46.9 mW    sign-off run 10 on rc5
 virus run, standard cells at SS               74.7 mW    power ratio check on rc5
 sustained run, standard cells at SS           51.4 mW    power ratio check on rc5
 ============================================  =========  ==================================
@@ -196,6 +197,8 @@ sustained run, standard cells at SS           51.4 mW    power ratio check on rc
 The macro power rests on the specification's estimate (1.4 mW for each register
 file and 3.0 mW for each SRAM, each accessed in every cycle), so the totals
 are estimates. The sustained run was not analysed with the macros or at TT.
+All four figures are those of rc5. Sign-off run 11 gives the whole-block
+figures for rc6, and the power ratio check has not been run on rc6.
 
 The IR limit of 3% on each rail applies at 1.2 times the virus power, and in
 a hierarchy the drops of the levels add, so the block's own drop is taken
@@ -210,13 +213,15 @@ VDD   9.95 mV, 1.422%      11.94 mV, 1.706%     21 mV, 3%   9.06 mV, 1.294%
 VSS   8.46 mV, 1.208%      10.15 mV, 1.450%     21 mV, 3%   10.85 mV, 1.550%
 ====  ===================  ===================  ==========  ====================
 
-The block's drop is from sign-off run 10 (static, at 0.70 V, with ideal
-supplies at the 159 feed points of each rail under the bumps). The chip grid,
-the bumps and the package together must therefore keep their drop at the
-block's feed points within 9.06 mV on VDD and 10.85 mV on VSS at 1.2 times
-the block's virus current. The run record Power grid and IR drop
-describes the virus run and gives the block's drop before and after each
-change of its grid.
+The block's drop is from sign-off run 10 on rc5 (static, at 0.70 V, with
+ideal supplies at the 159 feed points of each rail under the bumps). The chip
+grid, the bumps and the package together must therefore keep their drop at
+the block's feed points within 9.06 mV on VDD and 10.85 mV on VSS at 1.2
+times the block's virus current. Sign-off run 11 measures the drop on rc6,
+whose grid has every second M6 strap pair taken out over the staging macros,
+and its figures then replace those of this section. The run record Power
+grid and IR drop describes the virus run and gives the block's drop before
+and after each change of its grid.
 
 Clocks
 ======
@@ -234,27 +239,29 @@ reg_clk    5.0 ns     5.0 ns     5.0 ns
 =========  =========  =========  =========
 
 The insertion delay runs from the block's clock pin to the clock pins of its
-registers. The table gives the project's skew check on rc5, with the
-flow's parasitics and without derating. The registers on port paths are held
-within 30 ps of the mean arrival, because the port budgets count from it.
+registers. The table gives the project's skew check on rc6 (``make skew
+STAGE=6_final VARIANT=notch3``, log ``skew_6_final.log`` among the flow's
+logs of notch3), with the flow's parasitics and without derating. The
+registers on port paths are held within 30 ps of the mean arrival, because
+the port budgets count from it.
 
 ================================  ===================  ===================
-Figure (skew check on rc5)        SS                   FF
+Figure (skew check on rc6)        SS                   FF
 ================================  ===================  ===================
-``clk`` insertion delay           314.9 to 369.3 ps    172.7 to 226.9 ps
-``clk`` mean arrival              337.7 ps             193.1 ps
-``clk`` skew, 30,943 registers    54.5 ps              54.2 ps
-``clk`` port registers (2,745)    within 23.3 ps       within 25.9 ps
+``clk`` insertion delay           295.4 to 345.7 ps    166.5 to 217.1 ps
+``clk`` mean arrival              317.3 ps             185.6 ps
+``clk`` skew, 30,943 registers    50.3 ps              50.6 ps
+``clk`` port registers (2,745)    within 23.5 ps       within 21.8 ps
                                   of the mean          of the mean
-``reg_clk`` insertion delay       110.4 to 111.5 ps    64.8 to 66.5 ps
+``reg_clk`` insertion delay       133.0 to 134.3 ps    78.4 to 80.2 ps
 ``reg_clk`` port registers (85)   within 0.7 ps        within 1.0 ps
 ================================  ===================  ===================
 
-Sign-off run 10 gives the mean arrival of ``clk`` as 333.6 ps at SS,
+On rc5, sign-off run 10 gave the mean arrival of ``clk`` as 333.6 ps at SS,
 242.7 ps at TT and 191.6 ps at FF, and of ``reg_clk`` as 112.9, 83.9 and
-67.2 ps, on its own extraction. The Liberty view carries the insertion delay
-as clock tree path arcs on each clock pin, so a top with propagated clocks
-balances against it.
+67.2 ps, on its own extraction. Sign-off run 11 gives these figures for
+rc6. The Liberty view carries the insertion delay as clock tree path arcs on
+each clock pin, so a top with propagated clocks balances against it.
 
 Resets and start-up
 ===================
@@ -317,12 +324,14 @@ Budgets
 
 Each port budget is the time that the logic outside the block may take,
 counted from the mean arrival of the port's clock at the block's registers.
-The SDC of each view places that mean on a reference register
-(``g_lane[0].u_intake.in_attr[79]`` for ``clk``, ``u_bridge.u_ack_sync.q``
-for ``reg_clk``). The minimum outside delay is 0 ps on every port, each input
-is driven by a BUFx2_ASAP7_75t_R and each output drives 3 fF. Uncertainty is
-25 ps for setup and 8 ps for hold, and on-chip variation is 5% on cells and
-nets (10% on the macros' own delays).
+The SDC of each view places that mean on a reference register, the one
+nearest it at both corners among the registers that no clock gate feeds
+(``u_record.u_bist_stage.pin_data[14]`` for ``clk``, 0.46 ps off the mean,
+and ``u_bridge.xfer_wdata[28]`` for ``reg_clk``, views of rc6). Every mode
+has the same reference registers. The minimum outside delay is 0 ps on every
+port, each input is driven by a BUFx2_ASAP7_75t_R and each output drives
+3 fF. Uncertainty is 25 ps for setup and 8 ps for hold, and on-chip
+variation is 5% on cells and nets (10% on the macros' own delays).
 
 ============================  ===========  ===================================
 Ports                         Clock        Budget in func and bist
@@ -344,7 +353,7 @@ block at 709 ps with ``set_max_delay`` and have no hold check.
 Margins
 -------
 
-The worst slack of each path group in mode func, from the views check on rc5
+The worst slack of each path group in mode func, from the views of rc6
 (``make views-check``, the open timer on the hand-off netlist, SPEF and SDC,
 with the kit's libraries). Setup is at SS and hold at SS and FF. Input groups
 run from the ports to the first register, output groups from the last
@@ -353,61 +362,57 @@ register to the ports.
 ====================================  ==========  =========  =========
 Paths                                 Setup SS    Hold SS    Hold FF
 ====================================  ==========  =========  =========
-hit inputs                            38.31 ps    39.94 ps   9.86 ps
-L1 inputs                             27.57 ps    31.89 ps   8.90 ps
-``wave_credit``                       64.33 ps    67.49 ps   30.26 ps
-register port inputs                  1958.80 ps  33.19 ps   8.48 ps
-test inputs                           19.79 ps    22.19 ps   14.01 ps
-resets, to the 709 ps bound           504.09 ps
-``hit_ready``                         184.95 ps   162.56 ps  66.12 ps
-L1 outputs                            94.75 ps    152.48 ps  72.97 ps
-wave outputs                          41.94 ps    127.42 ps  55.76 ps
-register port outputs                 2179.49 ps  145.92 ps  64.80 ps
-test outputs                          53.63 ps    129.89 ps  56.43 ps
-``clk`` register to register          6.14 ps     17.04 ps   5.91 ps
-macro outputs to registers            5.42 ps     152.26 ps  171.10 ps
-registers to macro inputs             8.90 ps     95.14 ps   16.03 ps
-``reg_clk`` register to register      4292.36 ps  58.25 ps   19.68 ps
-crossings, to the 709 ps bound        447.93 ps
+hit inputs                            31.79 ps    41.28 ps   15.63 ps
+L1 inputs                             13.76 ps    56.20 ps   18.60 ps
+``wave_credit``                       67.22 ps    75.27 ps   36.16 ps
+register port inputs                  1994.28 ps  25.30 ps   5.01 ps
+test inputs                           31.53 ps    30.21 ps   8.65 ps
+resets, to the 709 ps bound           541.27 ps
+``hit_ready``                         175.29 ps   159.21 ps  74.20 ps
+L1 outputs                            119.85 ps   134.49 ps  75.30 ps
+wave outputs                          41.94 ps    121.64 ps  56.18 ps
+register port outputs                 2195.03 ps  134.98 ps  61.81 ps
+test outputs                          62.18 ps    88.16 ps   52.68 ps
+``clk`` register to register          9.81 ps     15.70 ps   6.80 ps
+macro outputs to registers            12.57 ps    114.05 ps  149.40 ps
+registers to macro inputs             14.95 ps    82.13 ps   14.80 ps
+``reg_clk`` register to register      4332.72 ps  53.18 ps   15.92 ps
+crossings, to the 709 ps bound        399.26 ps
 ====================================  ==========  =========  =========
 
 Mode bist gives the same figures but for two groups: ``clk`` register to
-register 6.77 ps setup, and registers to macro inputs 49.76 ps setup and
-87.69 and 10.11 ps hold, which the BIST stages drive in this mode. In mode
-shift every group has at least 1.80 ns of setup but the crossings, which keep
-447.93 ps, and hold differs in these groups:
+register 11.83 ps setup, and registers to macro inputs 55.35 ps setup and
+88.52 and 13.20 ps hold, which the BIST stages drive in this mode. In mode
+shift every group has at least 1.78 ns of setup but the crossings, which keep
+399.26 ps, and hold is that of mode func in every group. The resets, which
+are timed in this mode, keep 16.48 ps of removal at SS and 4.23 ps at FF.
+These shift figures were read with the clock gate's condition removed, as
+Timing with the netlist describes and as sign-off reads the libraries
+(views of rc6). With the kit's libraries unchanged, the views check times
+only the 9,408 registers on ``clk`` that no clock gate feeds in this mode.
 
-=============================  =========  =========
-Paths in mode shift            Hold SS    Hold FF
-=============================  =========  =========
-L1 inputs                      31.89 ps   14.53 ps
-resets (removal)               36.83 ps   13.23 ps
-L1 outputs                     157.12 ps  83.38 ps
-wave outputs                   146.50 ps  75.72 ps
-``clk`` register to register   23.20 ps   8.53 ps
-macro outputs to registers     209.90 ps  187.29 ps
-registers to macro inputs      107.97 ps  26.05 ps
-=============================  =========  =========
+Sign-off times a layout on its own extraction and with its own placement of
+the mean arrival at each corner. The table sets the worst figures of mode
+func in sign-off run 10, which timed rc5, beside the views of rc6, so its
+two columns time different layouts until sign-off run 11 gives the first
+column for rc6. The flow's own report on rc6 gives +10.07 ps of setup and
++5.24 ps of hold (run notch3).
 
-Sign-off run 10 times the same layout on its own extraction and with its own
-placement of the mean arrival. The worst figures of mode func compare as
-follows.
+===========================  ======================  ===============
+Worst slack in mode func     Sign-off run 10, rc5    Views of rc6
+===========================  ======================  ===============
+setup, SS                    5.05 ps                 9.81 ps
+setup at the outputs, SS     49.68 ps                41.94 ps
+recovery of the resets, SS   511.31 ps               541.27 ps
+hold, SS                     17.04 ps                15.70 ps
+hold at the outputs, SS      122.54 ps               88.16 ps
+hold, FF                     5.43 ps                 6.80 ps
+hold at the outputs, FF      54.48 ps                52.68 ps
+===========================  ======================  ===============
 
-===========================  ================  ===============
-Worst slack in mode func     Sign-off run 10   Views check
-===========================  ================  ===============
-setup, SS                    5.05 ps           5.42 ps
-setup at the outputs, SS     49.68 ps          41.94 ps
-recovery of the resets, SS   511.31 ps         504.09 ps
-hold, SS                     17.04 ps          17.04 ps
-hold at the outputs, SS      122.54 ps         127.42 ps
-hold, FF                     5.43 ps           5.91 ps
-hold at the outputs, FF      54.48 ps          55.76 ps
-===========================  ================  ===============
-
-Inside the block the two agree within 0.5 ps. At the ports they differ by up
-to 7.7 ps, because each run places the reference register on the mean
-arrival of its own extraction.
+On rc5 the views check and sign-off run 10 agreed within 0.5 ps inside the
+block and differed by up to 7.7 ps at the ports, because each run places the
+reference register on the mean arrival of its own extraction.
 
 Timing with the netlist
 -----------------------
@@ -419,6 +424,18 @@ crossing bounds, the reset bounds and the case analysis of the mode) must be
 kept with the instance path added. Apply the block's uncertainty and 5%
 derate to its cells, or tighter values of the top.
 
+In mode shift, mend the kit's clock gate first. Each clock gate cell of the
+kit's sequential libraries (``ICG*_ASAP7_75t_*``) has two falling arcs from
+CLK to GCLK with a condition and one arc without, which alone carries the
+rising edge. While ``scan_en`` is held at 1, the condition ``(ENA) + (!ENA *
+SE)`` of one falling arc is always true, and the open timer then disables
+the arc without a condition, so no register behind a clock gate gets a
+rising clock. Remove that condition from the arc in your copy of the
+libraries, as the block's sign-off does, or the paths of 21,563 of the
+30,971 registers on ``clk`` stay untimed in shift (views of rc6). The ports
+keep their budgets either way, because the reference registers of the SDC
+views have no clock gate.
+
 Timing with the model
 ---------------------
 
@@ -429,34 +446,34 @@ The Liberty view is a model of mode func only. In a top that instantiates
   clock tree path arcs.
 * Derate the model by 5% (``set_timing_derate -early 0.95 -late 1.05``),
   as you derate the top's cells. Its arcs carry no on-chip variation, and
-  without the derate its outputs read 19 to 30 ps more setup slack and
-  7 to 26 ps more hold slack than the block has.
+  without the derate its outputs read 20 to 28 ps more setup slack and
+  7 to 25 ps more hold slack than the block has (views of rc6).
 * Give each input the budget plus the reference register's arrival as its
   maximum input delay and that arrival as its minimum, and each output the
   budget less the arrival as its maximum output delay and the negative
   arrival as its minimum. The arrivals, with the 5% derate, are in the table
-  below (views check on rc5).
+  below (views of rc6).
 
 ===========  ======================  ======================
 Clock        SS, early to late       FF, early to late
 ===========  ======================  ======================
-``clk``      313.29 to 361.46 ps     180.13 to 206.37 ps
-``reg_clk``  103.15 to 118.97 ps     61.39 to 70.22 ps
+``clk``      295.61 to 339.65 ps     172.87 to 197.60 ps
+``reg_clk``  124.30 to 142.87 ps     74.00 to 84.50 ps
 ===========  ======================  ======================
 
 Set up this way, the model gives the flat block's slack at every interface
-within 2.2 ps (views check on rc5). It is looser than the block only at
-``wave_credit`` hold, by 1.2 ps at SS and 2.1 ps at FF. The model's minimum
-period of ``clk`` is 703.64 ps at SS, which leaves 5.36 ps against the flat
-5.42 ps inside the block.
+within 1.9 ps (views of rc6). Where it is looser than the block, mostly at
+hold, it is so by at most 1.14 ps at SS and 1.88 ps at FF, the most at
+``wave_credit``. The model's minimum period of ``clk`` is 699.30 ps at SS,
+which leaves 9.70 ps against the flat 9.81 ps inside the block.
 
 Note what the model leaves out:
 
 * The model writer drops exceptions given with ``-to``, which here are the
   crossing bounds between ``clk`` and ``reg_clk``. An arc that such a bound
-  relaxes is modelled tighter than the block, never looser. On rc5 no port
-  arc is affected (register port inputs 1958.46 ps in the model against
-  1958.80 ps flat), and the crossings themselves lie inside the block, where
+  relaxes is modelled tighter than the block, never looser. On rc6 no port
+  arc is affected (register port inputs 1993.93 ps in the model against
+  1994.28 ps flat), and the crossings themselves lie inside the block, where
   the model keeps only each clock's minimum period.
 * ``rst_n`` and ``reg_rst_n`` carry only a setup arc against their clock.
   Bound them at the top as asynchronous inputs, with no hold check.
@@ -483,8 +500,9 @@ Scan
 The block has 17 chains, chain i from ``scan_in[i]`` to ``scan_out[i]``.
 Chains 0 to 15 are on ``clk`` and hold 1,933 flops (chains 0, 4 and 8) or
 1,934 flops (the others). Chain 16 is on ``reg_clk`` and holds 87 flops, for
-31,028 in all (run rc5). Every stage takes its scan input from the previous
-flop's inverted output, so each stage inverts the shifted data.
+31,028 in all (rc6, the stitch's chain order). Every stage takes its scan
+input from the previous flop's inverted output, so each stage inverts the
+shifted data.
 ``hwp_scan_chains.tsv`` gives the order your patterns must follow. Position 0
 is the flop that ``scan_in[i]`` feeds. ``make views`` traces every link of
 the order through the routed netlist, across the buffers and inverter pairs
@@ -500,7 +518,7 @@ macros are in no chain.
    pattern shifts in.
 
 The project's scan shift check passes every chain on the routed netlist of
-rc5 (``make scan-shift``).
+rc5 (``make scan-shift``) and has not been run on rc6.
 
 Memory BIST
 -----------
@@ -524,15 +542,19 @@ CONTROL.ENABLE at 0 during the test. The L1 and wave ports stay quiet.
 Checking the views
 ==================
 
-``make views-check`` reads the views in ``build/hwp/base/views`` (or
-``VIEWS_IN``) and writes its logs and tables to ``build/views_check``. It
-places the LEF in an empty floorplan under a generated top and checks the
-outline, the notch, every pin's edge and layer against this document, the
-pin order file, the supply pins under each bump and the feed points. It
+``make views-check`` reads the views in ``build/hwp/VARIANT/views`` (or
+``VIEWS_IN``) and writes its logs and tables to ``build/views_check`` (or
+``VIEWS_CHECK``). It places the LEF in an empty floorplan under a generated
+top and checks the outline, the notch, every pin's edge and layer against
+this document, the pin order file, the supply pins under each bump and the
+feed points. It
 times the netlist with both SPEF files in every mode and writes the path
 groups above (``timing_MODE.tsv``). It links the Liberty views into the top,
 applies the clocks and budgets and compares each interface with the flat
 figures (``model_CORNER.tsv``). It reads the GDS for its top cell, box,
-layers, labels and notch. Run it after every ``make views`` to refresh the
-figures in these notes. The run record Hand-off views read back gives its
-run on rc5 and what it found.
+layers, labels and notch. It reads the kit's libraries as they are, so in
+mode shift it times only the registers that no clock gate feeds. Run it
+after every ``make views`` to refresh the figures in these notes. The run
+record Hand-off views read back gives its runs on rc5 and rc6 and what they
+found. On rc6 every step passes but the GDS, which fails on the notch's
+placement blockage (layer 31/0).
