@@ -323,7 +323,9 @@ Synthesis and layout
      - Partly fixed. The record block, wave former and wave pins moved
        together to the lower left, the staging rows were staggered, and each
        staging port is held by its macros (runs fp2 and fp3). Overflow at the
-       60% start fell from 41,086 to 764 tracks. The rest is open.
+       60% start fell from 41,086 to 764 tracks, and to 193 on rc5. Rows I3
+       and I4 take it to 85 tracks on rc6. The rest is open and listed as
+       pending.
      - The global route and the first routed layout.
    * - I2
      - Following R10, the first synthesis counted four lanes far above the
@@ -335,3 +337,41 @@ Synthesis and layout
        and lane count, gives the counts.
      - The first synthesis, the synthesis of the timing round, and the
        sustained run.
+   * - I3
+     - On rc5, 213 of the 1,170 wave outputs stood in line with an M5 or M7
+       strap that starts 2.1 µm above the pin, so each of those wires left
+       sideways under the lower staging row and the bottom gcells
+       overflowed.
+     - Minor
+     - Fixed. Pins are placed after the power grid, each on a track that no
+       strap of its layer covers near the edge.
+     - Run pins1 (193 to 128 tracks), the floorplan check's pin track
+       test, and the views read-back of pin edges and layers.
+   * - I4
+     - Over a staging macro M6 is the only horizontal signal layer, and the
+       dense M6 straps took a quarter of it where the write crossbar and the
+       port logic cross both rows.
+     - Minor
+     - Fixed. Every second M6 strap pair is taken out over the staging
+       macros, whose current comes in on the M5 straps.
+     - Run strap1 (128 to 91 tracks), and the IR check of sign-off run 11.
+   * - I5
+     - The notch obstruction started 100 nm inside the notch, and the
+       router ran wires along the notch edges in that strip, up to 59 nm
+       inside the neighbour's area.
+     - Serious
+     - Fixed. The strip is closed before routing on every layer but the
+       pin layers of its edge, whose pins end on the notch edge.
+     - Run notch3 (no shape of the GDS in the notch but the boundary and
+       the placement blockage) and the views read-back's GDS check, which
+       still fails on that blockage's layer.
+   * - I6
+     - Sign-off's comparison of the final netlist with the RTL left 41 of
+       99,654 points to random cycles (index adders of both lanes), and the
+       project's own proof covered only the placed and routed stages.
+     - Minor
+     - Fixed. ``make signoff`` proves the final netlist equal to the RTL
+       with the equivalence check. The 41 points come from synthesis (40)
+       and one cone that setup repair rebuilds at placement.
+     - The equivalence record (proof of the final netlist, and two bad
+       copies that fail).
