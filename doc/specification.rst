@@ -562,7 +562,11 @@ Placement raises the cell area over the synthesized figure that sized the
 outline, which is why the utilization ends above 60%.
 
 The core fills the die. Nothing of the packer (cells, wires, straps or pins)
-enters the notch, and the LEF abstract leaves the notch free. Coordinates
+enters the notch, and the LEF abstract leaves the notch free. Every routing
+layer is obstructed over the notch. The obstruction of the floorplan starts
+100 nm inside the notch, so that the pins on its edges keep their spacing,
+and before routing the strip along each edge is closed on every layer but
+that edge's pin layers. Coordinates
 are in µm from the lower-left corner.
 
 Macro rules
@@ -634,8 +638,12 @@ the placement's repair, and one with under 10 ps after it, after the tree
 and after routing. The placed design then misses setup by 30.5 ps at SS
 (run rc5), within 5% of the period.
 
-This arrangement still overflows at global route by 764 tracks, in a column
-where the middle channel meets the upper staging row (run fp3 j).
+Global routing of this arrangement overflowed by 764 tracks at first (run
+fp3 j) and by 193 on rc5. With the pins on tracks clear of the straps and
+half of the M6 straps taken out over the staging macros, rc6 ends global
+routing with 85 tracks over, at the top of the channel that ports 5 and 6
+share, where the read words of every port meet the wave former (run record
+Global-route congestion of rc5 and rc6).
 
 Pins
 ----
@@ -652,7 +660,9 @@ register port, scan, BIST         top edge of the left arm
 
 The first ``ceil(L / 2)`` lanes use the vertical edge and the rest the
 horizontal one. The layers and spans of each edge come with the arrangement
-of the arms, and the LEF abstract is the reference for them.
+of the arms, and the LEF abstract is the reference for them. Pins are placed
+after the power grid, and each lies on a track that no strap of its own
+layer covers near the edge, so that its wire leaves it straight.
 
 Power grid and bumps
 ====================
@@ -664,7 +674,8 @@ virus current concentrates. M8 and M9 carry straps 0.40 µm wide every
 1.08 µm, with via arrays down to M7. That is the same share of metal as the
 2.0 µm straps every 5.4 µm of the first grid, whose wide straps broke the
 spacing rules between them. The macros connect through their M4 supply pins
-to the M5 straps.
+to the M5 straps. Over the staging macros every second M6 strap pair is
+taken out, because M6 is the only horizontal signal layer there.
 
 VDD and VSS bumps alternate in a checkerboard on a 50 µm grid aligned to the
 die's lower-left corner. The first bump, at (25, 25), is VDD, so VDD sits
@@ -707,8 +718,8 @@ activity.
 
 A reference grid of this kit gives 1.3% at 1.6 W/mm² with each rail's bumps
 50 µm apart, one per 2,500 µm². Here the estimate is about 2 W/mm² with one
-bump per 5,220 µm² of each rail. Scaled by the current per bump, the
-reference drop becomes 1.3% x 2.1 x 1.25 = 3.4%, against 2.5%, which is why
+bump per 4,890 µm² of each rail. Scaled by the current per bump, the
+reference drop becomes 1.3% x 1.96 x 1.25 = 3.2%, against 2.5%, which is why
 M8 and M9 are far stronger than the reference grid.
 
 =========================================  ========  ========
