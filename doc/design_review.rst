@@ -79,8 +79,9 @@ First review
      - Serious
      - CONTROL.ENABLE, cleared by the core reset, holds ``hit_ready`` low
        until software sets it. The L1 side and the launcher share ``rst_n``.
-     - The resets run, with each reset alone in mid-traffic and an access in
-       the first cycle after each reset ends.
+     - The resets run, with each reset alone in mid-traffic and an access at
+       each port in the first cycle after each reset ends (the cases are
+       listed in the specification, section Verification).
    * - R7
      - The bottom arm, 88 to 97 µm thick, must hold two 33.6 µm macro rows
        with 14 µm tap margins on both sides, the former and lanes 2 and 3:
@@ -274,8 +275,9 @@ Second review
      - Fixed by specification. The launcher sends no credit before the 8th
        rising ``clk`` edge after ``rst_n`` rises, and the packer leaves
        reset after 2 edges.
-     - The resets run, with a launcher model that keeps the rule and a
-       check that every credit is used.
+     - The resets run, whose launcher holds ``wave_credit`` high through a
+       core reset and sends its first credit on the 8th edge, with one slot,
+       so that a credit counted from the reset shows as an overrun.
    * - S3
      - With some bins closed and waiting for a line or a credit, a lane that
        found no free bin closed the oldest open bin every cycle, so every

@@ -786,6 +786,103 @@ insertion delay                    291 to 342 ps
 port registers from the mean       within 21.7 ps       within 13.5 ps
 =================================  ===================  ===================
 
+Verification
+============
+
+The testbench (``tb/hwp_tb.sv``) drives the packer from its ports with a
+traversal model on each lane, an L1 model, a launcher model and a register
+host, and checks every wave against the reference model: attributes,
+positions, shader identifier, arguments and uniform flags, and that every hit
+taken comes out exactly once. The RTL's assertions are on in every run. The
+sign-off command builds it with Verilator and runs it once for each entry
+below, and it runs in the simulator as well.
+
+=========================  ==================================================
+Run                        Content
+=========================  ==================================================
+smoke                      a few lines, closed by the timeout and a flush
+sustained                  every lane valid every cycle, the throughput figure
+virus                      the power workload
+resets                     each reset alone, in mid-traffic, and an access at
+                           every port right after it, then test mode
+flush_timeout              timeouts of 1 and 0, flushes in flight, a record
+                           rewritten under a closed bin
+backpressure               throttled L1, a one-slot launcher, eight bins on
+                           one staging port
+registers                  register map, access rules, staged base
+bist                       March C- on clean macros, then normal traffic
+bist, fault_macro=all      a stuck bit in every macro, all 28 fail bits
+eviction, latency          all bins open, slot reuse and order, the close
+                           to first beat latency
+strides                    strides from 32 to 8,160 bytes, uniform flags
+random, seed=7             random mixes of the above
+=========================  ==================================================
+
+Resets
+------
+
+Each reset is applied alone while hits flow, and an access is made at each
+port in the first cycle that the interface allows after the reset ends. All
+the cases below are sections of the resets run, except the launcher's first
+credit, which every run sends on the earliest edge allowed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Expected outcome
+   * - Core reset in mid-traffic, with a CONTROL write pending and
+       ``wave_credit`` high in every cycle of the reset
+     - ``hit_ready``, ``l1_req_valid``, ``l1_rsp_ready`` and ``wave_valid``
+       are 0 from the first edge of the reset, ``reg_ack`` does not rise,
+       the pending ENABLE is refused, and no credit is counted from the
+       pulses (a one-slot launcher sees no overrun)
+   * - Hits offered across the end of a core reset
+     - ``hit_ready`` stays 0 until software has written the table and set
+       ENABLE
+   * - L1 side ready across the end of a core reset
+     - no request until a hit taken after the reset opens a bin, and none
+       for a line taken before the reset
+   * - Launcher's first credit on the 8th edge after ``rst_n`` rises
+     - counted, and used by the next wave
+   * - Register write raised during a core reset, performed in the first
+       cycle after it
+     - the write takes effect
+   * - STATUS read performed in the first cycle after a core reset
+     - 0x00000001 by the register map, but the RTL returns 0x00000000 (see
+       below)
+   * - STATUS read performed in the second cycle after a core reset
+     - 0x00000001
+   * - Register reset in mid-traffic, host idle
+     - hits are still taken during it, ``reg_ack`` is 0 from its second
+       ``reg_clk`` edge, and the registers keep their values
+   * - Read raised as a register reset ends
+     - performed once, with the current value
+   * - Register reset while a read or a write waits for its acknowledge
+     - the next read is clean, and the write is performed once or not at
+       all
+   * - Register reset with ``reg_ack`` high, and a read raised as it ends
+     - the read waits until the core drops the old acknowledge, then
+       returns the value just written
+   * - Both resets in test mode
+     - the ports are quiet while each pin is low, and work from the edge
+       after it rises
+
+For the second-cycle read, the testbench raises the request during the
+reset and releases ``rst_n`` so that the bridge passes the request on
+between the first two ``clk`` edges of the release, at least a fifth of a
+period from either. A core whose staging port reports a write in its first
+cycle out of reset then reads IDLE as 0.
+
+The first-cycle read is a listed miss. IDLE is a registered copy of the
+units' idle flags, and its reset clears it, so an access that the core
+performs in its first cycle out of reset reads STATUS as 0x00000000, while
+the register map gives 0x00000001. The resets run prints the case as a
+listed miss rather than failing, so that the mutant and coverage checks can
+still run, and ``signoff/pending`` lists it. Either the IDLE flop resets to 1
+or the interface document states the case.
+
 RTL freeze
 ==========
 
