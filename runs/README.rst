@@ -578,4 +578,5 @@ Records
 * `Closure on the routed layout <closure.rst>`__
 * `Hand-off views read back <views.rst>`__
 * `Global-route congestion of rc5 and rc6 <congestion.rst>`__
+* `DRC beyond one draw <drc.rst>`__
 * `Power grid and IR drop <ir.rst>`__
