@@ -22,5 +22,16 @@ for number in (19, 20, 30, 40, 50, 60, 70, 80, 90):
     top.shapes(drawing_layer).insert(missing)
     copied += missing.count()
     print(f"Pins: layer {number}: {pins.count()} pin shapes, {missing.count()} pieces copied to drawing")
+
+# drop the notch's placement blockage
+# The DEF merge writes the placement blockage as a rectangle on layer 31/0,
+# which is no layer of the kit, and it would stand in the notch of a top.
+blockage_layer = layout.find_layer(31, 0)
+removed = 0
+if blockage_layer is not None:
+    removed = top.shapes(blockage_layer).size()
+    top.shapes(blockage_layer).clear()
+print(f"Pins: {removed} placement blockage shapes removed from layer 31/0")
+
 layout.write(target)
 print(f"Pins: {copied} pieces copied, written to {target}")

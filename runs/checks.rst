@@ -80,12 +80,12 @@ Lines from the runs::
    xcheck: bist_done 1 bist_fail 0
    xcheck: PASS (2118 cycles sampled, no control output unknown)
 
-   ERROR: /work/main/scripts/xcheck.sv:88: xcheck: wave_first is 0000000000000000x at 15.620 ns
+   ERROR: scripts/xcheck.sv:88: xcheck: wave_first is 0000000000000000x at 15.620 ns
 
    xcheck: netlist: pass (exit 0, log build/checks/rc4/xcheck/netlist.log)
    xcheck: PASS (rtl, netlist)
 
-   ERROR: /work/main/scripts/xcheck.sv:88: xcheck: reg_ack is 0000000000000000x at 15.620 ns
+   ERROR: scripts/xcheck.sv:88: xcheck: reg_ack is 0000000000000000x at 15.620 ns
    xcheck: FAIL (netlist)
 
 Power ratio
