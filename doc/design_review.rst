@@ -304,6 +304,14 @@ Second review
        STATUS.ENABLE_REFUSED is set.
      - The resets run, with an ENABLE write pending across a core reset,
        and the registers run.
+   * - S6
+     - A STATUS read that the core performs in its first cycle out of a core
+       reset returned 0x00000000, because the IDLE copy of the idle flags
+       reset to 0, while the register map gives 0x00000001.
+     - Minor
+     - Fixed after RTL freeze. The IDLE flop resets to 1.
+     - The resets run, with STATUS reads in the first and the second cycle
+       after a core reset.
 
 Synthesis and layout
 ====================

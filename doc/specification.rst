@@ -850,8 +850,7 @@ credit, which every run sends on the earliest edge allowed.
        cycle after it
      - the write takes effect
    * - STATUS read performed in the first cycle after a core reset
-     - 0x00000001 by the register map, but the RTL returns 0x00000000 (see
-       below)
+     - 0x00000001
    * - STATUS read performed in the second cycle after a core reset
      - 0x00000001
    * - Register reset in mid-traffic, host idle
@@ -875,13 +874,10 @@ between the first two ``clk`` edges of the release, at least a fifth of a
 period from either. A core whose staging port reports a write in its first
 cycle out of reset then reads IDLE as 0.
 
-The first-cycle read is a listed miss. IDLE is a registered copy of the
-units' idle flags, and its reset clears it, so an access that the core
-performs in its first cycle out of reset reads STATUS as 0x00000000, while
-the register map gives 0x00000001. The resets run prints the case as a
-listed miss rather than failing, so that the mutant and coverage checks can
-still run, and ``signoff/pending`` lists it. Either the IDLE flop resets to 1
-or the interface document states the case.
+The first-cycle read failed on the frozen RTL, which reset the IDLE copy of
+the units' idle flags to 0 and so returned 0x00000000 where the register map
+gives 0x00000001. The resets run reported it, and the IDLE flop now resets
+to 1. This is the one change to the RTL after freeze.
 
 RTL freeze
 ==========

@@ -163,7 +163,7 @@ module hwp_regs
   // sticky status, a new event wins over a clear
   always_ff @(posedge clk) begin
     if (rst) begin
-      idle_seen     <= 1'b0;
+      idle_seen     <= 1'b1;
       straddle_seen <= 1'b0;
     end else begin
       idle_seen     <= &lane_idle && binner_idle && staging_idle && record_idle && former_idle;

@@ -1637,11 +1637,9 @@ module hwp_tb;
 
     $display("hwp_tb: core reset, STATUS read in the first cycle after it");
     access_across_core_reset(0, REG_STATUS, 0, 0, data);
-    if (data === expected_read(REG_STATUS, 0))
-      $display("hwp_tb: listed miss: STATUS reads %h in the first cycle after a core reset, the interface gives %h",
-               data, expected_read(REG_STATUS, 1));
-    else if (data !== expected_read(REG_STATUS, 1))
-      fail($sformatf("STATUS read in the first cycle after a core reset gives %h", data));
+    if (data !== expected_read(REG_STATUS, 1))
+      fail($sformatf("STATUS read in the first cycle after a core reset gives %h, expected %h",
+                     data, expected_read(REG_STATUS, 1)));
 
     $display("hwp_tb: core reset, STATUS read in the second cycle after it");
     access_across_core_reset(0, REG_STATUS, 0, 1, data);
