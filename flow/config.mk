@@ -104,6 +104,9 @@ export HWP_ROUTE_ROUNDS    ?= 3
 # setup slack in ps that the timing ECO aims for, over the gap between the
 # flow's extraction and sign-off's
 export HWP_ROUTE_SETUP_MARGIN ?= 5
+# hold slack in ps that the timing ECO aims for, as placement and the tree do
+# (HOLD_SLACK_MARGIN), so that a top that times the block flat keeps margin
+export HWP_ROUTE_HOLD_MARGIN ?= $(HOLD_SLACK_MARGIN)
 # delay cell on the core reset's asynchronous set, and the clock gate that takes
 # over where an enable has less than HWP_GATE_SLACK ps of setup slack
 export HWP_RESET_PAD_CELL  ?= HB4xp67_ASAP7_75t_R
