@@ -168,8 +168,9 @@ for {set round 1} {$round <= 2 && $violations > 0} {incr round} {
 }
 
 # timing of the routed design on extracted parasitics
+# The late clock gates are swapped inside the ECO, ahead of its hold repair: a
+# gate swapped after it moved the launch of its registers 4 ps earlier.
 hwp_extract
-hwp_fast_gates
 if {$::env(HWP_ADDER_VT)} {
   hwp_adder_vt 0
 }
