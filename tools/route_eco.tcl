@@ -15,6 +15,11 @@ define_process_corner -ext_model_index 0 X
 # through the crowded inner corner, which took the core clock's skew from
 # 43 ps after the tree to 94 ps.
 repair_clock_tree -max_skew 40 -route_args $::all_args -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# give late clock gates the SLVT cell ahead of the hold repair
+hwp_extract
+hwp_fast_gates
+
 # Aim above zero by the margins that config.mk sets. On the layout of trial
 # pr4 the flow's extraction read +1.29 ps where sign-off read -2.4 ps on a
 # record macro's read path. Without a hold margin the ECO left the hold
