@@ -547,8 +547,7 @@ Runs
      - `congestion <congestion.rst>`__
    * - notch3
      - final report and GDS, routed clean without marked nets; strap1 with
-       the strip closed but on each edge's pin layers (rc6, layout of record
-       once sign-off run 11 passes)
+       the strip closed but on each edge's pin layers (rc6)
      - +10.07
      - 0
      - +5.24
@@ -556,6 +555,36 @@ Runs
      - 0
      - strap1's placement
      - `congestion <congestion.rst>`__
+   * - rc7a
+     - final report; notch3 on the netlist with the IDLE reset fix, stopped
+       for its hold
+     - +6.15
+     - 0
+     - +0.09
+     - 120
+     - 0
+     - 142,629 cells
+     - `rc7 <rc7.rst>`__
+   * - rc7b
+     - final report; rc7a with a 5 ps hold margin in the routed ECO, stopped
+       for its hold
+     - +6.15
+     - 0
+     - +0.64
+     - 120
+     - 0
+     - 142,686 cells
+     - `rc7 <rc7.rst>`__
+   * - rc7
+     - final report and GDS; rc7b with the clock gate swap inside the ECO
+       (layout of record)
+     - +6.16
+     - 0
+     - +5.08
+     - 120
+     - 0
+     - 62.7%, 142,700 cells
+     - `rc7 <rc7.rst>`__
 
 Records
 =======
@@ -580,3 +609,4 @@ Records
 * `Global-route congestion of rc5 and rc6 <congestion.rst>`__
 * `DRC beyond one draw <drc.rst>`__
 * `Power grid and IR drop <ir.rst>`__
+* `Layout rc7: IDLE reset fix and hold margin in the ECO <rc7.rst>`__
