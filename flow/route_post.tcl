@@ -111,31 +111,36 @@ proc hwp_fast_gates {} {
   puts "Route: $swapped clock gates swapped for $::env(HWP_GATE_FAST_CELL)"
 }
 
-# pad the core reset synchronizer's asynchronous set
-# Shift mode drives rst_n like a test input and checks its removal at the
-# synchronizer, while the implementation view leaves that path out of hold repair.
-# One delay cell (about 140 ps at SS, 50 ps at FF) covers the check.
-set reset_pins [get_pins -hierarchical {u_core_reset.stages*/SETN}]
-if {[llength $reset_pins] != 2} {
-  error "Route: found [llength $reset_pins] set pins of the core reset synchronizer, expected 2"
-}
+# pad the reset synchronizers' asynchronous sets
+# Shift mode drives rst_n and reg_rst_n like test inputs and checks their
+# removal at the synchronizers, while the implementation view leaves those
+# paths out of hold repair. One delay cell (about 140 ps at SS, 50 ps at FF)
+# covers each check.
 global_route -start_incremental
 unset_dont_use $::env(HWP_RESET_PAD_CELL)
-
-# Repair can leave the two set pins on nets of their own: pad each net once.
-set pad_nets {}
-foreach pin $reset_pins {
-  dict lappend pad_nets [get_full_name [get_nets -of_objects $pin]] $pin
-}
 set pad_count 0
-dict for {net pins} $pad_nets {
-  set suffix [expr {$pad_count == 0 ? "" : "_$pad_count"}]
-  set pad [insert_buffer -buffer_cell $::env(HWP_RESET_PAD_CELL) -load_pins $pins \
-    -buffer_name reset_pad$suffix -net_name reset_pad$suffix]
-  set_dont_touch $pad
-  incr pad_count
+foreach {synchronizer prefix} {u_core_reset reset_pad u_reg_reset reg_reset_pad} {
+  set reset_pins [get_pins -hierarchical "$synchronizer.stages*/SETN"]
+  if {[llength $reset_pins] != 2} {
+    error "Route: found [llength $reset_pins] set pins of $synchronizer, expected 2"
+  }
+
+  # Repair can leave the two set pins on nets of their own: pad each net once.
+  set pad_nets {}
+  foreach pin $reset_pins {
+    dict lappend pad_nets [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set index 0
+  dict for {net pins} $pad_nets {
+    set name [expr {$index == 0 ? $prefix : "${prefix}_$index"}]
+    set pad [insert_buffer -buffer_cell $::env(HWP_RESET_PAD_CELL) -load_pins $pins \
+      -buffer_name $name -net_name $name]
+    set_dont_touch $pad
+    incr index
+    incr pad_count
+  }
 }
-puts "Route: $pad_count reset pads on the synchronizer's set pins"
+puts "Route: $pad_count reset pads on the synchronizers' set pins"
 detailed_placement
 global_route -end_incremental
 detailed_route {*}$::all_args
