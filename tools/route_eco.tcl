@@ -16,6 +16,13 @@ define_process_corner -ext_model_index 0 X
 # 43 ps after the tree to 94 ps.
 repair_clock_tree -max_skew 40 -route_args $::all_args -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
+# take the port budgets from the rebalanced tree, as sign-off does
+# The stage's SDC keeps the reference register chosen after the first tree.
+# With it the flow read a scan input's hold as met that sign-off, timing
+# against the routed tree's mean, missed by 1.2 ps.
+set ::clock_tree_built 1
+source $::env(HWP_SDC_FILE)
+
 # give late clock gates the SLVT cell ahead of the hold repair
 hwp_extract
 hwp_fast_gates
