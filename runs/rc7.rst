@@ -82,3 +82,35 @@ congestion record). The target of no overflow stays missed and listed
 .. image:: congestion_rc7.png
    :width: 640
    :alt: congestion map of rc7, the overflow at the top of the shared channel of ports 5 and 6
+
+Sign-off run 12 on rc7, and layout rc8
+======================================
+
+Sign-off run 12 (``make signoff SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record`` from
+a clean clone at commit 997f18e) failed its slack check on rc7 in two ways
+that the flow's own report could not show::
+
+   fail hold/func/FF: -0.001202 ns (at least 0), scan_in[7] to u_binner.g_order[12].g_pair[19].row_first$_DFFE_PP_/SI
+   fail removal/shift/SS: -0.015809 ns (at least 0), reg_rst_n to u_reg_reset.stages[1]$_DFF_PN1_/SETN; 2 of 4 endpoints miss
+   fail removal/shift/FF: -0.013572 ns (at least 0), reg_rst_n to u_reg_reset.stages[1]$_DFF_PN1_/SETN; 2 of 4 endpoints miss
+
+The same hold miss stood in bist and shift at FF, and the removal miss at
+TT too. Every other check that had ended by then passed, IR drop among
+them, and the run was stopped.
+
+* In shift mode the tester drives ``reg_rst_n`` like a test input, and
+  sign-off checks its removal at the register reset's synchronizer. The
+  implementation view gives both resets the crossing bound and no hold
+  check, so the flow never repairs it. The core reset's synchronizer
+  already had a delay cell on its set pins for the same check; rc5 and rc6
+  met the register reset's check only by their wiring. The route hook now
+  pads both synchronizers with the same cell.
+* The port budgets follow the clock tree's mean arrival through a reference
+  register that the SDC picks when it is read. The route stage's SDC still
+  held the register picked after the first tree, while the routed ECO
+  rebalances the tree, and sign-off picks its reference on the routed tree.
+  The flow therefore read the scan input's hold as met by at least 5 ps.
+  The ECO now reads the SDC again after the tree's rebalancing, so the
+  hold repair that follows works on sign-off's budgets.
+
+Layout rc8 is rc7 with both changes, routed again from rc7's global route.
