@@ -6,19 +6,20 @@ The packer is delivered as one hard block, ``hwp``, with an L-shaped outline
 whose top-right quarter is left free for the traversal unit's ray-state
 storage. It has two asynchronous clocks, two resets, 2,312 signal pins on five
 edge segments and 22 supply bumps. These notes give what you need to place,
-power, time and test the block at the next level. The figures are those of
-layout rc6 (flow variant notch3), which follows rc5 as the layout of record,
-and each names the run that gave it. Figures that only a whole sign-off run
-gives are still those of sign-off run 10 on rc5 until sign-off run 11, which
-times rc6, has ended. The behaviour at the ports is specified in the
-interface document, and the design behind it in the specification.
+power, time and test the block at the next level. The layout of record is
+rc8 (flow variant base), and every figure is of rc8 and names the run that
+gave it: the views of rc8 for what ``make views`` and ``make views-check``
+give, sign-off run 13 for what the whole sign-off gives, and the project's
+own checks that ran after sign-off run 13 on the same build. The behaviour
+at the ports is specified in the interface document, and the design behind
+it in the specification.
 
 Hand-off views
 ==============
 
-``make views VARIANT=notch3`` writes the views of rc6 from the routed layout
-into ``build/hwp/notch3/views``, and ``make views-check`` reads them back as
-a top would take them (see Checking the views below).
+``make views`` writes the views of rc8 from the routed layout into
+``build/hwp/base/views``, and ``make views-check`` reads them back as a top
+would take them (see Checking the views below).
 
 .. list-table::
    :header-rows: 1
@@ -77,9 +78,9 @@ routing layer over the L, so no wire of the top may cross it.
 
 No wire or via of the routed layout enters the notch, because the flow
 closes the strip along the notch edges before routing, on every layer but
-the pin layers of each edge (views of rc6). The GDS still carries the notch's
-placement blockage as one rectangle on layer 31/0, from (175.608, 104.490) µm
-to the top-right corner, so drop layer 31/0 when you merge the GDS.
+the pin layers of each edge (views of rc8). The GDS view has no shape on
+layer 31/0, since the notch's placement blockage is removed when the view
+is written.
 
 Pins
 ====
@@ -133,7 +134,7 @@ and layer of each pin.
        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``bist_en``,
        ``bist_done``, ``bist_fail``
 
-The spans are those of the pin shapes in the LEF of rc6 (views of rc6).
+The spans are those of the pin shapes in the LEF of rc8 (views of rc8).
 The right edge and the notch corner carry no pins. The LEF marks ``clk`` and
 ``reg_clk`` as ``USE CLOCK``.
 
@@ -152,7 +153,7 @@ bumps whose centres lie over the L feed the block, and those over the notch
 belong to the neighbour. Each pad feeds the M9 straps of its rail under the
 part of it over the die, which the LEF gives as supply pins (0.40 µm straps
 every 1.08 µm, 323 VDD and 324 VSS shapes). The pads at x = 175 overhang the
-notch edge by 5.2 µm and reach 8 straps each.
+notch edge by 5.2 µm and reach 8 straps each (views of rc8).
 
 ====  ====  ====  ======  ====  ====  ====  ======
 x     y     Rail  Straps  x     y     Rail  Straps
@@ -172,33 +173,33 @@ x     y     Rail  Straps  x     y     Rail  Straps
 
 Each rail has 159 feed points, one where a strap of its rail passes under one
 of its pads. The sign-off IR analysis fed the rails at exactly these points
-(``signoff/hwp.sources.toml``, written by ``flow/bumps.tcl``). The final
-grid of rc6 gives the same list, and the views check finds the same 159 a
-rail in the LEF of rc6.
+(``signoff/hwp.sources.toml``, written by ``flow/bumps.tcl``). Sign-off
+run 13 found that list equal to the final grid of rc8, and the views check
+finds the same 159 a rail in the LEF of rc8.
 
 The block draws nothing above M9, so the LEF leaves the Pad layer free over
 the whole outline, and every bump site lies over M9 supply pins of its rail
-(views of rc6). Land the bumps on the Pad layer and drop V9 vias onto those
+(views of rc8). Land the bumps on the Pad layer and drop V9 vias onto those
 pins. Note that the LEF also obstructs M9 over the whole L, pins included,
 and no bump connection has yet been routed through it at a top.
 
 Power and static drop
 ---------------------
 
-============================================  =========  ==================================
+============================================  =========  ======================================
 Load                                          Power      Run
-============================================  =========  ==================================
-virus run, whole block at TT                  127.8 mW   sign-off run 10 on rc5
-of which the macros (estimate)                46.9 mW    sign-off run 10 on rc5
-virus run, standard cells at SS               74.7 mW    power ratio check on rc5
-sustained run, standard cells at SS           51.4 mW    power ratio check on rc5
-============================================  =========  ==================================
+============================================  =========  ======================================
+virus run, whole block at TT                  126.1 mW   sign-off run 13
+of which the macros (estimate)                46.9 mW    sign-off run 13
+virus run, standard cells at SS               72.9 mW    power ratio check after sign-off run 13
+sustained run, standard cells at SS           49.9 mW    power ratio check after sign-off run 13
+============================================  =========  ======================================
 
 The macro power rests on the specification's estimate (1.4 mW for each register
 file and 3.0 mW for each SRAM, each accessed in every cycle), so the totals
 are estimates. The sustained run was not analysed with the macros or at TT.
-All four figures are those of rc5. Sign-off run 11 gives the whole-block
-figures for rc6, and the power ratio check has not been run on rc6.
+The power ratio check reads the placement parasitics at the slow corner and
+leaves the macros out.
 
 The IR limit of 3% on each rail applies at 1.2 times the virus power, and in
 a hierarchy the drops of the levels add, so the block's own drop is taken
@@ -209,19 +210,20 @@ power is 1.2 times the measured drop.
 ====  ===================  ===================  ==========  ====================
 Rail  Block, virus power   Block, 1.2 times     Limit       Left to the chip
 ====  ===================  ===================  ==========  ====================
-VDD   9.95 mV, 1.422%      11.94 mV, 1.706%     21 mV, 3%   9.06 mV, 1.294%
-VSS   8.46 mV, 1.208%      10.15 mV, 1.450%     21 mV, 3%   10.85 mV, 1.550%
+VDD   10.44 mV, 1.492%     12.53 mV, 1.790%     21 mV, 3%   8.47 mV, 1.210%
+VSS   8.26 mV, 1.179%      9.91 mV, 1.415%      21 mV, 3%   11.09 mV, 1.585%
 ====  ===================  ===================  ==========  ====================
 
-The block's drop is from sign-off run 10 on rc5 (static, at 0.70 V, with
-ideal supplies at the 159 feed points of each rail under the bumps). The chip
-grid, the bumps and the package together must therefore keep their drop at
-the block's feed points within 9.06 mV on VDD and 10.85 mV on VSS at 1.2
-times the block's virus current. Sign-off run 11 measures the drop on rc6,
-whose grid has every second M6 strap pair taken out over the staging macros,
-and its figures then replace those of this section. The run record Power
-grid and IR drop describes the virus run and gives the block's drop before
-and after each change of its grid.
+The block's drop is from sign-off run 13 (static, at 0.70 V, with ideal
+supplies at the 159 feed points of each rail under the bumps), on the grid
+of rc8, which has every second M6 strap pair taken out over the staging
+macros. The worst VDD drop lies at (326.1, 103.4) µm, at the right end of
+the bottom arm below the notch, and the worst VSS drop at (332.5, 34.0) µm.
+The chip grid, the bumps and the package together must therefore keep their
+drop at the block's feed points within 8.47 mV on VDD and 11.09 mV on VSS
+at 1.2 times the block's virus current. The run record Power grid and IR
+drop describes the virus run and gives the block's drop before and after
+each change of its grid.
 
 Clocks
 ======
@@ -239,28 +241,37 @@ reg_clk    5.0 ns     5.0 ns     5.0 ns
 =========  =========  =========  =========
 
 The insertion delay runs from the block's clock pin to the clock pins of its
-registers. The table gives the project's skew check on rc6 (``make skew
-STAGE=6_final VARIANT=notch3``, log ``skew_6_final.log`` among the flow's
-logs of notch3), with the flow's parasitics and without derating. The
-registers on port paths are held within 30 ps of the mean arrival, because
-the port budgets count from it.
+registers. The table gives the project's skew check on rc8 (``make skew
+STAGE=6_final``, which ran after sign-off run 13, log ``skew_6_final.log``
+among the flow's logs), with the flow's parasitics and without derating.
+The registers on port paths are held within 30 ps of the mean arrival,
+because the port budgets count from it.
 
 ================================  ===================  ===================
-Figure (skew check on rc6)        SS                   FF
+Figure (skew check on rc8)        SS                   FF
 ================================  ===================  ===================
-``clk`` insertion delay           295.4 to 345.7 ps    166.5 to 217.1 ps
-``clk`` mean arrival              317.3 ps             185.6 ps
-``clk`` skew, 30,943 registers    50.3 ps              50.6 ps
-``clk`` port registers (2,745)    within 23.5 ps       within 21.8 ps
+``clk`` insertion delay           300.3 to 345.5 ps    170.6 to 206.0 ps
+``clk`` mean arrival              322.0 ps             185.2 ps
+``clk`` skew, 30,943 registers    45.2 ps              35.4 ps
+``clk`` port registers (2,743)    within 17.2 ps       within 10.5 ps
                                   of the mean          of the mean
-``reg_clk`` insertion delay       133.0 to 134.3 ps    78.4 to 80.2 ps
-``reg_clk`` port registers (85)   within 0.7 ps        within 1.0 ps
+``reg_clk`` insertion delay       111.4 to 113.9 ps    64.5 to 66.9 ps
+``reg_clk`` port registers (85)   within 1.4 ps        within 1.3 ps
 ================================  ===================  ===================
 
-On rc5, sign-off run 10 gave the mean arrival of ``clk`` as 333.6 ps at SS,
-242.7 ps at TT and 191.6 ps at FF, and of ``reg_clk`` as 112.9, 83.9 and
-67.2 ps, on its own extraction. Sign-off run 11 gives these figures for
-rc6. The Liberty view carries the insertion delay as clock tree path arcs on
+Sign-off run 13 gives the mean arrival of each clock on its own extraction,
+and how far from it the registers on port paths of mode func lie at most:
+
+=================================  ==============  ==============  ==============
+Figure (sign-off run 13)           SS              TT              FF
+=================================  ==============  ==============  ==============
+``clk`` mean arrival               319.6 ps        233.3 ps        184.4 ps
+``clk`` port registers (2,731)     within 18.2 ps  within 11.1 ps  within 11.2 ps
+``reg_clk`` mean arrival           113.8 ps        83.8 ps         66.5 ps
+``reg_clk`` port registers (85)    within 1.6 ps   within 1.6 ps   within 1.5 ps
+=================================  ==============  ==============  ==============
+
+The Liberty view carries the insertion delay as clock tree path arcs on
 each clock pin, so a top with propagated clocks balances against it.
 
 Resets and start-up
@@ -326,12 +337,15 @@ Each port budget is the time that the logic outside the block may take,
 counted from the mean arrival of the port's clock at the block's registers.
 The SDC of each view places that mean on a reference register, the one
 nearest it at both corners among the registers that no clock gate feeds
-(``u_record.u_bist_stage.pin_data[14]`` for ``clk``, 0.46 ps off the mean,
-and ``u_bridge.xfer_wdata[28]`` for ``reg_clk``, views of rc6). Every mode
-has the same reference registers. The minimum outside delay is 0 ps on every
-port, each input is driven by a BUFx2_ASAP7_75t_R and each output drives
-3 fF. Uncertainty is 25 ps for setup and 8 ps for hold, and on-chip
-variation is 5% on cells and nets (10% on the macros' own delays).
+(``u_binner.front_line[0][2][24]`` for ``clk``, 0.13 ps off the mean, and
+``u_reg_reset.stages[1]``, the second flop of the register reset's
+synchronizer, for ``reg_clk``, views of rc8). Every mode has the same
+reference registers. Sign-off places its own reference on the mean of each
+corner, and its port figures differ from those of the views (see Margins).
+The minimum outside delay is 0 ps on every port, each input is driven by a
+BUFx2_ASAP7_75t_R and each output drives 3 fF. Uncertainty is 25 ps for
+setup and 8 ps for hold, and on-chip variation is 5% on cells and nets (10%
+on the macros' own delays).
 
 ============================  ===========  ===================================
 Ports                         Clock        Budget in func and bist
@@ -353,66 +367,102 @@ block at 709 ps with ``set_max_delay`` and have no hold check.
 Margins
 -------
 
-The worst slack of each path group in mode func, from the views of rc6
-(``make views-check``, the open timer on the hand-off netlist, SPEF and SDC,
-with the kit's libraries). Setup is at SS and hold at SS and FF. Input groups
-run from the ports to the first register, output groups from the last
-register to the ports.
+Sign-off run 13 times the block on its own extraction at SS, TT and FF,
+with propagated clocks, the derates and uncertainty above, and every
+register clocked in every mode. Its worst slack in mode func, at the ports
+and inside the block:
+
+==============================  =========  =========  =========
+Worst slack (sign-off run 13)   SS         TT         FF
+==============================  =========  =========  =========
+setup, inputs to registers      32.66 ps   114.40 ps  150.99 ps
+setup, registers to outputs     58.43 ps   135.25 ps  174.62 ps
+setup, inside the block         15.29 ps   129.11 ps  186.56 ps
+recovery of the resets          344.44 ps  466.98 ps  533.48 ps
+hold, inputs to registers       13.91 ps   8.89 ps    3.97 ps
+hold, registers to outputs      107.98 ps  72.31 ps   52.99 ps
+hold, inside the block          16.24 ps   10.79 ps   3.90 ps
+==============================  =========  =========  =========
+
+The worst setup inside the block at SS ends at the enable of a staging
+port's last-word clock gate (``u_staging.g_port[3].u_port/u_last_gate``),
+and at TT and FF it starts at a staging macro's read data. The worst hold at
+FF inside the block runs from ``u_staging.granule_store[16][28]`` to
+``u_former.group_granule[5]``. At the inputs it starts at ``scan_in[5]`` at
+FF and at ``l1_rsp_data[186]`` at SS and TT. Mode bist has the same figures
+but for setup inside the block at SS, 16.39 ps. In mode shift every path has
+at least 392.69 ps of setup at SS (the crossings), hold is that of mode func
+at every corner, and the resets keep 92.94 ps of removal at SS, 56.66 ps at
+TT and 36.84 ps at FF.
+
+The flow repairs hold to a margin of 5 ps, and sign-off run 13 leaves
+3.90 ps inside the block and 3.97 ps at the inputs, both at FF. When you
+time the block flat in the chip, expect the hold inside the block to read
+4 to 6 ps worse than in the block alone, an effect that no run of this
+project has measured. That is more than the margin, so check hold inside
+the instance at FF in the chip's own timing and repair what fails there.
+Setup inside the block keeps 15.29 ps at SS in sign-off run 13 and 6.54 ps
+in the views (see below).
+
+The views check times the hand-off netlist, SPEF and SDC with the open
+timer and the kit's libraries (views of rc8, ``make views-check``). Its
+worst slack of each path group in mode func, with setup at SS and hold at
+SS and FF, is the following. Input groups run from the ports to the first
+register, output groups from the last register to the ports.
 
 ====================================  ==========  =========  =========
-Paths                                 Setup SS    Hold SS    Hold FF
+Paths (views of rc8)                  Setup SS    Hold SS    Hold FF
 ====================================  ==========  =========  =========
-hit inputs                            31.79 ps    41.28 ps   15.63 ps
-L1 inputs                             13.76 ps    56.20 ps   18.60 ps
-``wave_credit``                       67.22 ps    75.27 ps   36.16 ps
-register port inputs                  1994.28 ps  25.30 ps   5.01 ps
-test inputs                           31.53 ps    30.21 ps   8.65 ps
-resets, to the 709 ps bound           541.27 ps
-``hit_ready``                         175.29 ps   159.21 ps  74.20 ps
-L1 outputs                            119.85 ps   134.49 ps  75.30 ps
-wave outputs                          41.94 ps    121.64 ps  56.18 ps
-register port outputs                 2195.03 ps  134.98 ps  61.81 ps
-test outputs                          62.18 ps    88.16 ps   52.68 ps
-``clk`` register to register          9.81 ps     15.70 ps   6.80 ps
-macro outputs to registers            12.57 ps    114.05 ps  149.40 ps
-registers to macro inputs             14.95 ps    82.13 ps   14.80 ps
-``reg_clk`` register to register      4332.72 ps  53.18 ps   15.92 ps
-crossings, to the 709 ps bound        399.26 ps
+hit inputs                            68.49 ps    34.13 ps   7.37 ps
+L1 inputs                             31.47 ps    19.46 ps   7.09 ps
+``wave_credit``                       105.13 ps   42.08 ps   27.04 ps
+register port inputs                  1816.49 ps  25.12 ps   5.33 ps
+test inputs                           30.69 ps    15.39 ps   6.77 ps
+resets, to the 709 ps bound           333.71 ps
+``hit_ready``                         143.49 ps   172.55 ps  85.47 ps
+L1 outputs                            91.34 ps    139.21 ps  72.43 ps
+wave outputs                          48.19 ps    114.76 ps  55.66 ps
+register port outputs                 2172.45 ps  145.48 ps  64.80 ps
+test outputs                          67.73 ps    109.24 ps  53.34 ps
+``clk`` register to register          6.54 ps     16.20 ps   4.97 ps
+macro outputs to registers            16.37 ps    132.43 ps  157.59 ps
+registers to macro inputs             16.45 ps    84.81 ps   7.18 ps
+``reg_clk`` register to register      4226.65 ps  53.41 ps   19.03 ps
+crossings, to the 709 ps bound        382.36 ps
 ====================================  ==========  =========  =========
 
-Mode bist gives the same figures but for two groups: ``clk`` register to
-register 11.83 ps setup, and registers to macro inputs 55.35 ps setup and
-88.52 and 13.20 ps hold, which the BIST stages drive in this mode. In mode
-shift every group has at least 1.78 ns of setup but the crossings, which keep
-399.26 ps, and hold is that of mode func in every group. The resets, which
-are timed in this mode, keep 16.48 ps of removal at SS and 4.23 ps at FF.
-These shift figures were read with the clock gate's condition removed, as
-Timing with the netlist describes and as sign-off reads the libraries
-(views of rc6). With the kit's libraries unchanged, the views check times
-only the 9,408 registers on ``clk`` that no clock gate feeds in this mode.
+Mode bist gives the same figures but for registers to macro inputs, which
+the BIST stages drive in this mode: 63.84 ps of setup and 89.11 and
+8.63 ps of hold. The views check reads the kit's libraries as they are, so
+in mode shift it times only the 9,408 registers on ``clk`` that no clock
+gate feeds (see Timing with the netlist). There every group has at least
+1.59 ns of setup but the crossings, which keep 382.36 ps, and the resets
+keep 99.34 ps of removal at SS and 39.45 ps at FF.
 
-Sign-off times a layout on its own extraction and with its own placement of
-the mean arrival at each corner. The table sets the worst figures of mode
-func in sign-off run 10, which timed rc5, beside the views of rc6, so its
-two columns time different layouts until sign-off run 11 gives the first
-column for rc6. The flow's own report on rc6 gives +10.07 ps of setup and
-+5.24 ps of hold (run notch3).
+The two runs set the worst figures of mode func side by side as follows.
+The flow's own final report on rc8 gives +6.15 ps of setup and +4.59 ps of
+hold.
 
 ===========================  ======================  ===============
-Worst slack in mode func     Sign-off run 10, rc5    Views of rc6
+Worst slack in mode func     Sign-off run 13         Views of rc8
 ===========================  ======================  ===============
-setup, SS                    5.05 ps                 9.81 ps
-setup at the outputs, SS     49.68 ps                41.94 ps
-recovery of the resets, SS   511.31 ps               541.27 ps
-hold, SS                     17.04 ps                15.70 ps
-hold at the outputs, SS      122.54 ps               88.16 ps
-hold, FF                     5.43 ps                 6.80 ps
-hold at the outputs, FF      54.48 ps                52.68 ps
+setup, SS                    15.29 ps                6.54 ps
+setup at the outputs, SS     58.43 ps                48.19 ps
+recovery of the resets, SS   344.44 ps               333.71 ps
+hold, SS                     13.91 ps                15.39 ps
+hold at the outputs, SS      107.98 ps               109.24 ps
+hold, FF                     3.90 ps                 4.97 ps
+hold at the outputs, FF      52.99 ps                53.34 ps
 ===========================  ======================  ===============
 
-On rc5 the views check and sign-off run 10 agreed within 0.5 ps inside the
-block and differed by up to 7.7 ps at the ports, because each run places the
-reference register on the mean arrival of its own extraction.
+Hold agrees within 1.5 ps, and sign-off reads 9 to 11 ps more setup at SS.
+Each run places the budgets' reference register on the mean arrival of its
+own extraction, and on the views' worst path inside the block
+(``u_binner.b1_granule[0][1]`` to ``u_binner.b2_offset[0][3]``) sign-off
+reads 17.4 ps, with 23.5 ps of clock reconvergence pessimism removed. The
+difference inside the block was not looked into further, so take the views'
+6.54 ps as the setup margin inside the block when you time it with the
+views.
 
 Timing with the netlist
 -----------------------
@@ -432,7 +482,7 @@ SE)`` of one falling arc is always true, and the open timer then disables
 the arc without a condition, so no register behind a clock gate gets a
 rising clock. Remove that condition from the arc in your copy of the
 libraries, as the block's sign-off does, or the paths of 21,563 of the
-30,971 registers on ``clk`` stay untimed in shift (views of rc6). The ports
+30,971 registers on ``clk`` stay untimed in shift (views of rc8). The ports
 keep their budgets either way, because the reference registers of the SDC
 views have no clock gate.
 
@@ -445,36 +495,37 @@ The Liberty view is a model of mode func only. In a top that instantiates
 * Propagate the clocks. The model brings each clock's insertion delay in its
   clock tree path arcs.
 * Derate the model by 5% (``set_timing_derate -early 0.95 -late 1.05``),
-  as you derate the top's cells. Its arcs carry no on-chip variation, and
-  without the derate its outputs read 20 to 28 ps more setup slack and
-  7 to 25 ps more hold slack than the block has (views of rc6).
+  as you derate the top's cells. Its arcs carry no on-chip variation, so
+  without the derate its outputs read more slack than the block has. The
+  views of rc8 were not read without the derate, so these notes give no
+  figure for that error.
 * Give each input the budget plus the reference register's arrival as its
   maximum input delay and that arrival as its minimum, and each output the
   budget less the arrival as its maximum output delay and the negative
   arrival as its minimum. The arrivals, with the 5% derate, are in the table
-  below (views of rc6).
+  below (views of rc8).
 
 ===========  ======================  ======================
 Clock        SS, early to late       FF, early to late
 ===========  ======================  ======================
-``clk``      295.61 to 339.65 ps     172.87 to 197.60 ps
-``reg_clk``  124.30 to 142.87 ps     74.00 to 84.50 ps
+``clk``      298.92 to 345.04 ps     172.63 to 197.92 ps
+``reg_clk``  104.23 to 120.71 ps     61.30 to 70.43 ps
 ===========  ======================  ======================
 
 Set up this way, the model gives the flat block's slack at every interface
-within 1.9 ps (views of rc6). Where it is looser than the block, mostly at
-hold, it is so by at most 1.14 ps at SS and 1.88 ps at FF, the most at
-``wave_credit``. The model's minimum period of ``clk`` is 699.30 ps at SS,
-which leaves 9.70 ps against the flat 9.81 ps inside the block.
+within 2.35 ps (views of rc8). Where it is looser than the block, mostly at
+hold, it is so by at most 1.68 ps at SS (hit inputs) and 1.42 ps at FF
+(test inputs). The model's minimum period of ``clk`` is 702.85 ps at SS,
+which leaves 6.15 ps against the flat 6.54 ps inside the block.
 
 Note what the model leaves out:
 
-* The model writer drops exceptions given with ``-to``, which here are the
-  crossing bounds between ``clk`` and ``reg_clk``. An arc that such a bound
-  relaxes is modelled tighter than the block, never looser. On rc6 no port
-  arc is affected (register port inputs 1993.93 ps in the model against
-  1994.28 ps flat), and the crossings themselves lie inside the block, where
-  the model keeps only each clock's minimum period.
+* The model writer drops exceptions given with ``-to`` or ``-through``,
+  which here are the crossing bounds between ``clk`` and ``reg_clk``. An arc that such a bound
+  relaxes is modelled tighter than the block, never looser. On rc8 no port
+  arc is affected (register port inputs 1816.03 ps in the model against
+  1816.49 ps flat at SS, views of rc8), and the crossings themselves lie inside
+  the block, where the model keeps only each clock's minimum period.
 * ``rst_n`` and ``reg_rst_n`` carry only a setup arc against their clock.
   Bound them at the top as asynchronous inputs, with no hold check.
 * ``scan_en``, ``test_mode`` and ``bist_en`` have no arcs, because the model
@@ -500,9 +551,9 @@ Scan
 The block has 17 chains, chain i from ``scan_in[i]`` to ``scan_out[i]``.
 Chains 0 to 15 are on ``clk`` and hold 1,933 flops (chains 0, 4 and 8) or
 1,934 flops (the others). Chain 16 is on ``reg_clk`` and holds 87 flops, for
-31,028 in all (rc6, the stitch's chain order). Every stage takes its scan
-input from the previous flop's inverted output, so each stage inverts the
-shifted data.
+31,028 in all (views of rc8, the stitch's chain order). Every stage takes its
+scan input from the previous flop's inverted output, so each stage inverts
+the shifted data.
 ``hwp_scan_chains.tsv`` gives the order your patterns must follow. Position 0
 is the flop that ``scan_in[i]`` feeds. ``make views`` traces every link of
 the order through the routed netlist, across the buffers and inverter pairs
@@ -517,8 +568,9 @@ macros are in no chain.
 #. Set ``scan_en`` to 0 for the capture cycle, then shift out while the next
    pattern shifts in.
 
-The project's scan shift check passes every chain on the routed netlist of
-rc5 (``make scan-shift``) and has not been run on rc6.
+The project's scan shift check (``make scan-shift``, which ran after
+sign-off run 13) shifted 2,134 cycles through the routed netlist of rc8 and
+passed every chain.
 
 Memory BIST
 -----------
@@ -554,7 +606,8 @@ applies the clocks and budgets and compares each interface with the flat
 figures (``model_CORNER.tsv``). It reads the GDS for its top cell, box,
 layers, labels and notch. It reads the kit's libraries as they are, so in
 mode shift it times only the registers that no clock gate feeds. Run it
-after every ``make views`` to refresh the figures in these notes. The run
-record Hand-off views read back gives its runs on rc5 and rc6 and what they
-found. On rc6 every step passes but the GDS, which fails on the notch's
-placement blockage (layer 31/0).
+after every ``make views`` to refresh the figures in these notes. Its
+timing step passes once every path group is timed, whatever the slack, so
+read the figures as well as the verdict. The run record Hand-off views read
+back gives its runs from rc5 to rc8 and what they found. On rc8 every step
+passes and no path group reads a negative slack.

@@ -2,17 +2,20 @@
 Hand-off views read back
 ========================
 
-The views check on rc5 (``make views-check``) read the hand-off views of
-layout rc5, which ``make views`` had written after sign-off run 10, as a top
-takes them. OpenROAD placed the LEF abstract in an empty floorplan under a
-generated top, the open timer timed the routed netlist with its SPEF and the
-SDC of each mode and then linked the Liberty model into the top, and KLayout
-read the GDS. The run took 14 minutes on two threads at commit ea7f539, most
-of it in the three flat timing sessions. Logs and tables are in
-``build/views_check``.
+``make views`` writes the hand-off views of a layout, and ``make
+views-check`` reads them back as a top takes them. OpenROAD places the LEF
+abstract in an empty floorplan under a generated top, the open timer times
+the routed netlist with its SPEF and the SDC of each mode and then links the
+Liberty model into the top, and KLayout reads the GDS. The check ran on the
+views of rc5, of variant rc6, of rc6, of rc7 and of rc8, the layout of
+record. Its logs and tables are in ``build/views_check`` unless a run names
+another folder, and each run there replaces those of the one before.
 
-What was read and seen
-======================
+Views of rc5
+============
+
+The first read-back took the views that ``make views`` had written after
+sign-off run 10, in 14 minutes on two threads at commit ea7f539.
 
 ============  ==========================================  =========================
 Step          Read                                        Verdict
@@ -23,60 +26,29 @@ model         Liberty of each corner, top, flat figures   5 of 5 pass at each co
 GDS           GDS, pin order                              6 of 7 pass, notch
 ============  ==========================================  =========================
 
-The abstract is a BLOCK of the die box, with every pin where the interface
-document places it and the pin order file in agreement::
+The abstract writer obstructed the Pad layer over the whole L, so the 22
+bump sites were covered on the layer where the chip's bumps land. The GDS
+entered the notch by up to 59 nm on M2, M3 and M5, because the flow's route
+obstruction over the notch started 0.1 µm inside it, and it carried the
+notch's placement blockage as one rectangle on layer 31/0, which is not in
+the kit's layer list::
 
-   PASS size: SIZE 355.536 x 213.3 um against the die box 355.536 x 213.300 um
-   PASS ports: 2312 netlist ports; only in the LEF: ; only in the netlist: ; direction differs:
-   PASS pin_edges: 2312 pins on their edges; wrong:
-   Views: left               564 pins on M4,M6   from    2.208 to   95.968 um
-   Views: bottom            1170 pins on M5,M7   from   94.704 to  176.736 um
-   Views: notch_vertical     228 pins on M4,M6   from  108.864 to  209.120 um
-   Views: notch_horizontal   226 pins on M5,M7   from  178.800 to  194.720 um
-   Views: top                124 pins on M5,M7   from   12.768 to  167.136 um
-   PASS notch: no pin, strap or obstruction in the notch; found:
-   PASS supply_layers: VDD 323 and VSS 324 shapes on M9
-   PASS feed_points: straps under the bumps: VDD 159, VSS 159; listed in hwp.sources.toml: VDD 159 VSS 159
    FAIL bump_sites: bump sites free of obstructions on the Pad layer; covered: 22 {(25.0, 25.0)} ...
+   GDS: layer 31/0 enters the notch with 1 shapes, at most 106650 nm deep
+   FAIL notch: no shape in the notch from (177.768, 106.650); entering: ...
 
-The netlist links with 147,856 instances, and each SPEF file annotates every
-loaded net. The three unannotated drivers are unused adder outputs
-(``_100131_/CON``, ``_115820_/CON``, ``_144984_/CON``). The two SPEF files
-are the same file, because one set of RC rules serves both corners::
+The scan chain order was not among the views, and the LEF marked ``clk``
+and ``reg_clk`` as signals. The timing groups lay within 0.5 ps of sign-off
+run 10 inside the block. At the outputs they differed by up to 7.7 ps,
+because each run places the budgets' reference register on the mean arrival
+of its own extraction.
 
-   Timing: hwp_slow.spef holds 151680 nets, read for corner slow
-   PASS annotation: 3 unannotated drivers, 3 on dangling nets; on loaded nets:
-   Timing: func  slow setup macro_read         5.42 ps  u_staging.g_port[2].u_port/g_slice[0].u_macro.u_macro/rdata_out[2] to u_former.out_attr[2]$_DFF_P_/D
-   Timing: func  fast hold  clk                5.91 ps  u_staging.g_port[4].u_port/last_attr[136]$_DFF_P_/QN to u_staging.g_port[4].u_port/g_wait[1].attr[134]$_DFF_P_/SI
-   Timing: func  slow max clk     reference arrival  361.46 ps
-
-The path groups of every mode are the margins in the integration notes,
-section Timing at the boundary. The worst figures lie within 0.5 ps of sign-off
-run 10 inside the block (5.42 against 5.05 ps setup, 5.91 against 5.43 ps
-hold at FF). At the outputs the views give 41.94 ps against sign-off's
-49.68 ps, because each run places the budgets' reference register on the
-mean arrival of its own extraction.
-
-The model has setup and hold arcs on every data input, clock-to-output arcs
-on every output, and clock tree path arcs on both clocks. Pins without an arc
-are ``scan_en``, ``test_mode`` and ``bist_en``, which the model holds at 0,
-and ``l1_req_addr[6:0]``, which are constant. Its minimum period of ``clk``
-is 703.64 ps at SS, 5.36 ps under the period against the flat 5.42 ps.
-
-The GDS has the single top cell ``hwp`` on the die box, the drawing of M1 to
-M9, a label for each of the 2,312 ports on its pin's metal, VDD and VSS
-labels on M9, and empty cells only for the two abstract macros.
-
-The timing model needs the top's derate
-=======================================
-
-The first link of the model into the top used ideal clocks and no derate, and
-every input read about 313 ps short, the early insertion delay of ``clk``.
-The model carries the insertion delay as clock tree path arcs, which only a
-propagated clock takes up. With propagated clocks the outputs still read up
-to 30 ps more slack than the block, because the model's arcs carry no on-chip
-variation. The top now derates the model by the block's 5%, and the model
-then comes within 2.2 ps of the flat block everywhere:
+The first link of the model into the top used ideal clocks and no derate,
+and every input read about 313 ps short, the early insertion delay of
+``clk``. The model carries the insertion delay as clock tree path arcs,
+which only a propagated clock takes up, and its arcs carry no on-chip
+variation. The top now propagates the clocks and derates the model by the
+block's 5%:
 
 ==========================  ============  ============  ============  ============
 Worst slack (ps)            ideal clock   propagated    and derated   flat block
@@ -88,43 +60,8 @@ wave outputs, FF hold       -103.65       68.54         55.70         55.76
 ``wave_credit``, FF hold    267.71        33.51         32.39         30.26
 ==========================  ============  ============  ============  ============
 
-The only ports at which the derated model is looser than the block are
-``wave_credit`` hold, by 1.19 ps at SS and 2.13 ps at FF, within the
-check's 2.5 ps. The crossing bounds between ``clk`` and ``reg_clk`` are left
-out of the model, as its writer warned, but no port arc depends on them
-(register port inputs 1958.46 ps in the model, 1958.80 ps flat).
-
-Faults found in the views
-=========================
-
-The Pad layer is obstructed over the whole L. The abstract writer blocks
-every layer that the layout uses and more, and the views script cuts the
-obstructions back only at the notch, so the 22 bump sites are covered on the
-layer where the chip's bumps land. The GDS has nothing above M9. The abstract
-should leave the Pad layer, or at least the bump sites, open.
-
-The routed layout enters the notch by up to 59 nm. The flow's route
-obstruction over the notch starts 0.1 µm inside it, and the router used that
-strip::
-
-   GDS: layer 20/0 enters the notch with 25 shapes, at most 59 nm deep
-   GDS: layer 30/0 enters the notch with 26 shapes, at most 59 nm deep
-   GDS: layer 31/0 enters the notch with 1 shapes, at most 106650 nm deep
-   GDS: layer 50/0 enters the notch with 35 shapes, at most 41 nm deep
-   FAIL notch: no shape in the notch from (177.768, 106.650); entering: ...
-
-Layer 31/0 is not in the kit's layer list. Its one rectangle, from
-(175.608, 104.490) µm to the top-right corner, is the notch's placement
-blockage written into the GDS. Neither fault was mended in this run. The
-abstract is mended in the views of rc6 below, and the notch strip lies in the
-layout, whose routing the integration notes tell the chip how to work round.
-
-Two more gaps do not fail the check. The scan chain order is not among the
-views, and the LEF marks ``clk`` and ``reg_clk`` as signals rather than
-clocks. Both are mended in the views of rc6.
-
 The check on a bad input
-========================
+------------------------
 
 A copy of the views with ``hit_attr[383]`` moved into the notch in the LEF
 and without ``hwp_fast.lib`` (``make views-check
@@ -138,57 +75,19 @@ VIEWS_MODES=func``) failed as it should::
    FAIL inputs: model of corner fast, top from the abstract, flat timing of mode func; missing: build/views_check/bad_views/hwp_fast.lib
    views-check: FAIL, logs in build/views_check/bad
 
-Not read or checked
-===================
-
-* No wire was routed at the top, so pin access through the abstract's
-  obstructions and the bump connections to the M9 pins are untried.
-* The GDS was not checked for DRC or LVS here, nor merged into a top, and its
-  pin shapes were compared with the LEF only through their labels.
-* Timing covered SS and FF with the kit's NLDM libraries, without the TT
-  corner, crosstalk or the sign-off run's own extraction. The model exists
-  for mode func only, so shift and bist were timed on the netlist alone.
-* The power data of the Liberty views was not read.
-* The netlist was not simulated or compared with the RTL here. Sign-off run
-  10 covers both on the same layout.
-
 Views of variant rc6
 ====================
 
-The views scripts were then mended for the bump layer, the clock pins and
-the scan chain order, and the views of variant rc6, which is complete through
-its final stage, were written with them and read back. Variant rc6 was
-routed before the flow closed the strip along the notch edges. Layout rc6 is
-now run notch3, whose views are recorded in the next section. ``make views
-VARIANT=rc6 FLOW_THREADS=2`` wrote them in 4 minutes, with ``RESULTS``,
-``RESULTS_DIR``, ``LOG_DIR`` and ``VIEWS`` pointed into ``build/views_fix``
-and a results folder there that links to the files of rc6, so nothing was
-written beside the layout. ``make views-check
-VIEWS_IN=build/views_fix/views_rc6 VIEWS_CHECK=build/views_fix/check_rc6``
-read them back in 17 minutes on two threads. The views of rc5 in
-``build/hwp/base/views`` were not rewritten.
-
-The abstract writer blocks every layer that the block uses, and the Pad layer
-above them. The views script now finds the top metal of the power grid (M9)
-and drops every obstruction above it, so M1 to M9 and the implant layers stay
-obstructed over the L with the notch free, the supply pins stay on M9 under
-the bumps, and the Pad layer is free. The writer takes a pin's use from its
-port, while only the nets of ``clk`` and ``reg_clk`` carried the clock type,
-so the script now marks the ports of clock nets as clocks before it writes
-the abstract. The scan chain order is a view of its own,
-``hwp_scan_chains.tsv``, written from the stitch's order only after every
-link has been traced in the routed layout::
-
-   Views: clk is a clock pin
-   Views: reg_clk is a clock pin
-   Views: obstructions dropped above M9 on: Pad
-   Views: 17 scan chains of 31028 flops traced in 6_final through 11908 buffers and 1260 inverters
-   PASS obstructions: M1 to M9 obstructed over the L (56876.9 um2); short: ; layers with obstructions: LVTN LVTP M1 M2 M3 M4 M5 M6 M7 M8 M9 RVTN RVTP SLVTN SLVTP
-   PASS feed_points: straps under the bumps: VDD 159, VSS 159; listed in hwp.sources.toml: VDD 159 VSS 159
-   PASS bump_sites: bump sites free of obstructions on the Pad layer; covered: 0
+The views script was then mended. It drops every obstruction above the top
+metal of the power grid (M9), so the Pad layer is free, it marks the ports
+of clock nets as clocks before it writes the abstract, and it writes the
+scan chain order, ``hwp_scan_chains.tsv``, only after every link of the
+stitch's order has been traced in the routed layout. Variant rc6, routed
+before the flow closed the strip along the notch edges, was written with it
+(``make views VARIANT=rc6``, into ``build/views_fix``) and read back:
 
 ==================  ==========================  ==========================
-Step or view        Views of rc5                Views of rc6
+Step or view        Views of rc5                Views of variant rc6
 ==================  ==========================  ==========================
 abstract            15 of 16 pass, bump sites   16 of 16 pass
 Pad layer in LEF    obstructed over the L       free
@@ -200,71 +99,25 @@ model               5 of 5 pass at each corner  5 of 5 pass at each corner
 GDS                 6 of 7 pass, notch          6 of 7 pass, notch
 ==================  ==========================  ==========================
 
-The clock pins' use was read from the LEF, because the read-back has no check
-of it. The model is within 2.5 ps of the flat block, or tighter, at every
-interface.
-
-The GDS still enters the notch, because rc6 was routed before the flow closed
-the strip along the notch edges. It has 136 shapes on M2 to M7 and the vias
-between them, at most 59 nm deep, and the placement blockage on layer 31/0::
-
-   GDS: layer 20/0 enters the notch with 11 shapes, at most 59 nm deep
-   GDS: layer 30/0 enters the notch with 12 shapes, at most 59 nm deep
-   GDS: layer 31/0 enters the notch with 1 shapes, at most 106650 nm deep
-   GDS: layer 50/0 enters the notch with 33 shapes, at most 18 nm deep
-   GDS: layer 60/0 enters the notch with 36 shapes, at most 11 nm deep
-
-Mode shift fails in the read-back of variant rc6::
-
-   FAIL reference_clk: no path from hit_valid[0] at slow max
-   FAIL reference_clk: no path from hit_valid[0] at slow min
-   FAIL reference_clk: no path from hit_valid[0] at fast max
-   FAIL reference_clk: no path from hit_valid[0] at fast min
-
-The path groups of the hit, L1 and wave ports are missing from mode shift
-as well. The SDC of every mode of rc6 places the mean arrival of ``clk`` on
-``u_former.out_args[42]$_DFF_P_``, where rc5 had
-``g_lane[0].u_intake.in_attr[79]$_DFF_P_``. In mode shift no timed path ends
-at that register's D or SI pin, so the port delays that count from it time
-nothing. A copy of the shift SDC with
-rc5's register in its place times ``hit_valid[0]`` again, with 2202.83 ps of
-setup at SS to ``g_lane[0].u_intake.occupancy[3]$_DFF_P_/D``. The ports of
-``clk`` are therefore untimed in the shift SDC of rc6, and the choice of the
-reference register must be mended before views of rc6 are handed over. The
-cause, a clock gate that passes no rising edge in mode shift, and the mend
-are given in the next section.
-
 A copy of the stitch's order with flops 100 and 101 of chain 3 swapped
-(``build/views_fix/results_bad``) stopped the abstract view, and no order
-was written::
+stopped the abstract view, and no order was written::
 
    Error: views.tcl, 69 views: scan chains of build/views_fix/results_bad/scan_chains.tsv differ from the layout: {3: SI of u_former.send_line\[957\]$_DFF_P_ from pin u_former.send_line\[185\]$_DFF_P_/QN through 0 inverters} {3: scan_out from pin u_staging.granule_store\[13\]\[26\]$_DFFE_PP_/QN through 0 inverters}
 
-Not checked in the views of rc6:
+Mode shift lost the ``clk`` reference and the hit, L1 and wave groups,
+because the SDC placed the mean arrival of ``clk`` on a register that no
+timed path reaches in shift (see the next section)::
 
-* No bump was connected at a top, so V9 vias onto the M9 supply pins, which
-  the M9 obstruction also covers, are untried.
-* The scan chain order was not simulated here.
-* Whether sign-off picks the same reference register in mode shift was not
-  looked at.
-* ``hwp.v`` and the SPEF files in ``build/views_fix/views_rc6`` are links to
-  the files of rc6, since the views script copies them from the folder of
-  links.
+   FAIL reference_clk: no path from hit_valid[0] at slow max
+   FAIL reference_clk: no path from hit_valid[0] at fast min
 
-Views of rc6 (layout of record)
-===============================
+Views of rc6
+============
 
-Layout rc6 is run notch3, complete through its final stage in
-``build/flow/results/asap7/hwp/notch3``. ``make -n views VARIANT=notch3``
-showed only the views recipe and the flow's ``run`` target, so no stage was
-rebuilt. ``make views VARIANT=notch3 FLOW_THREADS=2`` wrote the views into
-``build/hwp/notch3/views`` in 4 minutes, and ``make views-check
-VIEWS_IN=build/hwp/notch3/views VIEWS_CHECK=build/views_rc6/check_before``
-read them back in 15 minutes on two threads. After the mend below (commit
-9aa59e7) the views were written again into the same folder and read back
-into ``build/views_rc6/check_after``. ``hwp.v`` and the SPEF files are
-copies of the files of rc6. The timing view leaves its scratch constraints,
-``hwp_views.sdc``, in the results folder of notch3.
+Layout rc6 was run notch3. Its views (``make views VARIANT=notch3``, into
+``build/hwp/notch3/views``) were read back before and after a mend of the
+reference registers (commit 9aa59e7). The routing stayed out of the notch,
+and the GDS failed only on the placement blockage on layer 31/0.
 
 =============  ============================  ============================
 Step           Before the mend               After the mend
@@ -278,44 +131,18 @@ model          5 of 5 pass at each corner    5 of 5 pass at each corner
 GDS            6 of 7 pass, layer 31/0       6 of 7 pass, layer 31/0
 =============  ============================  ============================
 
-The abstract, the pin order and the scan chain order are the same files as
-those of variant rc6. The routing of rc6 stays out of the notch, and the GDS
-check now fails only on the notch's placement blockage, which was not
-mended::
-
-   GDS: layer 31/0 enters the notch with 1 shapes, at most 106650 nm deep
-   FAIL notch: no shape in the notch from (177.768, 106.650); entering: ['31/0 1 shapes, 106650 nm deep']
-
 Mode shift and the clock gates
 ------------------------------
 
-Before the mend, mode shift lost the hit, L1 and wave groups and the
-``clk`` reference, as it had in variant rc6::
-
-   PASS paths_slow_setup: 10 path groups timed
-   FAIL reference_clk: no path from hit_valid[0] at slow max
-   FAIL reference_clk: no path from hit_valid[0] at fast min
-
-The views script does evaluate each mode's constraints in that mode, with
-propagated clocks and the final layout's parasitics: the mode's case
-analysis is set before the constraints call ``at_mean_arrival``, and the
-mean that it finds (317.35 ps at SS, 185.65 ps at FF) is that of the skew
-check. The reference register, ``g_lane[0].u_intake.head_entry[8]$_DFF_P_``
-in every mode, is clocked through the clock gate ``u_head_gate``, as
-``u_former.out_args[42]$_DFF_P_`` of variant rc6 is through
-``u_output_gate``. The kit's clock gate has two falling arcs from CLK to
-GCLK with conditions and one arc without, which alone carries the rising
-edge. In mode shift ``scan_en`` holds SE at 1, so the condition ``(ENA) +
-(!ENA * SE)`` is always true, and the open timer then disables the arc
-without a condition. No register behind a clock gate gets a rising clock,
-and neither do the port delays that count from one. The router's timer,
-in which the views are written, passes the rising edge, so its pick may
-land on a gated register. In func and bist SE is held at 0 and the arc
-stays.
-
-The open timer on the views of rc6 in mode shift, with the kit's libraries
-and with a copy in which that condition is removed
-(``build/views_rc6/probe``):
+The kit's clock gate cell has two falling arcs from CLK to GCLK with a
+condition and one arc without, which alone carries the rising edge. In mode
+shift ``scan_en`` holds SE at 1, so the condition ``(ENA) + (!ENA * SE)`` is
+always true, and the open timer then disables the arc without a condition.
+No register behind a clock gate gets a rising clock, and neither do the port
+delays that count from one. The reference register of rc6,
+``g_lane[0].u_intake.head_entry[8]$_DFF_P_``, sits behind ``u_head_gate``.
+The router's timer, in which the views are written, passes the rising edge,
+so its pick may land on a gated register.
 
 ================================  ====================================
 Sequential libraries              ``clk`` registers with a rising clock
@@ -324,59 +151,222 @@ the kit's                         9,408 of 30,971
 condition removed                 30,971 of 30,971
 ================================  ====================================
 
-The sign-off command times with such a copy of the kit's sequential
-libraries (``build/signoff/hwp/liberty`` of sign-off run 10), so sign-off
-clocks every register in shift and its own reference registers, gated or
-not, serve there.
-
+The sign-off command times with a copy of the kit's sequential libraries in
+which that condition is removed, so sign-off clocks every register in shift.
 ``flow/views.tcl`` now keeps the constraints' mean over all registers and
 moves each clock's reference to the register nearest that mean at both
 corners among those that the clock reaches through buffers and inverters
-alone. These are the 9,408 registers that the open timer clocks in shift,
-so a top that reads the kit's libraries times the ports in every mode::
+alone, so a top that reads the kit's libraries times the ports in every
+mode. On rc6 that moved the ``clk`` reference to
+``u_record.u_bist_stage.pin_data[14]$_DFF_P_``, and mode shift then timed
+16 setup groups where it had timed 10. A read of rc6 with the condition
+removed gave mode shift the hold figures of mode func in every group and at
+least 1,785 ps of setup in every group but the crossings.
+
+Views of rc7
+============
+
+Layout rc7 (variant base) was written with ``make views`` and read back
+with ``make views-check``. Every step passed, the GDS too, because
+``flow/gds_pins.py`` now removes the notch's placement blockage, which the
+merge writes as one rectangle on layer 31/0::
+
+   Pins: 1 placement blockage shapes removed from layer 31/0
+   PASS notch: no shape in the notch from (177.768, 106.650); entering: []
+
+The timing step passes once every path group is timed, and it does not
+judge the slack. Two groups of rc7 read negative:
+
+================================  =========  =========  =====================================
+Group                             SS         FF         Path
+================================  =========  =========  =====================================
+test inputs, hold (every mode)    11.60 ps   -0.21 ps   ``scan_in[7]`` to
+                                                        ``u_binner.g_order[12].g_pair[19]``
+                                                        ``.row_first$_DFFE_PP_/SI``
+resets, removal (mode shift)      -15.51 ps  -13.55 ps  ``reg_rst_n`` to
+                                                        ``u_reg_reset.stages[1]$_DFF_PN1_``
+                                                        ``/SETN``
+================================  =========  =========  =====================================
+
+Sign-off run 12 on rc7 failed its slack check at the same two endpoints
+(-1.202 ps of hold at FF in every mode, -15.809 ps of removal at SS in
+shift), and the run was stopped. The record Layout rc7 gives the two fixes
+that make rc8. The views and logs of rc7 were then replaced by those of
+rc8.
+
+Views of rc8 (layout of record)
+===============================
+
+Layout rc8 is variant base, complete through its final stage in
+``build/flow/results/asap7/hwp/base`` (record Layout rc7, last section).
+``make views`` wrote its views into ``build/hwp/base/views``, and ``make
+views-check`` read them back into ``build/views_check`` with the kit's
+libraries as they are. Every step passed, and no path group reads negative:
+
+=============  ============================  ============================
+Step           Views of rc7                  Views of rc8
+=============  ============================  ============================
+abstract       16 of 16 pass                 16 of 16 pass
+timing, func   8 of 8 pass                   8 of 8 pass
+timing, shift  8 of 8 pass                   8 of 8 pass
+timing, bist   8 of 8 pass                   8 of 8 pass
+model          5 of 5 pass at each corner    5 of 5 pass at each corner
+GDS            7 of 7 pass                   7 of 7 pass
+=============  ============================  ============================
+
+The views script picked the reference registers as it did on rc6. The
+``clk`` pick of the router's timer sat behind a clock gate and was moved,
+and ``reg_clk``, which has no clock gate, kept its pick, the second flop of
+its reset synchronizer. Every link of the scan chain order was traced, and
+the GDS again lost its one blockage shape on layer 31/0::
 
    Views: clk reaches 9408 of 30971 registers through no clock gate
-   Views: clk reference g_lane[0].u_intake.head_entry[8]$_DFF_P_/CLK is behind a clock gate, moved to u_record.u_bist_stage.pin_data[14]$_DFF_P_/CLK, 0.46 ps off the mean (317.35 ps at slow, 185.65 ps at fast)
+   Views: clk reference u_binner.g_tag[29].tag[10]$_DFF_P_/CLK is behind a clock gate, moved to u_binner.front_line[0][2][24]$_DFFE_PP_/CLK, 0.13 ps off the mean (322.00 ps at slow, 185.17 ps at fast)
    Views: reg_clk reaches 89 of 89 registers through no clock gate
-   Views: reg_clk reference u_bridge.xfer_wdata[28]$_DFFE_PP_/CLK is kept, no clock gate feeds it
+   Views: reg_clk reference u_reg_reset.stages[1]$_DFF_PN1_/CLK is kept, no clock gate feeds it
+   Views: 17 scan chains of 31028 flops traced in 6_final through 9978 buffers and 878 inverters
+   Pins: 1 placement blockage shapes removed from layer 31/0
 
-==================================  =====================  =====================
-Mode shift, views of rc6            Before the mend        After the mend
-==================================  =====================  =====================
-``clk`` reference register          ``head_entry[8]``,     ``pin_data[14]``,
-                                    gated                  no gate
-reference arrival at SS             none                   295.61 to 339.65 ps
-path groups timed, setup SS         10                     16
-path groups timed, hold SS and FF   9 and 9                15 and 15
-``hit_valid[0]``, setup SS          no path                2107.78 ps
-``wave_credit``, setup SS           no path                2248.22 ps
-==================================  =====================  =====================
+Lines of each step
+------------------
 
-In func and bist the new reference moves the port figures by at most
-1.93 ps (hold at SS, where its early arrival lies 1.92 ps later), and no
-path inside the block changes.
+The abstract (``abstract.log``)::
 
-The read-back itself still reads the kit's libraries, so in mode shift it
-times only paths between the 9,408 ungated registers and the ports. Read
-once more with the condition removed (``FLOW_HOME`` pointed at a platform
-folder in ``build/views_rc6/probe/home`` whose sequential libraries are
-such copies, log in ``build/views_rc6/shift_mended``), mode shift gives the
-hold figures of mode func in every group, the resets 16.48 ps at SS and
-4.23 ps at FF, and at least 1,785 ps of setup in every group but the
-crossings, which keep 399.26 ps.
+   PASS views: 11 views expected in build/hwp/base/views; missing or empty:
+   PASS macro: MACRO hwp of class BLOCK
+   PASS size: SIZE 355.536 x 213.3 um against the die box 355.536 x 213.300 um
+   PASS supply_pins: VDD as POWER, VSS as GROUND
+   PASS ports: 2312 netlist ports; only in the LEF: ; only in the netlist: ; direction differs:
+   PASS pin_shapes: one shape a pin; otherwise:
+   PASS pin_edges: 2312 pins on their edges; wrong:
+   PASS pin_layers: pins on M4 to M7, across their edge; wrong:
+   PASS pin_order: 2312 rows of hwp_pins.tsv against 2312 pins of the LEF; differing:
+   PASS notch: no pin, strap or obstruction in the notch; found:
+   PASS obstructions: M1 to M9 obstructed over the L (56876.9 um2); short: ; layers with obstructions: LVTN LVTP M1 M2 M3 M4 M5 M6 M7 M8 M9 RVTN RVTP SLVTN SLVTP
+   PASS supply_layers: VDD 323 and VSS 324 shapes on M9
+   PASS bumps: 22 bumps over the L, each over M9 pins of its rail; without:
+   PASS feed_points: straps under the bumps: VDD 159, VSS 159; listed in hwp.sources.toml: VDD 159 VSS 159
+   PASS bump_sites: bump sites free of obstructions on the Pad layer; covered: 0
+   PASS top: u_hwp placed at (20.000, 20.000) to (375.536, 233.300) um in a 395.536 x 253.300 um top, 2312 of 2312 signal pins connected
+   16 passed, 0 failed
 
-Without the top's 5% derate (``scripts/views_model.tcl`` run with its two
-derate lines removed, logs in ``build/views_rc6/model_plain``) the model's
-outputs read 19.8 to 28.5 ps more setup slack at SS and 7.5 to 24.6 ps more
-hold slack than the flat block, as on rc5.
+The timing of mode func (``timing_func.log``)::
 
-Not checked in the views of rc6:
+   PASS inputs: mode func, netlist, SDC and SPEF of both corners; missing:
+   PASS link: hwp linked from hwp.v
+   PASS spef_nets: 146567 nets in each corner's SPEF
+   PASS annotation: 4 unannotated drivers, 4 on dangling nets; on loaded nets:
+   PASS sdc: hwp_func.sdc read
+   PASS paths_slow_setup: 16 path groups timed
+   PASS paths_slow_hold: 14 path groups timed
+   PASS paths_fast_hold: 14 path groups timed
+   8 passed, 0 failed
 
-* The reference registers of these views were not compared with those that
-  sign-off picks on rc6, one for each corner and mode. Sign-off run 11 gives
-  them.
-* The views check was not changed, so its shift figures still leave out
-  the gated registers. Only the run above read the mended libraries.
-* The notch's placement blockage on layer 31/0 is still in the GDS.
-* No bump was connected at a top, and the scan chain order was not
-  simulated.
+Modes shift and bist (``timing_shift.log``, ``timing_bist.log``) passed the
+same eight checks, with 16, 15 and 15 groups timed in shift and 16, 14 and
+14 in bist. The model of each corner (``model_slow.log``,
+``model_fast.log``)::
+
+   PASS inputs: model of corner slow, top from the abstract, flat timing of mode func; missing:
+   PASS clock_arcs: minimum period of clk 702.85272 ps and of reg_clk 773.01367 ps
+   PASS link: u_hwp linked to hwp, 2312 pins against 2312 in the model
+   PASS port_paths: every interface timed at the ports; without a path:
+   PASS looser: model within 2.5 ps of the flat block or tighter; looser:
+   5 passed, 0 failed
+   PASS inputs: model of corner fast, top from the abstract, flat timing of mode func; missing:
+   PASS clock_arcs: minimum period of clk 524.38342 ps and of reg_clk 373.86963 ps
+   PASS link: u_hwp linked to hwp, 2312 pins against 2312 in the model
+   PASS port_paths: every interface timed at the ports; without a path:
+   PASS looser: model within 2.5 ps of the flat block or tighter; looser:
+   5 passed, 0 failed
+
+The GDS (``gds.log``)::
+
+   PASS top_cell: top cells ['hwp']
+   PASS bounding_box: (0.000, 0.000) to (355.536, 213.300) um against 355.536 x 213.3 um
+   PASS metals: drawing of M1 to M9 present; absent: []
+   PASS notch: no shape in the notch from (177.768, 106.650); entering: []
+   PASS labels: 2312 ports of hwp_pins.tsv labelled on their metal; unlabelled or elsewhere: []
+   PASS supply_labels: supply labels on layers VDD [90], VSS [90]
+   PASS empty_cells: cells without geometry, allowed for the abstract macros only: ['fakeram7_64x256', 'fakeregfile_128x64']
+   7 passed, 0 failed
+   views-check: pass, logs in build/views_check
+
+Besides the kit's layers the GDS holds layer 235/0, one shape over the die
+box, which the check lists and does not judge.
+
+Changes from rc6 and rc7
+------------------------
+
+=====================================  ===================  ===================  ===================
+Figure of the views                    rc6                  rc7                  rc8
+=====================================  ===================  ===================  ===================
+``clk`` reference, off the mean        0.46 ps              0.08 ps              0.13 ps
+``reg_clk`` reference register         ``xfer_wdata[28]``   ``stages[1]`` of     ``stages[1]`` of
+                                                            ``u_reg_reset``      ``u_reg_reset``
+``clk`` register to register, setup    9.81 ps              6.55 ps              6.54 ps
+``clk`` register to register, hold FF  6.80 ps              4.97 ps              4.97 ps
+worst input hold, FF                   5.01 ps (register    -0.21 ps (test       5.33 ps (register
+                                       port)                inputs)              port)
+test inputs, hold FF                   8.65 ps              -0.21 ps             6.77 ps
+resets' removal in shift, SS and FF    16.48, 4.23 ps *     -15.51, -13.55 ps    99.34, 39.45 ps
+worst output setup, SS (wave)          41.94 ps             55.17 ps             48.19 ps
+crossings, to the 709 ps bound         399.26 ps            382.36 ps            382.36 ps
+model's minimum period of ``clk``, SS  699.30 ps            702.84 ps            702.85 ps
+model looser than the block, at most   1.14 ps SS, 1.88 ps  1.67 ps SS, 1.08 ps  1.68 ps SS, 1.42 ps
+                                       FF                   FF                   FF
+=====================================  ===================  ===================  ===================
+
+Setup at SS and hold in mode func unless the row says otherwise. \* Read on
+rc6 with the clock gate's condition removed, the others with the kit's
+libraries.
+
+On rc8 the model gives the flat block's slack at every interface within
+2.35 ps. It is looser than the block at most by 1.68 ps at SS (hit inputs,
+hold) and 1.42 ps at FF (test inputs, hold), and 2.35 ps tighter at the test
+inputs' setup at SS.
+
+Known gaps of the timing model
+------------------------------
+
+* The model writer leaves out exceptions given with ``-to`` or
+  ``-through``, and warned so at each corner. Here these are the crossing
+  bounds between ``clk`` and ``reg_clk``. An arc that such a bound relaxes
+  is modelled tighter than the block, never looser. No port arc is affected
+  on rc8 (register port inputs 1816.03 ps in the model against 1816.49 ps
+  flat, at SS), and the crossings lie inside the block, where the model
+  keeps only each clock's minimum period.
+* ``rst_n`` and ``reg_rst_n`` carry only a setup arc, so their removal in
+  shift is not in the model.
+* ``scan_en``, ``test_mode`` and ``bist_en`` have no arcs, because the model
+  holds them at 0, and neither have the constant ``l1_req_addr[6:0]``.
+
+Not checked in the views of rc7 and rc8
+---------------------------------------
+
+* Mode shift was read only with the kit's libraries, so it timed the paths
+  of the 9,408 registers on ``clk`` that no clock gate feeds. No read with
+  the clock gate's condition removed was made.
+* The model was not read without the top's derate.
+
+Open points
+===========
+
+* The timing step of the views check does not judge slack, and it passed
+  the two negative groups of rc7.
+* The reference registers of the views are not those of sign-off, which
+  places its own on the mean of each corner (on rc8 ``u_former.group_line[187]``,
+  ``u_staging.granule_store[31][12]`` and ``u_former.group_line[196]`` for
+  ``clk`` at SS, TT and FF). Port figures of the two runs differ on rc8 by
+  up to 10.73 ps (recovery of the resets at SS) and 10.24 ps at the outputs
+  (setup at SS, 58.43 ps in sign-off run 13 against 48.19 ps in the views).
+  How much of that the reference registers account for was not looked
+  into.
+* Inside the block sign-off run 13 reads 15.29 ps of setup at SS where the
+  views read 6.54 ps. The cause was not looked into.
+* No bump was connected at a top, so V9 vias onto the M9 supply pins, which
+  the M9 obstruction also covers, are untried.
+* The scan chain order was not simulated against the views.
+* The GDS was not checked for DRC or LVS here, nor merged into a top.
+* The notch's placement blockage on layer 31/0 is fixed: the views of rc7
+  and rc8 carry no 31/0 layer.
