@@ -527,8 +527,9 @@ At RTL freeze the synthesized netlist has 114,614 cells, of which 31,032 are
 registers. Every register reads its output through an inverter, because the
 kit's scan flops have only an inverted output and synthesis keeps each
 register's polarity, so about a quarter of the cells are these inverters.
-Placement, the clock tree, hold repair and the routed-layout ECO bring the
-final layout to 147,828 cells (run rc5).
+The RTL with the IDLE reset fix synthesizes to 114,759 cells, and placement,
+the clock tree, hold repair and the routed-layout ECO bring the final layout
+of record, rc8, to 142,713 cells (the flow's final report).
 
 Floorplan
 =========
@@ -545,17 +546,17 @@ site (0.054 µm).
 
 At RTL freeze the netlist gives a box of 355.536 x 213.300 µm, and the notch
 runs from (177.768, 106.650) to the top-right corner. The bottom arm is
-106.65 µm thick and the left arm 177.77 µm wide. The routed run gives these
-areas.
+106.65 µm thick and the left arm 177.77 µm wide. The routed cell area and
+utilization below are those of layout rc8, from the flow's final report.
 
 =====================================  =========================================
 Item                                   Area
 =====================================  =========================================
 24 fakeregfile_128x64                  24 x 8.36 x 33.6 µm = 6,741.5 µm²
 4 fakeram7_64x256                      4 x 33.25 x 46.8 µm = 6,224.4 µm²
-standard cells, routed                 21,930 µm²
+standard cells, routed                 21,147 µm²
 core area of the L                     53,819 µm²
-utilization, routed                    64.1%
+utilization, routed                    62.7%
 =====================================  =========================================
 
 Placement raises the cell area over the synthesized figure that sized the
@@ -635,15 +636,17 @@ Vt, but never moves a two-output full adder off the Vt that synthesis gave
 it, and the address units' index adders are strings of them. So a full adder
 on a path with under 20 ps of setup slack moves to the next faster Vt before
 the placement's repair, and one with under 10 ps after it, after the tree
-and after routing. The placed design then misses setup by 30.5 ps at SS
-(run rc5), within 5% of the period.
+and after routing. The placed design then misses setup by 22.4 ps at SS
+(layout rc8), within 5% of the period.
 
 Global routing of this arrangement overflowed by 764 tracks at first (run
 fp3 j) and by 193 on rc5. With the pins on tracks clear of the straps and
 half of the M6 straps taken out over the staging macros, rc6 ends global
 routing with 85 tracks over, at the top of the channel that ports 5 and 6
 share, where the read words of every port meet the wave former (run record
-Global-route congestion of rc5 and rc6).
+Global-route congestion of rc5 and rc6). The layout of record, rc8, ends
+its first global route with 120 tracks over in the same place, and the
+detailed router ends with no violation.
 
 Pins
 ----
@@ -730,18 +733,20 @@ clock-tree run, 2.0/5.4                    1.97%     1.66%
 routed run rc3, 0.40/1.08, sign-off run 2  1.34%     1.09%
 routed run rc4, 0.40/1.08, sign-off run 5  1.34%     1.09%
 routed run rc5, 0.40/1.08, sign-off run 9  1.42%     1.21%
+routed rc8, M6 thinned, sign-off run 13    1.49%     1.18%
 =========================================  ========  ========
 
 The first two rows are the flow's own analysis with M8 and M9 straps of
-2.0 µm every 5.4 µm, the last three are the sign-off command's analysis of the
+2.0 µm every 5.4 µm, the last four are the sign-off command's analysis of the
 routed layouts, fed at the 159 feed points of each rail under the bumps over
 the L. The placed design drops more because each clock gate drives its
 registers alone before the tree is built, which concentrates the clock
 current at the gates. The limit applies to the design with its clock tree.
 Run rc5 is the first with the virus lines that leave each bin as one wave,
-which draws 127.8 mW in all at the power corner, against 114.9 mW before. At
-1.2 times the virus power its routed drop is 1.70% on VDD and 1.45% on VSS,
-against 3%.
+which draws 127.8 mW in all at the power corner, against 114.9 mW before.
+Layout rc8 draws 126.1 mW, and every second M6 strap pair over the staging
+macros is taken out in its grid. At 1.2 times the virus power its routed
+drop is 1.79% on VDD and 1.42% on VSS, against 3%.
 
 Clock tree
 ==========
@@ -760,7 +765,9 @@ sits high in its branch, so its enable has less time than a register's data.
 After routing, every gate whose enable has under 10 ps of setup slack takes
 the SLVT cell of the same footprint, whose enable setup is about 35 ps at SS
 against 60 ps in RVT. In run rc5 these are the row-read gates of staging
-ports 0, 2, 3, 4 and 7 and one write-queue gate of port 2. The tree has no
+ports 0, 2, 3, 4 and 7 and one write-queue gate of port 2. Since rc7 the
+swap runs inside the routed ECO, after the tree is evened out, and in rc8
+it takes three gates. The tree has no
 explicit trunk, and its root sits at the notch's inner corner. A hand-built
 trunk into four regions was tried and spread the registers over 313 ps, so
 it was dropped. The register clock has a small tree of its own in the top
@@ -886,5 +893,5 @@ The RTL is frozen at commit ad2e316 ("Chain the staging read words by row
 and keep the granules beside the former"), after the first clean route. A
 later change to the RTL needs a reason from a report, a review or a failing
 test. At the 60% start the frozen netlist gives a box of 355.536 x 213.300 µm,
-the notch from (177.768, 106.650) µm, an L core area of 53,819 µm², and 63.8%
-utilization when routed (run rc5).
+the notch from (177.768, 106.650) µm, an L core area of 53,819 µm², and 62.7%
+utilization when routed (layout rc8).

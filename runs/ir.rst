@@ -8,9 +8,9 @@ at 159 feed points on the M9 straps of each rail. M9 and M8 carry straps
 and the M1 and M2 rails, and the macros join the M5 straps through their M4
 supply pins (specification, section Power grid and bumps). The M5 to M7
 straps are laid at the dense pitch, and every second pair is taken out over
-the record block, where the virus current is low. The grid that
-``make final`` builds now (layout rc6) also takes every second M6 pair out
-over the 24 staging macros, whose own current comes in on M5.
+the record block, where the virus current is low. Since rc6 the grid also
+takes every second M6 pair out over the 24 staging macros, whose own current
+comes in on M5, and the layout of record, rc8, keeps that grid.
 
 Virus test
 ==========
@@ -42,8 +42,9 @@ record fills                0.750           L1 response beats
 record line reads           0.375           bins sent
 ==========================  ==============  ===============================
 
-These are the virus run's figures in sign-off run 10, on the RTL and on the
-final netlist of rc5 alike. Lines from its power run::
+These are the virus run's figures in sign-off run 10 on rc5, on the RTL and
+on the final netlist alike, and in the activity run of sign-off run 13 on
+the final netlist of rc8. Lines from the latter::
 
    hwp_tb: virus 3750 hits, 1876 beats, 938 waves, 1875 L1 beats in 2500 cycles
    hwp_tb: staging writes per port per cycle 0.188
@@ -163,13 +164,26 @@ record gives no figure.
      - 1.42% (9.95 mV)
      - 1.21% (8.46 mV)
      - `Whole sign-off runs <signoff.rst>`__
-   * - rc6 (run notch3)
+   * - rc6 (run notch3), no sign-off run finished
      - every second M6 strap pair taken out over the 24 staging macros (M5
        kept whole)
-     - sign-off run 11
-     - sign-off run 11
-     - sign-off run 11
-     - `Global-route congestion of rc5 and rc6 <congestion.rst>`__
+     - no figure, the log of sign-off run 11 was lost with the machine
+     - 1.51% (10.6 mV), from the ir check of sign-off run 11, which the
+       machine's shutdown stopped afterwards
+     - 1.21% (8.47 mV), from the same check
+     - `Whole sign-off runs <signoff.rst>`__
+   * - rc7, sign-off run 12 (stopped)
+     - none
+     - no figure kept
+     - passed in run 12, no figure kept
+     - passed in run 12, no figure kept
+     - `Layouts rc7 and rc8 <rc7.rst>`__
+   * - rc8, sign-off run 13
+     - none
+     - 126.13 mW
+     - 1.49% (10.44 mV)
+     - 1.18% (8.26 mV)
+     - `Whole sign-off runs <signoff.rst>`__
 
 The rows up to route t1 come from the flow's own analysis (``flow/ir.tcl``)
 of the placed design or the design with its clock tree, at the slow corner, with an
@@ -210,25 +224,32 @@ In rc6 every second M6 strap pair comes out over the staging macros, with the
 cut 1 µm past each macro, to give the signals that cross the macros on M6
 more tracks. It took the M6 overflow at global route from 77 to 10 tracks
 (run strap1). The macros take their current from the M5 straps, which stay
-whole. No IR analysis has run on a layout with this change yet, and whole
-sign-off run 11 on rc6 gives its figures.
+whole. No sign-off run finished on rc6. Sign-off run 11 measured 1.51% on
+VDD and 1.21% on VSS in its ir check before the machine's shutdown stopped
+it. Its log was lost with the machine, so its virus power is not known.
+Sign-off run 12 on rc7 passed its ir check but was stopped after its slack
+check failed, and its figures were not kept.
 
-Lines from the IR report of sign-off run 10 on rc5::
+Layout rc8 keeps the grid of rc6. Sign-off run 13 measured 1.49% (10.44 mV)
+on VDD and 1.18% (8.26 mV) on VSS at 126.13 mW, against 1.42% and 1.21% on
+rc5 at 127.77 mW. The netlist, placement and clock tree changed as well, so
+the step is not the effect of the M6 change alone. Lines from the IR report
+of sign-off run 13::
 
    Net              : VDD
-   Total power      : 1.28e-01 W
+   Total power      : 1.26e-01 W
    Supply voltage   : 7.00e-01 V
-   Worstcase IR drop: 9.95e-03 V
-   Percentage drop  : 1.42 %
+   Worstcase IR drop: 1.04e-02 V
+   Percentage drop  : 1.49 %
 
    Net              : VSS
-   Worstcase IR drop: 8.45e-03 V
-   Percentage drop  : 1.21 %
+   Worstcase IR drop: 8.26e-03 V
+   Percentage drop  : 1.18 %
 
-and from the IR map drawn after sign-off run 9::
+and from the IR map drawn after it::
 
-   ir_map: VDD: worst drop 9.95 mV = 1.42% of 0.7 V at (315.6, 102.3) um (limit 2.5%)  ok
-   ir_map: VSS: worst drop 8.46 mV = 1.21% of 0.7 V at (37.8, 49.7) um (limit 2.5%)  ok
+   ir_map: VDD: worst drop 10.44 mV = 1.49% of 0.7 V at (326.2, 103.4) um (limit 2.5%)  ok
+   ir_map: VSS: worst drop 8.26 mV = 1.18% of 0.7 V at (332.5, 34.0) um (limit 2.5%)  ok
 
 Maps
 ====
@@ -236,24 +257,26 @@ Maps
 ``make ir-map`` draws the map of each rail from the node voltages of the
 whole sign-off run, the worst drop in each 2 µm cell, red at the limit, and
 gives the worst point against the limit. The maps ``ir_VDD.png`` and
-``ir_VSS.png`` beside this record are those of rc5, from sign-off runs 9 and
-10, which draw the same maps. The worst VDD drop lies at the right end of
-the bottom arm below the notch, far from the bumps over the L, and the worst
-VSS drop by the record block at the lower left. The maps will be redrawn from
-sign-off run 11 on rc6.
+``ir_VSS.png`` beside this record are those of rc8, drawn by ``make ir-map``
+after sign-off run 13. The worst VDD drop lies at the right end of the
+bottom arm below the notch, far from the bumps over the L, at the macro
+clock buffer of staging port 0. The worst VSS drop lies further down at the
+right end of the bottom arm, at the macro clock buffer of staging port 2,
+where on rc5 it lay by the record block at the lower left.
 
 .. image:: ir_VDD.png
    :width: 360
-   :alt: VDD drop map of rc5, sign-off runs 9 and 10
+   :alt: VDD drop map of rc8, sign-off run 13
 
 .. image:: ir_VSS.png
    :width: 360
-   :alt: VSS drop map of rc5, sign-off runs 9 and 10
+   :alt: VSS drop map of rc8, sign-off run 13
 
 Not analysed
 ============
 
-* The drop of rc6, until sign-off run 11 ends.
+* The drop of rc6 and rc7 beyond the figures above, since no sign-off run
+  finished on rc6 and run 12 on rc7 kept no figures.
 * Dynamic drop, and current density in the straps and vias, which the
   sign-off command writes for each segment but does not judge.
 * The flow's own analysis after routing, and the sign-off command's analysis
