@@ -576,8 +576,8 @@ Runs
      - 142,686 cells
      - `rc7 <rc7.rst>`__
    * - rc7
-     - final report and GDS; rc7b with the clock gate swap inside the ECO
-       (layout of record)
+     - final report and GDS; rc7b with the clock gate swap inside the ECO,
+       failed sign-off run 12 (scan input hold, register reset removal)
      - +6.16
      - 0
      - +5.08
@@ -585,6 +585,17 @@ Runs
      - 0
      - 62.7%, 142,700 cells
      - `rc7 <rc7.rst>`__
+   * - rc8
+     - final report and GDS; rc7 with both reset synchronizers padded and
+       the SDC read again in the routed ECO (layout of record, sign-off runs
+       13 to 15)
+     - +6.15
+     - 0
+     - +4.59
+     - 120
+     - 0
+     - 62.7%, 142,713 cells
+     - `rc7 <rc7.rst>`__, `signoff <signoff.rst>`__
 
 Records
 =======
@@ -609,4 +620,4 @@ Records
 * `Global-route congestion of rc5 and rc6 <congestion.rst>`__
 * `DRC beyond one draw <drc.rst>`__
 * `Power grid and IR drop <ir.rst>`__
-* `Layout rc7: IDLE reset fix and hold margin in the ECO <rc7.rst>`__
+* `Layouts rc7 and rc8: IDLE reset fix, hold margin in the ECO, reset pads <rc7.rst>`__

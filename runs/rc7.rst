@@ -1,6 +1,6 @@
-=====================================================
-Layout rc7: IDLE reset fix and hold margin in the ECO
-=====================================================
+==========================================================================
+Layouts rc7 and rc8: IDLE reset fix, hold margin in the ECO, reset pads
+==========================================================================
 
 The resets run showed that a STATUS read that the core performs in its first
 cycle out of a core reset returned 0x00000000, because the IDLE copy of the
@@ -114,3 +114,20 @@ them, and the run was stopped.
   hold repair that follows works on sign-off's budgets.
 
 Layout rc8 is rc7 with both changes, routed again from rc7's global route.
+
+==========================  ================  ================
+Figure                      rc7               rc8
+==========================  ================  ================
+setup, flow's final report  +6.16 ps          +6.15 ps
+hold, flow's final report   +5.08 ps          +4.59 ps
+cells                       142,700           142,713
+overflow, first route       120 tracks        120 tracks
+router violations           0                 0
+sign-off                    run 12 failed     runs 13 to 15 pass
+==========================  ================  ================
+
+Sign-off run 13 passed every check on rc8 and wrote the record, and the
+release runs 14 and 15 compared it and passed (see Whole sign-off runs).
+In run 13 the worst hold at the inputs reads +3.97 ps at FF (``scan_in[5]``),
+and the register reset's removal in shift +36.8 ps at FF. Layout
+rc8 is the layout of record.

@@ -559,3 +559,124 @@ therefore be tighter than the block.
 
 Run 10 is the sign-off of record of layout rc5. Run 9 wrote the record that
 it compared.
+
+Run 11: layout rc6, stopped by the machine's shutdown
+=====================================================
+
+Run 11 (``make signoff SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record``, at commit
+ec06ecd) ran on layout rc6, built from an empty build folder in a clean
+clone. The clone lay outside the project's usual parent folder, so the lock
+check had no locked files to compare and was not applicable. These checks
+passed before the machine shut down: design, size, placement, structure,
+bench (16 of 16), grid, equiv, coverage, crossings, lvs, rtl, macros, power,
+electrical, parasitics, slack (66 of 66), corners, gatesim, routing, and ir
+with 1.51% (10.6 mV) on VDD and 1.21% (8.47 mV) on VSS. The drc and mutants
+checks, the timing audit (sdc, clocks, constrained, exceptions) and the
+record were still running, so the run has no verdict and wrote no record.
+Its log was lost with the machine. Layout rc6 was then replaced by rc7 (see
+its record), and no sign-off run finished on rc6.
+
+Run 12: layout rc7, stopped on its slack check
+==============================================
+
+Run 12 (``make signoff SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record``, clean clone
+at commit 997f18e) rebuilt layout rc7 and failed the slack check: a scan
+input's hold at FF (-1.2 ps) and the removal of ``reg_rst_n`` at the
+register reset's synchronizer in shift mode (-16 ps at SS). Every other
+check that ended passed (ir, routing, drc and mutants among them), and the
+run was stopped during the timing audit. The record of rc7 gives the
+causes and the two fixes that make rc8.
+
+Run 13: layout rc8 from an empty build folder, signed off
+=========================================================
+
+Run 13 (``make signoff SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record``) ran in a
+clean clone at commit 2b855c3 with an empty build folder. It rebuilt layout
+rc8 (the flow took 5.5 minutes: 142,713 cells, +6.15 ps setup and +4.59 ps
+hold in the flow's final report, 0 router violations) with a DEF equal to
+that of the project's working build, found the bump feed points equal to
+the final grid's, and ran the whole sign-off in 68 minutes. Every check
+passed::
+
+   PASS  lock, size, design, placement, structure, grid, crossings,
+         coverage, bench, lvs, equiv, parasitics, electrical, corners
+   PASS  slack        66 of 66 items passed, 980 s
+   PASS  rtl          7 of 7 items passed, 1014 s
+           note: not a full proof: 41 of 99654 compare points rest on 20000 random cycles
+   PASS  power        4 of 4 items passed, 1258 s
+   PASS  gatesim      24 of 24 items passed, 1258 s
+   PASS  macros       11 of 11 items passed, 1571 s
+   PASS  ir           2 of 2 items passed, 2166 s
+   PASS  drc          3 of 3 items passed, 2632 s
+           note: the deck ran on 159 of the die's 792 windows; --seed draws others
+           note: 335020 markers lie in 19 rules that stock blocks break too, and are not judged
+   PASS  routing      6 of 6 items passed, 2721 s
+   PASS  mutants      2 of 2 items passed, 2813 s
+           note: survivor 1 (all): rtl/hwp_record.sv:485: u_record.macro_ce[2] stuck at 1
+           note: survivor 18 (all): rtl/hwp_record_first.sv:23: u_record.u_unused_pick.prefix[292] stuck at 1
+   PASS  exceptions, clocks, constrained, sdc (4,061 s)
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS hwp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst slack of each kind, over the modes and corners::
+
+   setup/func/SS    0.015293 ns  u_former.wave_rest[8] to u_staging.g_port[3].u_port/u_last_gate.u_cell/ENA
+   setup/bist/SS    0.016385 ns  u_binner.b1_granule[1][0] to u_binner.b2_offset[1][3]
+   hold/func/FF     0.003904 ns  u_staging.granule_store[16][28] to u_former.group_granule[5]/SI (also bist, shift)
+   hold/func/SS     0.01391 ns   l1_rsp_data[186] to u_record.high_data[186]
+   removal/shift/FF 0.036841 ns  reg_rst_n to u_reg_reset.stages[1]/SETN
+   output_setup/func/SS 0.058433 ns  u_former.wave_args[425] to wave_args[425]
+   output_hold/func/FF  0.052986 ns  u_regs.xfer_rdata[9] to scan_out[7]
+
+========================  ======================  ======================
+Figure                    run 10 (rc5)            run 13 (rc8)
+========================  ======================  ======================
+setup slack               +5.047 ps               +15.293 ps
+hold slack                +5.433 ps (FF)          +3.904 ps (FF)
+power, virus workload     127.77 mW               126.13 mW
+IR drop, VDD / VSS        1.42% / 1.21%           1.49% / 1.18%
+wire                      1,424,369 µm            1,421,250 µm
+cell area                 21,789 µm²              21,147 µm²
+cells after synthesis     114,586                 114,731
+========================  ======================  ======================
+
+Mutant 90 is now caught by the resets run's second-cycle STATUS read, so
+the control logic's share rose from 19 to 20 of 20. The project's own
+checks ran after it on the same build and all passed::
+
+   PASS utilization: 61.0 % of the L core (cells 20219, macros 12966, L 54438 um2; 55 to 70 %)
+   PASS scan_chains: 17 chains stitched scan_in to scan_out, 0 flops left out, 0 twice; broken:
+   Skew: clk      slow   30943 registers  latency   300.3 to   345.5, mean   322.0  skew   45.2 ps (limit 60.0 ps)  ok
+   Skew: clk      slow    2743 port registers, worst   17.2 ps off the mean (limit 30.0 ps), 0 over  ok
+   Skew: clk      fast   30943 registers  latency   170.6 to   206.0, mean   185.2  skew   35.4 ps (limit 60.0 ps)  ok
+   Skew: clk      fast    2743 port registers, worst   10.5 ps off the mean (limit 30.0 ps), 0 over  ok
+   scan_shift: PASS (17 chains, 31028 flops)
+   xcheck: PASS (rtl, netlist)
+   vt_share: PASS (SLVT 7.67% of 142713 cells, limit 25%)
+   power_ratio: PASS (virus / sustained = 1.462, at least 1.2)
+   ir_map: VDD: worst drop 10.44 mV = 1.49% of 0.7 V at (326.2, 103.4) um (limit 2.5%)  ok
+   ir_map: VSS: worst drop 8.26 mV = 1.18% of 0.7 V at (332.5, 34.0) um (limit 2.5%)  ok
+   equiv: exit 0 (equivalent) after 40 s
+   equiv layout: PASS (40 s)
+
+The equivalence check proved the final netlist (``6_final``) equal to the
+RTL with scan held off. Run 13 wrote the record that run 14 compares.
+
+Run 14: release run on rc8
+==========================
+
+Run 14 (``make signoff SIGNOFF_JOBS=7 SIGNOFF_ARGS=--release``) ran in a
+clean clone at commit 6b4f072, which holds the record of run 13, from an
+empty build folder. It rebuilt rc8 with the same DEF and passed every
+check, the record among them::
+
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS hwp: 29 passed
+
+The timing audit ended at 4,202 s. Every figure of the record equalled
+run 13's, and the project's own checks gave the same figures as after run
+13 (skew 45.2 and 35.4 ps, port registers 17.2 and 10.5 ps, SLVT 7.67%,
+power ratio 1.462, IR 1.49% and 1.18%), with the final netlist proved equal
+to the RTL in 29 s. The machine was replaced after the run, and its log
+went with it, so only the lines above were kept.
