@@ -10,7 +10,8 @@ power, time and test the block at the next level. The layout of record is
 rc8 (flow variant base), and every figure is of rc8 and names the run that
 gave it: the views of rc8 for what ``make views`` and ``make views-check``
 give, sign-off run 13 for what the whole sign-off gives, and the project's
-own checks that ran after sign-off run 13 on the same build. The behaviour
+own checks that ran after sign-off run 13 on the same build. The release
+runs, sign-off runs 14 and 15, rebuilt rc8 and gave the same figures. The behaviour
 at the ports is specified in the interface document, and the design behind
 it in the specification.
 

@@ -680,3 +680,41 @@ run 13's, and the project's own checks gave the same figures as after run
 power ratio 1.462, IR 1.49% and 1.18%), with the final netlist proved equal
 to the RTL in 29 s. The machine was replaced after the run, and its log
 went with it, so only the lines above were kept.
+
+Run 15: release run on rc8, repeated
+====================================
+
+Run 15 repeated run 14 on this machine, since run 14's log was lost: the
+same command in a clean clone at commit 6b4f072 with an empty build folder.
+The flow took 402 s and gave a DEF and a synthesized netlist with the same
+checksums as the project's working build. The sign-off run passed every
+check and compared the record::
+
+   PASS  ir           2 of 2 items passed, 1687 s
+   PASS  drc          3 of 3 items passed, 2652 s
+           note: the deck ran on 159 of the die's 792 windows; --seed draws others
+   PASS  exceptions   3 of 3 items passed, 3798 s
+   PASS  constrained  26 of 26 items passed, 3799 s
+   PASS  clocks       24 of 24 items passed, 3799 s
+   PASS  sdc          33 of 33 items passed, 3801 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS hwp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal run 13's: setup +15.293 ps, hold +3.904 ps, 126.13 mW,
+1,421,245 µm of wire, 114,731 cells after synthesis and 142,713 placed. The
+project's own checks that followed passed with the figures of run 13::
+
+   Skew: clk      slow   30943 registers  latency   300.3 to   345.5, mean   322.0  skew   45.2 ps (limit 60.0 ps)  ok
+   Skew: clk      fast   30943 registers  latency   170.6 to   206.0, mean   185.2  skew   35.4 ps (limit 60.0 ps)  ok
+   scan_shift: PASS (17 chains, 31028 flops)
+   xcheck: PASS (rtl, netlist)
+   vt_share: PASS (SLVT 7.67% of 142713 cells, limit 25%)
+   power_ratio: PASS (virus / sustained = 1.462, at least 1.2)
+   ir_map: VDD: worst drop 10.44 mV = 1.49% of 0.7 V at (326.2, 103.4) um (limit 2.5%)  ok
+   ir_map: VSS: worst drop 8.26 mV = 1.18% of 0.7 V at (332.5, 34.0) um (limit 2.5%)  ok
+   equiv layout: PASS (30 s)
+
+The flow's skew report after global routing, before the routed ECO evens
+out the tree, read 32.9 ps for three port registers at SS. The routed tree
+that sign-off reads keeps them within 17.2 ps.
