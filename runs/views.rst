@@ -227,6 +227,11 @@ the GDS again lost its one blockage shape on layer 31/0::
    Views: 17 scan chains of 31028 flops traced in 6_final through 9978 buffers and 878 inverters
    Pins: 1 placement blockage shapes removed from layer 31/0
 
+After sign-off run 15 the views of rc8 were written and read back once more
+on the replacement machine, from a build whose DEF has the same checksum.
+All 57 steps passed again, and the path groups gave the same slack (for
+example 6.54 ps of setup for ``clk`` register to register at SS).
+
 Lines of each step
 ------------------
 
