@@ -35,6 +35,11 @@ lint:
 bench:
 	$(SIGNOFF) run signoff/hwp.toml --only lock,design,bench,mutants,coverage
 
+# proofs that the two surviving record buffer mutants change no output, not run in CI
+.PHONY: mutant-proofs
+mutant-proofs:
+	bash tb/formal/prove.sh
+
 # synthesis
 $(BUILD)/synth/inputs.sha: $(RTL_FILES) constraints/hwp.sdc tools/synth.tcl FORCE
 	$(stamp)

@@ -43,24 +43,243 @@ After the new tests          28 of 30        18 of 20
 Two mutants over all modules still survive. A record SRAM enable stuck at 1
 makes the macro rewrite, on idle cycles, the fill beat that it already holds,
 which no output can show. A stuck bit in the free-slot picker matters only
-when 37 slots are held at once, while at most 32 bins hold slots. Both are
-left as probable equivalents; the sign-off command's own proof did not finish
-on them.
+when 37 slots are held at once, while at most 32 bins hold slots. The sign-off
+command's own proof did not finish on either, and the project's own proofs,
+described at the end of this record, are not finished yet. Both stay open
+survivors, with no test and no proof.
 
 Whole sign-off run 4 drew the same two survivors over all modules and one in
-control logic (the bar is met: the run passed ``mutants``)::
+control logic (the bar is met: the run passed ``mutants``), and runs 9 and 10
+drew the same three::
 
    note: survivor 1 (all): rtl/hwp_record.sv:485: u_record.macro_ce[2] stuck at 1
    note: survivor 18 (all): rtl/hwp_record_first.sv:23: u_record.u_unused_pick.prefix[292] stuck at 1
    note: survivor 90 (control): rtl/hwp_staging_port.sv:99: bit 0 of a constant inverted in
      'if (rst) begin', in the logic of u_staging.g_port[4].u_port.head_valid
 
-The control survivor resets one staging port's write-head valid bit to 1.
-The port then writes its head register, which the forced-on clock gate
-loaded with zeros during reset, into row 0 in the first cycle after reset,
-and counts one write in flight for that cycle. No bin holds a slot of that
-row yet, since CONTROL.ENABLE keeps the hit port closed until software sets
-it, and a position is always written before it is read, so neither the
-waves nor the stop rule can show the write at a port. It is left as a
-probable equivalent with the other two; no test was added for it, and the
-sign-off command's proof did not settle it.
+Survivor 90: a test
+===================
+
+The control survivor resets the write-head valid bit of staging port 4 to 1.
+The port then writes its head register into row 0 while the core is in reset
+and in its first cycle out of it. No read can reach that row before a new
+write, but the port also reports a write in flight in that first cycle, so
+the staging buffer is not idle then, and STATUS.IDLE, a registered copy of
+the idle flags, reads 0 in the second cycle out of reset instead of 1.
+
+The resets run now reads STATUS in that cycle. It raises the read during a
+core reset and releases ``rst_n`` so that the bridge passes the request on
+between the first two ``clk`` edges of the release. On a copy of the RTL with
+the mutant applied by hand (a parameter that resets ``head_valid`` to 1 in
+port 4 alone) the run fails, in Verilator and in the simulator::
+
+   BENCH FAIL resets: STATUS read in the second cycle after a core reset gives 00000000, expected 00000001 (cycle 2246)
+
+The same run, with the read released one cycle earlier, found that the frozen
+RTL read STATUS as 0x00000000 in the core's first cycle out of reset, because
+the IDLE copy of the idle flags reset to 0, while the register map gives
+0x00000001. The IDLE flop now resets to 1, which the design review enters as
+finding S6, and the miss is no longer listed. The resets run now checks the
+first-cycle read as strictly as the second-cycle read, and passes.
+
+Checks of the resets run on faulty copies
+=========================================
+
+Each new check of the resets run was seen to fail on a copy of the RTL with
+one fault put in by hand. The fill pointer copy runs in Verilator only, since
+a pointer without reset stays unknown in the four-state simulator.
+
+=================================================  ==========================================================
+Fault in the copy                                  First line of the failing run
+=================================================  ==========================================================
+credit count loaded from the pulses of a reset     ``wave started without a credit (launcher overrun)``
+core acknowledge not held off by the core reset    ``reg_ack rose while the core was in reset``
+bridge acknowledge not cleared by its reset        ``reg_ack high while the register port is in reset``
+bridge state not returned to idle by its reset     ``no reg_ack for read of 000c``
+L1 request pointer not reset                       ``L1 request for line 0000002000a that no hit uses``
+staging port 4 head valid reset to 1 (mutant 90)   ``STATUS read in the second cycle after a core reset``
+=================================================  ==========================================================
+
+Partial sign-off run of the testbench
+=====================================
+
+The sign-off command ran the bench, mutant and coverage checks on the
+testbench with the new reset sections, with two jobs, into
+``build/tb_work/signoff_bench``::
+
+   signoff run signoff/hwp.toml --only bench,mutants,coverage -j 2 --out build/tb_work/signoff_bench
+
+   PASS  bench        16 of 16 items passed, 417 s
+   PASS  coverage     3 of 3 items passed, 425 s
+   PASS  mutants      2 of 2 items passed, 1164 s
+     all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+     control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+     note: survivor 1 (all): rtl/hwp_record.sv:485: u_record.macro_ce[2] stuck at 1
+     note: survivor 18 (all): rtl/hwp_record_first.sv:23: u_record.u_unused_pick.prefix[292] stuck at 1 in
+       'prefix[level] | (prefix[level] << SPAN)', in the logic of u_record.u_unused_pick.prefix
+       (Yosys's $or, pin A, bit 36 of 63)
+
+The resets run now catches mutant 90. Coverage is
+unchanged at 99.8% of lines (1,235 of 1,237) and 98.8% of branches (421 of
+426). The twelve runs took 12.7 s together in Verilator, the resets run
+0.79 s of it, and all twelve also pass in the simulator.
+
+===========================  ==============  ==============
+Run                          All (bar 26)    Control (bar 14)
+===========================  ==============  ==============
+Sign-off runs 9 and 10       28 of 30        19 of 20
+With the second-cycle read   28 of 30        20 of 20
+===========================  ==============  ==============
+
+
+Survivors 1 and 18: proofs
+==========================
+
+A test cannot catch a mutant that changes no output, so these two get proofs
+instead. The proofs run in SymbiYosys with the yices solver on the record
+buffer alone. Run them with::
+
+   make mutant-proofs
+
+This runs ``tb/formal/prove.sh`` into ``build/formal``. ``PROOF_LIMIT`` sets
+the seconds for each task (900 by default) and ``PROOF_JOBS`` the tasks run
+at once (2). A task that is undecided, runs out of time or cannot run fails
+its proof. The proofs on bad inputs, which must fail, run with
+``bash tb/formal/prove.sh picker_any picker_bins64 macro_bist``.
+
+Before each proof the script replaces every clock gate by a load enable on
+the flops that it clocks, so that the buffer runs on one clock, removes the
+record macros so that their read data is free, and maps the arrays to flops.
+The solver needs the last step: with the tree of totals below held as an
+array, one induction step did not finish in 15 minutes, and without it the
+same step takes under a minute.
+
+Environment
+-----------
+
+The claims hold for a buffer whose neighbours keep the rules below.
+
+==================================================  ================
+Rule                                                Proofs
+==================================================  ================
+Scan shift is off                                   all
+The binner opens only a free bin                    all
+The former releases only a bin whose line it read   all
+The L1 side sends no beat it was not asked for      all
+The former reads only the slot of a valid line      macro
+The BIST enable changes only in reset               macro
+==================================================  ================
+
+Invariants
+----------
+
+The claims rest on 50 invariants of the record buffer, each proved by
+induction in a task of its own. A task takes as given every invariant in the
+cycle before and the invariants ahead of it in the list in its own cycle.
+Where a task needs only a few of them, it takes only those, which keeps the
+tag compares and the sums of the others out of the solver.
+
+Sums over the slots or bins are the hard part for the solver, so they are
+followed by trees of registers that step with each lookup and release. One
+tree over the slots follows the sum of the slot counts, and one over the bins
+follows the bins on a picked slot. Each step of a proof then looks at one
+node, and the levels of each tree are proved one at a time from the leaves
+up, so that no sum wraps.
+
+Survivor 18
+-----------
+
+The stuck pin is bit 36 of pin A of the ``$or`` cell that reads
+``prefix[292]``, in the unused-slot picker. Two claims cover it:
+
+* ``picker_logic``: with the pin tied to 1, the picker gives the same grant,
+  index and any flag as the picker itself whenever one of request bits 0 to
+  36 is set. It differs exactly when those bits are clear and the lowest set
+  bit is 37, 45, 53 or 61.
+* ``picker_reach``: whenever a miss finds no spare slot, which is the only
+  time the buffer takes the unused-slot picker's outputs, one of slots 0 to
+  36 is unused. During a lookup the held slots number at most 31 (the active
+  bins and a pending release), so at least 6 of slots 0 to 36 are free, and
+  with no spare slot they are unused.
+
+Survivor 1
+----------
+
+With the enable of macro 2 stuck at 1, the macro also writes granule 0 of
+the high beat register to its slot in every cycle with no line read and no
+high beat waiting. In BIST mode the wrapper takes the BIST enable instead,
+so the mutant does nothing there. The macro model keeps its read data across
+writes, so only the stored words could differ. Four claims cover it:
+
+* ``u_bist_quiet``: in BIST mode no high beat arrives after the reset.
+* ``u_resident_written``: a resident slot has taken a high beat since the
+  last reset.
+* ``u_idle_stored``: in an idle cycle after the first high beat, macro 2
+  already holds that beat's granule at its slot.
+* ``u_read_written``: the former reads a slot only after a high beat has
+  been written to it since the last reset.
+
+The extra writes in idle cycles after the first high beat therefore store
+the word already there. The extra writes before it go to a slot that takes a
+high beat before any read of it.
+
+Results
+-------
+
+``make mutant-proofs`` has not yet run from start to end on one version of
+the claims. The tasks were run in parts while the invariants were reworked,
+so each time below comes from the last run of that task, on the claims as
+they stand now.
+
+============  ===============================================  ============  =====
+Proof         Claim                                            Verdict       Time
+============  ===============================================  ============  =====
+picker_logic  the stuck picker matches the picker whenever     PASS          1 s
+              one of request bits 0 to 36 is set
+invariants    50 invariants of the record buffer, a task each  not finished  \-
+picker_reach  a miss with no spare slot finds one of slots 0   PASS          24 s
+              to 36 unused
+macro         the four claims of survivor 1                    PASS          42 s
+============  ===============================================  ============  =====
+
+Of the 50 invariant tasks, 47 pass, most in 8 to 60 s (``u_tag_single``
+in 192 s, ``u_match_single`` in 90 s). The other three are undecided.
+``u_match_kept`` ran out of 660 s and ``u_queue_high`` and
+``u_queue_filling`` of 600 s each (``u_queue_filling`` also of 900 s in an
+earlier form, with the two queue claims in one). Because ``picker_reach`` and
+``macro`` take the invariants as given, they prove nothing until every
+invariant passes, so neither survivor is settled.
+
+What is left
+------------
+
+Worked through by hand, each of the three undecided invariants follows from
+the invariants that its task takes as given, but the solver stalls on them. ``u_match_kept`` compares the 41-bit tag of a slot in
+two cycles, and the queue claims take the fill pointers modulo 64 with a
+picked entry. Each can be split further, so that one task holds one compare
+or one pointer step, or given to another engine. After that, run
+``make mutant-proofs`` from start to end on one version of the claims and
+enter each proof's time here. Until then the two mutants stay open survivors
+with no test and no proof.
+
+Proofs on bad inputs
+--------------------
+
+Each proof was seen to fail on a bad input.
+
+=============  ==========================================  =======  ==============================================
+Proof          Bad input                                   Verdict  First failing line
+=============  ==========================================  =======  ==============================================
+picker_any     the picker claim for every request          FAIL     ``failed assertion ... at picker_logic.v:39``
+picker_bins64  a package copy with 64 bins                 UNKNOWN  ``failed assertion ... u_low_unused`` in the
+                                                                    induction step, with 40 bins active
+macro_bist     the BIST enable free to change, 24 cycles   FAIL     ``failed assertion ... u_idle_stored ...
+                                                                    step 8``, 12 s
+=============  ==========================================  =======  ==============================================
+
+In ``macro_bist`` the BIST enable rises in the cycle of a high-beat write,
+so macro 2 takes the BIST write in its place, and the next idle cycle finds
+a different word at the beat's slot. ``picker_bins64`` fails in the
+induction step rather than with a trace from reset, since holding 37 slots
+takes more cycles than a bounded run can reach. Its state keeps every
+invariant that the task takes as given and holds slots 0 to 36 at once.

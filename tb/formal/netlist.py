@@ -1,0 +1,100 @@
+#!/usr/bin/env python3
+"""Netlist rewrites for the mutant proofs"""
+
+import json
+import sys
+
+GATE = "ICGx1_ASAP7_75t_R"
+
+
+def new_bit(counter):
+    counter[0] += 1
+    return counter[0]
+
+
+def add_gate(cells, name, kind, a, b, y):
+    cells[name] = {
+        "hide_name": 1,
+        "type": kind,
+        "parameters": {"A_SIGNED": "0", "B_SIGNED": "0", "A_WIDTH": "1", "B_WIDTH": "1", "Y_WIDTH": "1"},
+        "attributes": {},
+        "port_directions": {"A": "input", "B": "input", "Y": "output"},
+        "connections": {"A": [a], "B": [b], "Y": [y]},
+    }
+
+
+# replace each clock gate by a load enable on the flops that it clocks
+def ungate(source, target, top):
+    design = json.load(open(source))
+    module = design["modules"][top]
+    cells = module["cells"]
+    counter = [max(bit for net in module["netnames"].values() for bit in net["bits"] if isinstance(bit, int))]
+
+    # collect the gates: gated clock bit to clock bit and enable bit
+    gates = {}
+    for name, cell in list(cells.items()):
+        if cell["type"] != GATE:
+            continue
+        pins = cell["connections"]
+        enable = new_bit(counter)
+        add_gate(cells, f"$ungate${name}", "$or", pins["ENA"][0], pins["SE"][0], enable)
+        gates[pins["GCLK"][0]] = (pins["CLK"][0], enable)
+        del cells[name]
+    print(f"netlist: {len(gates)} clock gates replaced")
+
+    # put each gated flop on the clock, with the gate's enable
+    moved = 0
+    for name, cell in list(cells.items()):
+        clock = cell["connections"].get("CLK")
+        if not clock or clock[0] not in gates:
+            continue
+        root, enable = gates[clock[0]]
+        if cell["type"] == "$dffe":
+            both = new_bit(counter)
+            polarity = cell["parameters"]["EN_POLARITY"]
+            own = cell["connections"]["EN"][0]
+            if int(polarity, 2) == 0:
+                sys.exit(f"netlist: {name} has an active-low enable behind a clock gate")
+            add_gate(cells, f"$ungate${name}$en", "$and", own, enable, both)
+            enable = both
+        elif cell["type"] != "$dff":
+            sys.exit(f"netlist: {name} of type {cell['type']} takes a gated clock")
+        cell["type"] = "$dffe"
+        cell["parameters"]["EN_POLARITY"] = "1"
+        cell["port_directions"]["EN"] = "input"
+        cell["connections"]["CLK"] = [root]
+        cell["connections"]["EN"] = [enable]
+        moved += 1
+    print(f"netlist: {moved} flops moved onto the clock")
+
+    # no other cell may read a gated clock
+    for name, cell in cells.items():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) == "input" and any(bit in gates for bit in bits):
+                sys.exit(f"netlist: {name} reads a gated clock on {port}")
+    json.dump(design, open(target, "w"))
+
+
+# tie the pin bit that reads a wire bit to 1, and rename the module
+def stick(source, target, module_name, new_name, wire, wire_bit, port, port_bit):
+    design = json.load(open(source))
+    module = design["modules"][module_name]
+    read = module["netnames"][wire]["bits"][int(wire_bit)]
+    found = [name for name, cell in module["cells"].items()
+             if port in cell["connections"] and len(cell["connections"][port]) > int(port_bit)
+             and cell["connections"][port][int(port_bit)] == read and cell["port_directions"][port] == "input"]
+    if len(found) != 1:
+        sys.exit(f"netlist: {len(found)} cells read {wire}[{wire_bit}] on {port}[{port_bit}]")
+    cell = module["cells"][found[0]]
+    cell["connections"][port][int(port_bit)] = "1"
+    places = {bit: f"{name}[{index}]" for name, net in module["netnames"].items() for index, bit in enumerate(net["bits"])}
+    output = [places.get(bit, "?") for bit in cell["connections"]["Y"]]
+    print(f"netlist: {cell['type']} cell {found[0]} ({cell['attributes'].get('src', '')}), "
+          f"{port}[{port_bit}] tied to 1, output {output[0]} to {output[-1]}")
+    design["modules"] = {new_name: module}
+    json.dump(design, open(target, "w"))
+
+
+if __name__ == "__main__":
+    command, *arguments = sys.argv[1:]
+    {"ungate": ungate, "stick": stick}[command](*arguments)
