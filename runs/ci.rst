@@ -44,3 +44,23 @@ cells                      149,264 (tree)  156,954 (global route)
 
 Not checked in this run: the final report, parasitics and the GDS, since
 extraction refuses a layout with shorts, and the whole sign-off run.
+
+CI on the release
+=================
+
+``.ci/run`` ran on fresh clones of main with an empty home on the
+replacement machine, after sign-off run 15, at commit 4260dd2 and again at
+c031f86, which adds the run records, the mutant proofs and the README of
+release 1.0. Both ran the ten steps and passed every one, in 15 minutes each::
+
+   PASS router_violations: 0
+   PASS setup_slack: 6.30 ps after routing
+   PASS hold_slack: 5.02 ps after routing
+   == listed misses: 0
+   == failed steps: none
+   10 passed, 0 failed
+
+CI reads its slack at the end of the route stage, with the route check's
+own extraction, and the final report of rc8, which only the full flow and
+``make signoff`` reach, gives +6.15 ps and +4.59 ps. The mutant proofs are
+not among the CI steps.
