@@ -44,9 +44,8 @@ Two mutants over all modules still survive. A record SRAM enable stuck at 1
 makes the macro rewrite, on idle cycles, the fill beat that it already holds,
 which no output can show. A stuck bit in the free-slot picker matters only
 when 37 slots are held at once, while at most 32 bins hold slots. The sign-off
-command's own proof did not finish on either, and the project's own proofs,
-described at the end of this record, are not finished yet. Both stay open
-survivors, with no test and no proof.
+command's own proof did not finish on either. The project's own proofs,
+described at the end of this record, show that neither changes an output.
 
 Whole sign-off run 4 drew the same two survivors over all modules and one in
 control logic (the bar is met: the run passed ``mutants``), and runs 9 and 10
@@ -136,8 +135,8 @@ Survivors 1 and 18: proofs
 ==========================
 
 A test cannot catch a mutant that changes no output, so these two get proofs
-instead. The proofs run in SymbiYosys with the yices solver on the record
-buffer alone. Run them with::
+instead. The proofs run in SymbiYosys on the record buffer alone, with the
+yices solver and with z3 for four of the invariant tasks. Run them with::
 
    make mutant-proofs
 
@@ -173,7 +172,7 @@ The BIST enable changes only in reset               macro
 Invariants
 ----------
 
-The claims rest on 50 invariants of the record buffer, each proved by
+The claims rest on 52 invariants of the record buffer, each proved by
 induction in a task of its own. A task takes as given every invariant in the
 cycle before and the invariants ahead of it in the list in its own cycle.
 Where a task needs only a few of them, it takes only those, which keeps the
@@ -185,6 +184,23 @@ tree over the slots follows the sum of the slot counts, and one over the bins
 follows the bins on a picked slot. Each step of a proof then looks at one
 node, and the levels of each tree are proved one at a time from the leaves
 up, so that no sum wraps.
+
+Most tasks check one picked slot, bin, entry or node, which is free in the
+proof, so that the check covers every element while the solver sees only one
+compare. The claim that a waiting fill entry names a filling slot is split
+three ways. ``u_waiting_kept`` holds the pointer step alone (an older entry
+that is waiting now was waiting in the cycle before), and
+``u_queue_filling_new`` and ``u_queue_filling_old`` hold the claim for the
+entry written in the cycle before and for the older entries. The older-entry
+part checks one picked entry against one picked slot. Taken together the two
+parts give the whole claim in every cycle, and every task that took the whole
+claim takes both.
+
+Yices left ``u_match_kept``, ``u_queue_high`` and the whole queue filling
+claim undecided in 10 to 11 minutes each. With one picked slot or entry it
+still had no answer when those runs were stopped after 6 to 9 minutes. The
+script runs these two and both queue filling parts on z3, which decides each
+in under 3 minutes.
 
 Survivor 18
 -----------
@@ -226,55 +242,72 @@ high beat before any read of it.
 Results
 -------
 
-``make mutant-proofs`` has not yet run from start to end on one version of
-the claims. The tasks were run in parts while the invariants were reworked,
-so each time below comes from the last run of that task, on the claims as
-they stand now.
+``PROOF_JOBS=6 make mutant-proofs`` passes from start to end on one version
+of the claims in 388 s. Every invariant is proved, so both survivors are
+proved to change no output under the environment rules above.
 
-============  ===============================================  ============  =====
-Proof         Claim                                            Verdict       Time
-============  ===============================================  ============  =====
-picker_logic  the stuck picker matches the picker whenever     PASS          1 s
+::
+
+   PASS picker_logic (0 s)
+   PASS invariants (348 s)
+   PASS picker_reach (25 s)
+   PASS macro (14 s)
+   4 passed, 0 failed
+
+A second whole run on the same files, with six tasks at a time beside no
+other job, passed again in 433 s (picker_logic 1 s, invariants 377 s,
+picker_reach 35 s, macro 20 s), every one of the 57 tasks with PASS.
+
+============  ===============================================  =======  =====
+Proof         Claim                                            Verdict  Time
+============  ===============================================  =======  =====
+picker_logic  the stuck picker matches the picker whenever     PASS     0 s
               one of request bits 0 to 36 is set
-invariants    50 invariants of the record buffer, a task each  not finished  \-
-picker_reach  a miss with no spare slot finds one of slots 0   PASS          24 s
+invariants    52 invariants of the record buffer, a task each  PASS     348 s
+picker_reach  a miss with no spare slot finds one of slots 0   PASS     25 s
               to 36 unused
-macro         the four claims of survivor 1                    PASS          42 s
-============  ===============================================  ============  =====
+macro         the four claims of survivor 1                    PASS     14 s
+============  ===============================================  =======  =====
 
-Of the 50 invariant tasks, 47 pass, most in 8 to 60 s (``u_tag_single``
-in 192 s, ``u_match_single`` in 90 s). The other three are undecided.
-``u_match_kept`` ran out of 660 s and ``u_queue_high`` and
-``u_queue_filling`` of 600 s each (``u_queue_filling`` also of 900 s in an
-earlier form, with the two queue claims in one). Because ``picker_reach`` and
-``macro`` take the invariants as given, they prove nothing until every
-invariant passes, so neither survivor is settled.
+Most invariant tasks take 12 to 40 s, six at a time. The longest tasks and
+the changed ones are below, with the time of the last run before the change.
+
+=========================  ======  =====  ===============================
+Invariant                  Solver  Time   Before
+=========================  ======  =====  ===============================
+``u_tag_single``           yices   215 s  192 s
+``u_queue_high``           z3      165 s  undecided in 600 s
+``u_match_single``         yices   108 s  90 s
+``u_count_root``           yices   74 s   \-
+``u_count_node``           yices   70 s   \-
+``u_match_kept``           z3      19 s   undecided in 660 s
+``u_queue_filling_old``    z3      16 s   undecided in 600 s (whole claim)
+``u_queue_filling_new``    z3      14 s   undecided in 600 s (whole claim)
+``u_waiting_kept``         yices   12 s   \-
+=========================  ======  =====  ===============================
 
 What is left
 ------------
 
-Worked through by hand, each of the three undecided invariants follows from
-the invariants that its task takes as given, but the solver stalls on them. ``u_match_kept`` compares the 41-bit tag of a slot in
-two cycles, and the queue claims take the fill pointers modulo 64 with a
-picked entry. Each can be split further, so that one task holds one compare
-or one pointer step, or given to another engine. After that, run
-``make mutant-proofs`` from start to end on one version of the claims and
-enter each proof's time here. Until then the two mutants stay open survivors
-with no test and no proof.
+The proofs hold for a buffer whose neighbours keep the environment rules
+above, which are assumed and not proved here. The sign-off command's mutant
+step runs its own proof, so its report will still list mutants 1 and 18 as
+survivors, as in the runs above.
 
 Proofs on bad inputs
 --------------------
 
-Each proof was seen to fail on a bad input.
+Each proof fails on a bad input. The three ran in 53 s after the whole run,
+on the same version of the claims.
 
 =============  ==========================================  =======  ==============================================
 Proof          Bad input                                   Verdict  First failing line
 =============  ==========================================  =======  ==============================================
-picker_any     the picker claim for every request          FAIL     ``failed assertion ... at picker_logic.v:39``
+picker_any     the picker claim for every request          FAIL     ``failed assertion ... at picker_logic.v:39``, 1 s
 picker_bins64  a package copy with 64 bins                 UNKNOWN  ``failed assertion ... u_low_unused`` in the
-                                                                    induction step, with 40 bins active
+                                                                    induction step, 33 s
 macro_bist     the BIST enable free to change, 24 cycles   FAIL     ``failed assertion ... u_idle_stored ...
-                                                                    step 8``, 12 s
+                                                                    step 8``, 19 s
 =============  ==========================================  =======  ==============================================
 
 In ``macro_bist`` the BIST enable rises in the cycle of a high-beat write,

@@ -20,14 +20,15 @@ invariants="u_pointers u_high_room u_lookup_free u_bins_taken u_spare_flag u_unu
   u_slot_bin_level0 u_slot_count u_count_leaf u_count_node u_count_root u_held_level6 u_held_level5 u_held_level4
   u_held_level3 u_held_level2 u_held_level1 u_held_level0 u_line_resident u_release_resident
   u_marked_resident u_tag_single u_match_kept u_same_kept u_match_live u_match_single u_last_slot
-  u_queue_high u_queue_filling u_queue_single u_high_filling u_miss_free u_take_single u_fill_leaf
-  u_fill_node u_filling_count u_fill_level6 u_fill_level5 u_fill_level4 u_fill_level3 u_fill_level2 u_fill_level1 u_fill_level0"
+  u_queue_high u_waiting_kept u_queue_filling_new u_queue_filling_old u_queue_single u_high_filling u_miss_free
+  u_take_single u_fill_leaf u_fill_node u_filling_count u_fill_level6 u_fill_level5 u_fill_level4 u_fill_level3 u_fill_level2 u_fill_level1 u_fill_level0"
 macro_claims="u_bist_quiet u_resident_written u_idle_stored u_read_written"
 
 # The claims that a task takes as given, where it needs only a few. Leaving
 # out the others keeps their sums and tag compares out of the solver.
 bin_tree="u_slot_bin_leaf u_slot_bin_node u_slot_bin_level4 u_slot_bin_level3 u_slot_bin_level2 u_slot_bin_level1
   u_slot_bin_level0"
+queue_filling="u_queue_filling_new u_queue_filling_old"
 declare -A needs=(
   [u_slot_bin_leaf]="u_lookup_free u_line_resident"
   [u_slot_bin_node]=""
@@ -56,12 +57,15 @@ declare -A needs=(
   [u_match_live]=""
   [u_match_single]="u_tag_single"
   [u_last_slot]="u_take_single u_match_live"
-  [u_queue_high]="u_pointers u_high_room u_spare_flag u_unused_flag u_slot_state u_queue_filling u_queue_single
+  [u_queue_high]="u_pointers u_high_room u_spare_flag u_unused_flag u_slot_state $queue_filling u_queue_single
     u_high_filling u_miss_free u_take_single"
-  [u_queue_filling]="u_pointers u_high_room u_spare_flag u_unused_flag u_slot_state u_queue_high u_high_filling
-    u_miss_free u_take_single"
-  [u_queue_single]="u_pointers u_spare_flag u_unused_flag u_slot_state u_queue_filling u_miss_free u_take_single"
-  [u_high_filling]="u_pointers u_high_room u_spare_flag u_unused_flag u_slot_state u_queue_filling u_queue_high"
+  [u_queue_filling_new]="u_pointers u_high_room u_spare_flag u_unused_flag u_slot_state u_queue_high u_high_filling
+    u_miss_free u_take_single u_queue_filling_old"
+  [u_queue_filling_old]="u_pointers u_high_room u_spare_flag u_unused_flag u_slot_state u_queue_high u_high_filling
+    u_miss_free u_take_single u_queue_filling_new u_waiting_kept"
+  [u_waiting_kept]="u_pointers"
+  [u_queue_single]="u_pointers u_spare_flag u_unused_flag u_slot_state $queue_filling u_miss_free u_take_single"
+  [u_high_filling]="u_pointers u_high_room u_spare_flag u_unused_flag u_slot_state $queue_filling u_queue_high"
   [u_fill_leaf]="u_spare_flag u_unused_flag u_slot_state u_high_filling u_miss_free u_take_single"
   [u_fill_node]=""
   [u_filling_count]="u_pointers u_high_room"
@@ -80,6 +84,10 @@ declare -A needs=(
   [u_idle_stored]="u_bist_quiet u_high_room"
   [u_read_written]="u_resident_written u_line_resident"
 )
+
+# Yices stalls on the induction step of these claims, which z3 decides in
+# minutes.
+declare -A solver=([u_match_kept]=z3 [u_queue_high]=z3 [u_queue_filling_new]=z3 [u_queue_filling_old]=z3)
 
 # select one part of the named claims
 # Flattening names the parts u_invariants.u_pointers.\u_check.$assert..., so
@@ -201,7 +209,7 @@ depth $depth
 timeout $limit
 
 [engines]
-smtbmc yices
+smtbmc ${solver[$task]:-yices}
 
 [script]
 read_json ungated.json

@@ -165,13 +165,44 @@ module record_invariants
   formal_invariant u_queue_high (
     .clk     (clk),
     .holds   (!settled || &queue_high),
-    .checked (!settled || &queue_high)
+    .checked (!settled || queue_high[entry])
   );
 
-  formal_invariant u_queue_filling (
+  // The filling claim is split between the entry written in the cycle
+  // before and the older entries, and the pointer step of an older entry is
+  // a claim of its own. This keeps the pointer step and the slot choice in
+  // separate tasks.
+  logic              wrote;
+  logic [FILL_W-1:0] wrote_entry;
+  logic [FILLS-1:0]  waited;
+  logic [FILLS-1:0]  fresh;
+
+  always_ff @(posedge clk) begin
+    wrote <= miss;
+    wrote_entry <= write_pointer[FILL_W-1:0];
+    waited <= waiting;
+  end
+
+  for (genvar index = 0; index < FILLS; index++) begin : g_fresh
+    assign fresh[index] = wrote && wrote_entry == FILL_W'(index);
+  end
+
+  formal_invariant u_waiting_kept (
     .clk     (clk),
-    .holds   (!settled || &queue_filling),
-    .checked (!settled || queue_filling[entry])
+    .holds   (!settled || &(~waiting | fresh | waited)),
+    .checked (!settled || !waiting[entry] || fresh[entry] || waited[entry])
+  );
+
+  formal_invariant u_queue_filling_new (
+    .clk     (clk),
+    .holds   (!settled || &(queue_filling | ~fresh)),
+    .checked (!settled || queue_filling[entry] || !fresh[entry])
+  );
+
+  formal_invariant u_queue_filling_old (
+    .clk     (clk),
+    .holds   (!settled || &(queue_filling | fresh)),
+    .checked (!settled || !waiting[entry] || fresh[entry] || fill_queue[entry] != slot || filling[slot])
   );
 
   formal_invariant u_queue_single (
@@ -494,7 +525,7 @@ module record_invariants
   formal_invariant u_match_kept (
     .clk     (clk),
     .holds   (!settled || &match_kept),
-    .checked (!settled || &match_kept)
+    .checked (!settled || match_kept[slot])
   );
 
   formal_invariant u_same_kept (
