@@ -49,9 +49,10 @@ CI on the release
 =================
 
 ``.ci/run`` ran on fresh clones of main with an empty home on the
-replacement machine, after sign-off run 15, at commit 4260dd2 and again at
-c031f86, which adds the run records, the mutant proofs and the README of
-release 1.0. Both ran the ten steps and passed every one, in 15 minutes each::
+replacement machine, after sign-off run 15, at commit 4260dd2, at c031f86,
+which adds the run records, the mutant proofs and the README of release 1.0,
+and at 75fa58c, with the mutant proofs finished. Each ran the ten steps and
+passed every one, in 15 minutes each::
 
    PASS router_violations: 0
    PASS setup_slack: 6.30 ps after routing
