@@ -303,7 +303,7 @@ After each reset the partners may start in this order:
        pulse no earlier than the 8th rising ``clk`` edge after ``rst_n``
        rises, then one pulse for each slot (at most 255).
    * - register host
-     - May raise ``reg_req`` once ``reg_rst_n`` is high. The acknowledge
+     - May raise ``reg_req`` from the rise of ``reg_rst_n`` on. The acknowledge
        waits until the core has left reset. Software must then write
        TABLE_BASE_LO, TABLE_BASE_HI and TABLE_STRIDE, and BIN_TIMEOUT if 256
        cycles does not suit, before it sets CONTROL.ENABLE, after every core
@@ -314,8 +314,8 @@ After each reset the partners may start in this order:
 
 After ``reg_rst_n`` alone the core and its registers keep running. The host
 must hold ``reg_req`` low while ``reg_rst_n`` is asserted, and an access in
-flight at the reset is performed once or not at all. The host may start a
-new access two ``reg_clk`` edges after ``reg_rst_n`` rises.
+flight at the reset is performed once or not at all. The host may raise
+``reg_req`` from the rise of ``reg_rst_n`` on.
 
 Registers
 =========
@@ -581,8 +581,8 @@ The memory BIST runs March C- over all 28 macros at the full clock. Change
 lines that the record buffer may still hold as valid.
 
 #. Assert ``rst_n``, set ``bist_en`` to 1 and release ``rst_n``.
-#. Wait for ``bist_done``, which rises 1,288 ``clk`` cycles after the core
-   leaves reset and stays high until the next core reset.
+#. Wait for ``bist_done``, which rises at the 1,290th rising ``clk`` edge
+   after ``rst_n`` rises and stays high until the next core reset.
 #. Read ``bist_fail``. To find a failing macro, read BIST_FAIL_MASK over the
    register port, which works in this mode. Bit 3q + s is slice s of staging
    port q, and bit 24 + g the record SRAM of granule g.

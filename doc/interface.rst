@@ -187,15 +187,18 @@ A bin closes when it holds 32 hits, when BIN_TIMEOUT cycles have passed since
 its first hit was binned, on a flush, or when all 32 bins are open and a hit
 needs a bin for a new line (the oldest open bin closes). The packer sends the
 oldest closed bin whose line is in its record buffer, so a bin whose line is
-still being fetched does not hold back later ones. Bins that close in the
-same cycle are taken in bin-index order. The first wave of a bin is the one
+still being fetched does not hold back later ones. The choice is made when
+the former picks the bin, and a picked bin then waits for its credit, so a
+bin whose line arrives meanwhile goes after it. Bins that close in the same
+cycle are taken in bin-index order. The first wave of a bin is the one
 that holds the bin's lowest position, and the other waves follow in the
 order of their lowest position.
 
 When a bin closes with its line resident and no other bin in progress, and a
 credit pulse arrives no later than the cycle after the close, its first beat
 appears 6 cycles after the cycle in which the binner closed it, which is the
-limit. A full bin closes in the cycle in which its 32nd hit is binned. The
+limit. With a later pulse, the first beat appears 5 cycles after the pulse.
+A full bin closes in the cycle in which its 32nd hit is binned. The
 specification, section Units and pipeline, gives the depth from the hit port
 to that cycle.
 
@@ -352,7 +355,8 @@ flight.
      - [1]
      - STRADDLE
      - W1C
-     - Set when a hit's record lies at granule 3.
+     - Set within 6 ``clk`` cycles of the transfer of a hit whose record
+       lies at granule 3.
    * - STATUS
      - [2]
      - OVERLAP
@@ -487,7 +491,10 @@ l1_req_valid  0                                      unchanged
 l1_rsp_ready  0                                      unchanged
 wave_valid    0                                      unchanged
 wave_credit   ignored                                counted
-reg_ack       does not rise                          0
+reg_ack       does not rise                          falls at the first rising
+                                                     ``reg_clk`` edge after
+                                                     ``reg_rst_n`` falls, and
+                                                     stays 0
 ============  =====================================  ===========================
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -502,13 +509,15 @@ waits for its acknowledge until the core has left reset. An access whose
 handshake has not completed when the core reset is asserted keeps no effect
 from before the reset. Depending on the phase of the handshake it may be
 performed once more after the reset, on the reset values, and the order is
-free. Software must program the table again after a core reset in any case.
+free. A read that the core performed before the reset may return the value
+from before it. Software must program the table again after a core reset in
+any case.
 
 A register-port reset alone (``reg_rst_n``) returns the bridge to idle and
 holds ``reg_ack`` at 0. The core, its registers and the other ports are
 unaffected. An access in flight at the reset is performed once or not at all,
-and the order is free. A request still raised when the reset ends starts a new
-access.
+and the order is free. The host may raise ``reg_req`` from the rise of
+``reg_rst_n`` on.
 
 A reset of both domains acts as a core reset.
 

@@ -182,9 +182,9 @@ position:
 
 At most one bin opens a cycle, the lowest free one. A lane with no matching
 open bin opens it (tag, first granule, counters and age cleared). Lanes of
-the same line in the same cycle join it, and lanes that need a bin for
-another line wait. A lane whose bin is full waits and opens a new bin for the
-same line.
+the same line in the same cycle join it, unless a lower lane that waits holds
+them. Lanes that need a bin for another line wait. A lane whose bin is full
+waits and opens a new bin for the same line.
 
 Every close is applied in B2 after that cycle's adds, so no hit is ever added
 to a bin that the former has taken. A bin closes when:
@@ -433,8 +433,8 @@ group ignores addresses 64 and up.
 
 The controller starts in the first cycle after the core reset when
 ``bist_en`` is 1, and drains for 8 cycles after the last command. ``bist_done``
-rises 1,288 cycles after the core leaves reset and stays set until the next
-core reset, and ``bist_fail`` is the OR of the 28-bit fail mask.
+rises at the 1,290th rising ``clk`` edge after ``rst_n`` rises and stays set
+until the next core reset, and ``bist_fail`` is the OR of the 28-bit fail mask.
 
 While ``bist_en`` is 1 the test owns all macros, the functional reads and
 writes are ignored, and the wave and L1 ports stay quiet. March C- overwrites
@@ -808,7 +808,16 @@ below, and it runs in the simulator as well.
 Run                        Content
 =========================  ==================================================
 smoke                      a few lines, closed by the timeout and a flush
-sustained                  every lane valid every cycle, the throughput figure
+sustained                  every lane valid every cycle, the throughput
+                           figure over 2,300 cycles: each hit takes one of
+                           16 active lines at random and one of its 2
+                           records, and a line gives way to a new one after
+                           48 to 96 hits. Then each lane takes a line of its
+                           own, one record a line, and a new line every 32
+                           hits. BIN_TIMEOUT 512, stride 64, a launcher of 4
+                           slots that returns a credit 1 to 3 cycles after a
+                           wave's last beat, and an L1 that is always ready
+                           and answers 20 to 40 cycles after a request
 virus                      the power workload
 resets                     each reset alone, in mid-traffic, and an access at
                            every port right after it, then test mode
@@ -861,8 +870,9 @@ credit, which every run sends on the earliest edge allowed.
    * - STATUS read performed in the second cycle after a core reset
      - 0x00000001
    * - Register reset in mid-traffic, host idle
-     - hits are still taken during it, ``reg_ack`` is 0 from its second
-       ``reg_clk`` edge, and the registers keep their values
+     - hits are still taken during it, ``reg_ack`` falls at the first
+       rising ``reg_clk`` edge after ``reg_rst_n`` falls, and stays 0, and
+       the registers keep their values
    * - Read raised as a register reset ends
      - performed once, with the current value
    * - Register reset while a read or a write waits for its acknowledge
