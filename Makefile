@@ -40,6 +40,12 @@ bench:
 mutant-proofs:
 	bash tb/formal/prove.sh
 
+# proofs of the register handshake across a core reset and of the bridge's
+# held words, not run in CI
+.PHONY: register-proofs
+register-proofs:
+	bash tb/formal/register_proofs.sh
+
 # synthesis
 $(BUILD)/synth/inputs.sha: $(RTL_FILES) constraints/hwp.sdc tools/synth.tcl FORCE
 	$(stamp)

@@ -269,9 +269,10 @@ An access is a four-phase handshake:
    ``reg_ack`` is 0.
 
 The request and the acknowledge each cross a two-flop synchronizer between
-``reg_clk`` and ``clk``, so an acknowledge takes a few ``reg_clk`` cycles. It
-waits as long as the core is in reset. An access has taken effect in the core
-when ``reg_ack`` rises.
+``reg_clk`` and ``clk``. With the core out of reset and ``clk`` at 709 ps,
+``reg_ack`` rises on the fifth rising edge of ``reg_clk`` after ``reg_req``
+rises. The acknowledge waits as long as the core is in reset. An access has
+taken effect in the core when ``reg_ack`` rises.
 
 Programming
 -----------
@@ -498,6 +499,15 @@ reg_ack       does not rise                          falls at the first rising
 ============  =====================================  ===========================
 
 No port accepts a transfer while the logic behind it is in reset.
+
+The core is in reset from the fall of ``rst_n``. The fall sets a reset
+synchronizer at each port group, which closes ``hit_ready``,
+``l1_req_valid``, ``l1_rsp_ready`` and ``wave_valid`` between clock edges, so
+no transfer takes place at the next rising edge of ``clk``. The delay from
+the pin through the synchronizer's asynchronous set to these outputs is not
+bounded by timing analysis, as for every asynchronous reset. A fall that
+comes within that delay of an edge may still let a transfer through at that
+edge, and the reset drops it like one taken before the fall.
 
 A core reset alone (``rst_n``) frees all bins, empties the FIFOs and queues,
 invalidates the line slots, clears the credit count and returns the registers

@@ -71,8 +71,10 @@ Units and pipeline
      - March C- over all 28 macros
      - fail mask
    * - Reset synchronizers
-     - ``u_core_reset``, ``u_reg_reset``
-     - reset entry for each domain
+     - ``u_core_reset``, ``u_reg_reset``, ``u_hit_reset``, ``u_l1_reset``,
+       ``u_wave_reset``
+     - reset entry for each domain, and output gates of the hit, L1 and
+       wave ports
      - two flops each
 
 A hit passes these stages, one clock cycle each when nothing waits: input
@@ -402,15 +404,23 @@ Registers and bridge
 
 The register file lives in the core domain. The bridge, on ``reg_clk``,
 turns the four-phase handshake at the port into a request level toward the
-core. It captures the access into holding registers, raises the request and
-waits for the core's acknowledge through a two-flop synchronizer. The core
-copies the held words into its own registers every cycle, synchronizes the
-request, performs the access once and raises its acknowledge from a flop that
-its reset clears, so the core never acknowledges while it is in reset. The
-held words are stable from before the request rises, so the copies are
-settled when the access starts. The holding registers have no reset, so a
-reset of the register port never changes an address or data that the core
-may be using.
+core. It captures the access into holding registers, raises the request one
+``reg_clk`` cycle later and waits for the core's acknowledge through a
+two-flop synchronizer. The core copies the held words into its own registers
+every cycle, synchronizes the request, performs the access once and raises
+its acknowledge. The held words are stable from before the request rises, so
+the copies are settled when the access starts. The holding registers have no
+reset, so a reset of the register port never changes an address or data that
+the core may be using.
+
+The register file takes the core reset through a flop of its own. The reset
+is asserted between clock edges, and flops that each read it directly could
+take it at different edges, so that an access might be recorded as
+performed while its read data was never loaded. Through the copy, the
+handshake and every register enter and leave reset together, one ``clk``
+edge after the rest of the core. An access performed before the copy
+follows uses the values from before the reset. The acknowledge flop takes the core reset directly as
+well, so the core never acknowledges while it is in reset.
 
 TABLE_BASE_LO is staged and takes effect with the write of TABLE_BASE_HI, so
 a hit never sees half of a new base. CONTROL.ENABLE gates ``hit_ready``. A write that sets ENABLE is
@@ -465,6 +475,16 @@ and in test mode the reset follows its pin directly. Only control state is
 reset (valids, counters, pointers and states). Each clock gate is a wrapped
 integrated clock gate whose test enable is ``scan_en``, and it is forced on
 while its domain is in reset so that the reset reaches the flops behind it.
+
+The flops behind ``hit_ready``, ``l1_req_valid``, ``l1_rsp_ready`` and
+``wave_valid`` take the reset only at the next ``clk`` edge, so each of
+these outputs passes a gate that a reset synchronizer of its own port group
+closes (hit lanes, L1 link, wave output). The fall of ``rst_n`` sets these
+synchronizers at once, so the four outputs are 0 from the fall. They release
+with the core's synchronizer, and a release one edge earlier or later only
+opens a gate in front of a flop that is still 0 or keeps an output at 0 one
+cycle longer. A copy for each group keeps the timed path from the
+synchronizer to the port short at that group's edge.
 
 In shift mode the tester drives ``rst_n`` like a test input, so its release
 is checked for removal at the synchronizer's asynchronous set. The
@@ -851,9 +871,13 @@ credit, which every run sends on the earliest edge allowed.
    * - Core reset in mid-traffic, with a CONTROL write pending and
        ``wave_credit`` high in every cycle of the reset
      - ``hit_ready``, ``l1_req_valid``, ``l1_rsp_ready`` and ``wave_valid``
-       are 0 from the first edge of the reset, ``reg_ack`` does not rise,
+       are 0 from the fall of ``rst_n``, ``reg_ack`` does not rise,
        the pending ENABLE is refused, and no credit is counted from the
        pulses (a one-slot launcher sees no overrun)
+   * - ``rst_n`` falls at six phases between two ``clk`` edges while every
+       lane offers a hit, and is held for 2 to 6 cycles
+     - the same four outputs are 0 from the fall, no hit is taken at the
+       next edge, and each hit not taken is offered again and comes out once
    * - Hits offered across the end of a core reset
      - ``hit_ready`` stays 0 until software has written the table and set
        ENABLE
@@ -865,9 +889,11 @@ credit, which every run sends on the earliest edge allowed.
    * - Register write raised during a core reset, performed in the first
        cycle after it
      - the write takes effect
-   * - STATUS read performed in the first cycle after a core reset
+   * - STATUS read performed in the register file's first cycle out of a
+       core reset
      - 0x00000001
-   * - STATUS read performed in the second cycle after a core reset
+   * - STATUS read performed in the register file's second cycle out of a
+       core reset
      - 0x00000001
    * - Register reset in mid-traffic, host idle
      - hits are still taken during it, ``reg_ack`` falls at the first
@@ -887,14 +913,14 @@ credit, which every run sends on the earliest edge allowed.
 
 For the second-cycle read, the testbench raises the request during the
 reset and releases ``rst_n`` so that the bridge passes the request on
-between the first two ``clk`` edges of the release, at least a fifth of a
-period from either. A core whose staging port reports a write in its first
-cycle out of reset then reads IDLE as 0.
+between the second and third ``clk`` edges after ``rst_n`` rises, at least a
+fifth of a period from either. A core whose staging port reports a write in
+its second cycle out of reset then reads IDLE as 0.
 
 The first-cycle read failed on the frozen RTL, which reset the IDLE copy of
 the units' idle flags to 0 and so returned 0x00000000 where the register map
 gives 0x00000001. The resets run reported it, and the IDLE flop now resets
-to 1. This is the one change to the RTL after freeze.
+to 1.
 
 RTL freeze
 ==========

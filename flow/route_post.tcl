@@ -119,7 +119,10 @@ proc hwp_fast_gates {} {
 global_route -start_incremental
 unset_dont_use $::env(HWP_RESET_PAD_CELL)
 set pad_count 0
-foreach {synchronizer prefix} {u_core_reset reset_pad u_reg_reset reg_reset_pad} {
+foreach {synchronizer prefix} {
+  u_core_reset reset_pad u_reg_reset reg_reset_pad u_hit_reset hit_reset_pad
+  u_l1_reset l1_reset_pad u_wave_reset wave_reset_pad
+} {
   set reset_pins [get_pins -hierarchical "$synchronizer.stages*/SETN"]
   if {[llength $reset_pins] != 2} {
     error "Route: found [llength $reset_pins] set pins of $synchronizer, expected 2"

@@ -53,6 +53,14 @@ module hwp
 
   logic rst;
   logic reg_rst;
+  logic hit_reset;
+  logic l1_reset;
+  logic wave_reset;
+
+  logic [LANES-1:0]            lane_ready;
+  logic                        request_valid;
+  logic                        response_ready;
+  logic                        beat_valid;
 
   logic                        enable;
   logic [ADDR_W-1:0]           table_base;
@@ -130,6 +138,37 @@ module hwp
     .rst       (reg_rst)
   );
 
+  // close the handshake outputs from the fall of rst_n
+  // The flops behind these outputs take the reset only at the next clk edge.
+  // A synchronizer of each port group is set by the fall at once and closes
+  // its gates, and releases with the core's, while the flops are still 0.
+  // Each group has its own copy so that the gate path stays short at its edge.
+  hwp_reset_sync u_hit_reset (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .rst       (hit_reset)
+  );
+
+  hwp_reset_sync u_l1_reset (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .rst       (l1_reset)
+  );
+
+  hwp_reset_sync u_wave_reset (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .rst       (wave_reset)
+  );
+
+  assign hit_ready    = lane_ready & {LANES{!hit_reset}};
+  assign l1_req_valid = request_valid && !l1_reset;
+  assign l1_rsp_ready = response_ready && !l1_reset;
+  assign wave_valid   = beat_valid && !wave_reset;
+
   // hit lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic                 in_valid;
@@ -146,7 +185,7 @@ module hwp
       .scan_en      (scan_en),
       .enable       (enable),
       .hit_valid    (hit_valid[lane]),
-      .hit_ready    (hit_ready[lane]),
+      .hit_ready    (lane_ready[lane]),
       .hit_attr     (hit_attr[lane*ATTR_W +: ATTR_W]),
       .hit_terms    (hit_terms[lane*TERMS_W +: TERMS_W]),
       .in_valid     (in_valid),
@@ -256,11 +295,11 @@ module hwp
     .line_rd_valid  (line_rd_valid),
     .line_rd_slot   (line_rd_slot),
     .line_rd_data   (line_rd_data),
-    .l1_req_valid   (l1_req_valid),
+    .l1_req_valid   (request_valid),
     .l1_req_ready   (l1_req_ready),
     .l1_req_addr    (l1_req_addr),
     .l1_rsp_valid   (l1_rsp_valid),
-    .l1_rsp_ready   (l1_rsp_ready),
+    .l1_rsp_ready   (response_ready),
     .l1_rsp_data    (l1_rsp_data),
     .bist_en        (bist_en),
     .bist_cmd_valid (bist_cmd_valid),
@@ -296,7 +335,7 @@ module hwp
     .gran_rd_data    (gran_rd_data),
     .release_valid   (release_valid),
     .release_bin     (release_bin),
-    .wave_valid      (wave_valid),
+    .wave_valid      (beat_valid),
     .wave_first      (wave_first),
     .wave_last       (wave_last),
     .wave_beat       (wave_beat),

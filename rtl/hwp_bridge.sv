@@ -21,8 +21,9 @@ module hwp_bridge
   input  logic [REG_DATA_W-1:0] xfer_rdata
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
+    LOAD,
     WAIT_ACK,
     HOLD,
     WAIT_RELEASE
@@ -46,7 +47,9 @@ module hwp_bridge
   assign start = state == IDLE && reg_req && !ack;
 
   // Leave the holding registers without reset, so a reset of this side
-  // never changes an access the core may be performing.
+  // never changes an access the core may be performing. They are loaded a
+  // cycle ahead of the request, so the core's copies of them have settled
+  // by the time the synchronized request starts the access.
   always_ff @(posedge reg_clk) begin
     if (start) begin
       xfer_write <= reg_write;
@@ -66,9 +69,12 @@ module hwp_bridge
       case (state)
         IDLE: begin
           if (start) begin
-            xfer_req <= 1'b1;
-            state    <= WAIT_ACK;
+            state <= LOAD;
           end
+        end
+        LOAD: begin
+          xfer_req <= 1'b1;
+          state    <= WAIT_ACK;
         end
         WAIT_ACK: begin
           if (ack) begin

@@ -43,6 +43,7 @@ module hwp_regs
   localparam logic [3:0] CONTROL        = 4'h8;
   localparam logic [15:0] TIMEOUT_RESET = 16'h0100;
 
+  logic                  reset;
   logic                  request;
   logic                  performed;
   logic                  access;
@@ -90,17 +91,29 @@ module hwp_regs
     .q   (request)
   );
 
+  // take the core reset through one flop
+  // The reset is asserted between clock edges, so flops that read it each on
+  // its own can take it at different edges. Every flop of the handshake and
+  // the registers reads this copy instead, so all of them enter reset at the
+  // same edge, one cycle after the rest of the core, and leave it together.
+  always_ff @(posedge clk) begin
+    reset <= rst;
+  end
+
   // Keep the record of a performed access through reset while the request
   // stays high, so a reset never repeats an access. The acknowledge itself
   // is reset and rises again after reset while the request is still high.
   always_ff @(posedge clk) begin
-    performed <= request && (performed || !rst);
+    performed <= request && (performed || !reset);
   end
 
-  assign access = !rst && request && !performed;
+  assign access = !reset && request && !performed;
 
+  // The acknowledge also takes the reset directly, so that it does not rise
+  // in the cycle before the copy follows. Taking it an edge late only lets
+  // the acknowledge of an access just performed rise first.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || reset) begin
       xfer_ack <= 1'b0;
     end else begin
       xfer_ack <= request;
@@ -114,7 +127,7 @@ module hwp_regs
 
   // table registers
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       base_low_staged   <= '0;
       base_low          <= '0;
       base_high         <= '0;
@@ -145,7 +158,7 @@ module hwp_regs
 
   // timeout, flush and enable
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       bin_timeout <= TIMEOUT_RESET;
       flush       <= 1'b0;
       enable      <= 1'b0;
@@ -162,7 +175,7 @@ module hwp_regs
 
   // sticky status, a new event wins over a clear
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       idle_seen     <= 1'b1;
       straddle_seen <= 1'b0;
     end else begin
@@ -172,7 +185,7 @@ module hwp_regs
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       straddle_status <= 1'b0;
       overlap_status  <= 1'b0;
       refused_status  <= 1'b0;

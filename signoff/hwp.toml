@@ -78,7 +78,7 @@ reason = "the register port's four-phase request and acknowledge, each through a
 [[crossing]]
 scheme = "other"
 from = ["u_bridge.xfer_write", "u_bridge.xfer_wdata", "u_bridge.xfer_addr"]
-reason = "the bridge holds the request's address, data and direction stable from before the request rises until the acknowledge; the core copies them every cycle and reads the copies only after the synchronized request, so no copy in use was taken while they changed (the registers run of the testbench checks the accesses)"
+reason = "the bridge loads the request's address, data and direction one reg_clk cycle before it raises the request and holds them until the acknowledge; the core copies them every cycle and reads the copies only after the synchronized request, so no copy in use was taken while they changed (the registers run of the testbench checks the accesses, and make register-proofs proves the words stable)"
 
 [[crossing]]
 scheme = "qualified"

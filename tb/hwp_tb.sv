@@ -492,7 +492,9 @@ module hwp_tb;
     hit_t hit;
     for (int lane = 0; lane < LANES; lane++) begin
       taken = 0;
-      if (rst_n && hit_valid[lane] && hit_ready[lane] && lane_queue[lane].size() > 0) begin
+      if (hit_valid[lane] && hit_ready[lane] && lane_queue[lane].size() > 0) begin
+        if (!rst_n && !test_mode)
+          fail($sformatf("hit taken on lane %0d at a clk edge while rst_n is low", lane));
         hit = lane_queue[lane].pop_front();
         accept_hit(hit);
         taken = 1;
@@ -826,9 +828,18 @@ module hwp_tb;
   // ports quiet in reset and while required
   bit rst_seen;
 
+  // In test mode the outputs follow the reset from the first edge after the
+  // fall, and in normal operation from the fall itself.
+  always @(negedge rst_n) begin
+    #0.001;
+    if (!rst_n && !test_mode && {hit_ready, l1_req_valid, l1_rsp_ready, wave_valid} !== '0)
+      fail($sformatf("hit_ready %b, l1_req_valid %b, l1_rsp_ready %b, wave_valid %b just after rst_n fell",
+                     hit_ready, l1_req_valid, l1_rsp_ready, wave_valid));
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      if (rst_seen) begin
+      if (rst_seen || !test_mode) begin
         if (hit_ready != '0)
           fail("hit_ready high in reset");
         if (l1_rsp_ready)
@@ -1547,10 +1558,12 @@ module hwp_tb;
   endtask
 
   // Raise an access during a core reset and release the reset so that the
-  // core performs it in its first cycle out of reset, or in its second. The
-  // bridge passes a request on one reg_clk edge after the host raises it.
-  // For the second cycle, that edge is placed between the first two clk
-  // edges of the release, at least a fifth of a period from either.
+  // register file performs it in its first cycle out of reset, or in its
+  // second. The register file leaves reset one clk edge after the rest of the
+  // core, and the bridge passes a request on two reg_clk edges after the host
+  // raises it. For the second cycle, that edge is placed between the second
+  // and third clk edges after rst_n rises, at least a fifth of a period from
+  // either.
   task automatic access_across_core_reset(input bit write, input logic [15:0] addr,
                                           input logic [31:0] wdata, input bit second_cycle,
                                           output logic [31:0] rdata);
@@ -1562,13 +1575,13 @@ module hwp_tb;
     cycles(4);
     do begin
       @(posedge reg_clk);
-      pass_on = $realtime + REG_PERIOD_NS;
+      pass_on = $realtime + 2.0 * REG_PERIOD_NS;
       phase = pass_on - clk_rise;
       phase = phase - period_ns * $floor(phase / period_ns);
     end while (phase < 0.2 * period_ns || phase > 0.8 * period_ns);
     raw_request(write, addr, wdata);
     if (second_cycle) begin
-      #(pass_on - phase - 0.25 * period_ns - $realtime);
+      #(pass_on - phase - 1.25 * period_ns - $realtime);
     end else begin
       #(pass_on - $realtime);
       cycles(4);
@@ -1576,6 +1589,55 @@ module hwp_tb;
     end
     rst_n = 1'b1;
     raw_complete(rdata);
+  endtask
+
+  // Drop rst_n at six phases between two clk edges while every lane offers a
+  // hit, and hold it 2 to 6 cycles. The hits taken before the fall go with the
+  // reset, so the scoreboard forgets them at the fall. Any hit taken after it
+  // stays outstanding and must come out once, and the lane offers every hit
+  // not taken again after the reset.
+  task automatic resets_at_phases();
+    int hold;
+    int ready_high;
+    int others_high;
+    realtime fall;
+    ready_high = 0;
+    others_high = 0;
+    for (int k = 1; k <= 6; k++) begin
+      hold = k % 5 + 2;
+      wait_ready_offered();
+      fall = clk_rise + period_ns * k / 7.0;
+      #(fall - $realtime);
+      if ((hit_ready & hit_valid) != '0)
+        ready_high++;
+      if (l1_req_valid || l1_rsp_ready || wave_valid)
+        others_high++;
+      $display("hwp_tb: rst_n falls %0.2f of a period after a clk edge, held %0d cycles, hit_ready %b",
+               k / 7.0, hold, hit_ready);
+      rst_n = 1'b0;
+      outstanding.delete();
+      pbins.delete();
+      known_line.delete();
+      shadow_reset();
+      cycles(hold);
+      release_core_reset();
+      cycles(10);
+      program_table(48'h0000_0600_0000, 64, 64);
+    end
+    if (ready_high < 4 || others_high < 4)
+      fail($sformatf("hit_ready and a hit offered before %0d of 6 falls, another output high before %0d",
+                     ready_high, others_high));
+  endtask
+
+  // wait for a cycle in which a lane offers a hit with hit_ready high
+  task automatic wait_ready_offered();
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #0.001;
+      waited++;
+    end while ((hit_ready & hit_valid) == '0 && waited < 400);
   endtask
 
   // core reset and register reset, each alone in mid-traffic, and an access at
@@ -1653,6 +1715,7 @@ module hwp_tb;
     expect_ready_low = 0;
     reg_write_value(REG_CONTROL, 1);
     cycles(300);
+    resets_at_phases();
 
     // register reset alone, host idle, then a read raised as it ends
     $display("hwp_tb: register reset in mid-traffic, a read in the first cycle after it");
@@ -1971,6 +2034,7 @@ module hwp_tb;
     logic [15:0] unmapped[10];
     logic [15:0] mapped[9];
     logic [31:0] value;
+    int edges;
     watchdog_cycles = cycle + 40000;
     configure_launcher(4, 1, 4);
     full_reset();
@@ -2025,6 +2089,23 @@ module hwp_tb;
       reg_write_value(REG_BASE_HI, ~value);
       reg_check(REG_BASE_HI);
     end
+
+    // The bridge raises its request a reg_clk edge after it loads the held
+    // words, so reg_ack rises on the fifth edge after the request.
+    $display("hwp_tb: acknowledge latency");
+    @(posedge reg_clk);
+    raw_request(0, REG_TIMEOUT, 0);
+    edges = 0;
+    do begin
+      @(posedge reg_clk);
+      #0.001;
+      edges++;
+    end while (!reg_ack && edges < 20);
+    raw_complete(value);
+    if (edges != 5)
+      fail($sformatf("reg_ack rose on reg_clk edge %0d after reg_req, expected 5", edges));
+    if (value !== expected_read(REG_TIMEOUT, 1))
+      fail($sformatf("TIMEOUT reads %h, expected %h", value, expected_read(REG_TIMEOUT, 1)));
 
     $display("hwp_tb: sticky bits");
     reg_write_value(REG_STRIDE, 32);

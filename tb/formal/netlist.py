@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Netlist rewrites for the mutant proofs"""
+"""Netlist rewrites for the formal proofs"""
 
 import json
 import sys
@@ -95,6 +95,92 @@ def stick(source, target, module_name, new_name, wire, wire_bit, port, port_bit)
     json.dump(design, open(target, "w"))
 
 
+def add_cell(cells, name, kind, widths, connections, directions):
+    cells[name] = {
+        "hide_name": 1,
+        "type": kind,
+        "parameters": widths,
+        "attributes": {},
+        "port_directions": directions,
+        "connections": connections,
+    }
+
+
+# Let the asynchronous assertion of a reset input reach each flop a cycle
+# late. In the first cycle that the reset is high, every flop bit whose next
+# state reads the reset may take the next state that it would have without it.
+def skew(source, target, top, reset):
+    design = json.load(open(source))
+    module = design["modules"][top]
+    cells = module["cells"]
+    counter = [max(bit for net in module["netnames"].values() for bit in net["bits"] if isinstance(bit, int))]
+    reset_bit = module["ports"][reset]["bits"][0]
+    flops = {name: cell for name, cell in cells.items() if cell["type"] == "$dff"}
+    others = [kind for kind in {cell["type"] for name, cell in cells.items() if name not in flops}
+              if "dff" in kind or "latch" in kind or "mem" in kind]
+    if others:
+        sys.exit(f"netlist: {top} holds state in {', '.join(others)}, which the rewrite does not cover")
+
+    # find the logic that reads the reset
+    reached = {reset_bit}
+    cone = []
+    changed = True
+    while changed:
+        changed = False
+        for name, cell in cells.items():
+            if name in flops or name in cone:
+                continue
+            inputs = [bit for port, bits in cell["connections"].items()
+                      if cell["port_directions"][port] == "input" for bit in bits]
+            if reached.intersection(inputs):
+                cone.append(name)
+                for port, bits in cell["connections"].items():
+                    if cell["port_directions"][port] == "output":
+                        reached.update(bits)
+                changed = True
+
+    # copy that logic with the reset held at 0
+    twin = {reset_bit: "0"}
+    for name in cone:
+        for port, bits in cells[name]["connections"].items():
+            if cells[name]["port_directions"][port] == "output":
+                for bit in bits:
+                    twin[bit] = new_bit(counter)
+    for name in cone:
+        cell = json.loads(json.dumps(cells[name]))
+        cell["connections"] = {port: [twin.get(bit, bit) for bit in bits]
+                               for port, bits in cell["connections"].items()}
+        cells[f"$skew${name}"] = cell
+
+    # the first cycle of the reset
+    clock = next(iter(flops.values()))["connections"]["CLK"][0]
+    before, after, first = new_bit(counter), new_bit(counter), new_bit(counter)
+    one = {"WIDTH": "1"}
+    add_cell(cells, "$skew$before", "$dff", {"WIDTH": "1", "CLK_POLARITY": "1"},
+             {"CLK": [clock], "D": [reset_bit], "Q": [before]},
+             {"CLK": "input", "D": "input", "Q": "output"})
+    add_cell(cells, "$skew$after", "$not", {"A_SIGNED": "0", "A_WIDTH": "1", "Y_WIDTH": "1"},
+             {"A": [before], "Y": [after]}, {"A": "input", "Y": "output"})
+    add_gate(cells, "$skew$first", "$and", reset_bit, after, first)
+
+    # give each flop bit that reads the reset a free choice of next state
+    skewed = 0
+    for name, cell in flops.items():
+        for index, bit in enumerate(cell["connections"]["D"]):
+            if bit not in reached:
+                continue
+            late, choose, next_state = new_bit(counter), new_bit(counter), new_bit(counter)
+            add_cell(cells, f"$skew${name}${index}$late", "$anyseq", one, {"Y": [late]}, {"Y": "output"})
+            add_gate(cells, f"$skew${name}${index}$choose", "$and", late, first, choose)
+            add_cell(cells, f"$skew${name}${index}$mux", "$mux", one,
+                     {"A": [bit], "B": [twin[bit]], "S": [choose], "Y": [next_state]},
+                     {"A": "input", "B": "input", "S": "input", "Y": "output"})
+            cell["connections"]["D"][index] = next_state
+            skewed += 1
+    print(f"netlist: {len(cone)} cells read {reset}, {skewed} flop bits may see its assertion a cycle late")
+    json.dump(design, open(target, "w"))
+
+
 if __name__ == "__main__":
     command, *arguments = sys.argv[1:]
-    {"ungate": ungate, "stick": stick}[command](*arguments)
+    {"ungate": ungate, "stick": stick, "skew": skew}[command](*arguments)
