@@ -95,7 +95,9 @@ Net                   From, to                     Content
 ``close_valid``       binner, former               one bit per bin closed in B2
 ``release_*``         former, binner and record    bin sent and free again
 ``bin_line_valid``    record, former               one bit per bin whose line is resident
+``bin_line_early``    record, former               also flags the bin in its lookup
 ``bin_slot``          record, former               slot of each bin, 6 bits per bin
+``early_*``           record, former               lookup that found no resident line
 ``line_rd_slot``      former, record               slot of the line read
 ``gran_rd_select``    former, staging              one-hot bin of the granule read
 ``row_rd_*``          former, staging              bin and beat of the row read
@@ -326,6 +328,14 @@ bins on a slot are marked as having a valid line two cycles after the high
 beat is written, and a bin that finds its line valid at its lookup is marked
 at the end of that lookup.
 
+The former also gets an early copy of these flags, ``bin_line_early``, which
+marks a bin in the second cycle of its lookup, and ``bin_slot`` gives that
+bin the slot that a hit of the lookup maps. In the cycle after a lookup,
+``early_missed`` and ``early_bin`` report it if it found no line that was
+resident in the cycle before it. A line whose high beat was written in that
+cycle counts as not resident, because the flags of older bins on its slot
+rise only a cycle later.
+
 A flush marks all valid and filling slots stale. Lookups skip stale slots,
 and a stale slot becomes invalid once its count is 0 and its fill is done.
 A bin opened after a flush therefore sees records fetched after it. An open
@@ -343,14 +353,27 @@ Wave former
 ===========
 
 The former takes the oldest closed bin whose line is valid, so a bin whose
-line is still filling never holds back a resident one. The choice is made one
-cycle ahead from the close list, and a bin that closes with its line valid
-while nothing is chosen is taken at once. The former picks a bin when its
-read stage is empty and its group stage is free or launching, so the next
-bin is read while the current one is sent. It reads the line at the bin's
-slot, the granules of the bin and its counters, and finds the present
-positions (0 to up - 1 and 32 - down to 31). A bin launches from the group
-stage when the send stage is free and a credit is counted.
+line is still filling never holds back a resident one. Bins that close in
+the same cycle are ordered by bin index. The choice is made one cycle ahead
+from the close list. A bin that closes with its line valid is taken at once
+while nothing is chosen and no waiting bin has a valid line. A waiting bin
+whose line has just become valid is not yet in the choice, and the new bin
+waits for it then, because the waiting bin is older.
+
+A bin that closes in the cycle after its open (BIN_TIMEOUT of 0 or 1, or a
+flush in that cycle) is still in its lookup when its close reaches the
+former. The record buffer flags such a bin as valid one cycle early and
+passes on the slot that the lookup finds, so the former can take it at once.
+If the lookup finds no line that was resident before it, the read stage
+drops the bin, which goes back to the close list and waits for its line. No
+bin is picked in the cycle of the drop.
+
+The former picks a bin when its read stage is empty and its group stage is
+free or launching, so the next bin is read while the current one is sent. It
+reads the line at the bin's slot, the granules of the bin and its counters,
+and finds the present positions (0 to up - 1 and 32 - down to 31). A bin
+launches from the group stage when the send stage is free and a credit is
+counted.
 
 A record is a granule with at least one present position. Its shader
 identifier is that granule of the line, and its local arguments are granule
@@ -373,17 +396,19 @@ it arrives. The count is 8 bits.
 Close-to-beat latency
 ---------------------
 
-Let C0 be the cycle in which B2 closes a bin whose line is valid, while the
-former is idle and a credit is counted by C3 (a pulse no later than C1).
+Let C0 be the cycle in which B2 closes a bin whose line is resident, while
+the former is idle and a credit is counted by C3 (a pulse no later than C1).
+The close may come from the 32nd hit, the timeout or a flush.
 
 =====  ==================================================================
 Cycle  Work
 =====  ==================================================================
 C0     B2 adds the last hit or closes the bin by timeout or flush
 C1     close visible to the former, bin picked, line read at its slot
+       (for a bin still in its lookup, the slot that the lookup finds)
 C2     read stage. Line at the SRAM outputs, granule read with
        forwarding, counters read, present positions, first beat and
-       dword compares registered
+       dword compares registered, a bin whose lookup missed dropped
 C3     group stage. Records grouped, uniform flags, first wave chosen,
        credit taken, row read of the first beat
 C4     beat stage. Row data at the macro outputs and forwarding, lane
@@ -849,7 +874,9 @@ registers                  register map, access rules, staged base
 bist                       March C- on clean macros, then normal traffic
 bist, fault_macro=all      a stuck bit in every macro, all 28 fail bits
 eviction, latency          all bins open, slot reuse and order, the close
-                           to first beat latency
+                           to first beat latency of every kind of close,
+                           same-cycle closes and two bins of a line around
+                           its fill in order
 strides                    strides from 32 to 8,160 bytes, uniform flags
 random, seed=7             random mixes of the above
 =========================  ==================================================

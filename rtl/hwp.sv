@@ -92,7 +92,10 @@ module hwp
   logic                        release_valid;
   logic [BIN_W-1:0]            release_bin;
   logic [NUM_BINS-1:0]         bin_line_valid;
+  logic [NUM_BINS-1:0]         bin_line_early;
   logic [NUM_BINS*SLOT_W-1:0]  bin_slot;
+  logic                        early_missed;
+  logic [BIN_W-1:0]            early_bin;
 
   logic                        line_rd_valid;
   logic [SLOT_W-1:0]           line_rd_slot;
@@ -291,7 +294,10 @@ module hwp
     .release_valid  (release_valid),
     .release_bin    (release_bin),
     .bin_line_valid (bin_line_valid),
+    .bin_line_early (bin_line_early),
     .bin_slot       (bin_slot),
+    .early_missed   (early_missed),
+    .early_bin      (early_bin),
     .line_rd_valid  (line_rd_valid),
     .line_rd_slot   (line_rd_slot),
     .line_rd_data   (line_rd_data),
@@ -322,7 +328,10 @@ module hwp
     .bin_up_count    (bin_up_count),
     .bin_down_count  (bin_down_count),
     .bin_line_valid  (bin_line_valid),
+    .bin_line_early  (bin_line_early),
     .bin_slot        (bin_slot),
+    .early_missed    (early_missed),
+    .early_bin       (early_bin),
     .line_rd_valid   (line_rd_valid),
     .line_rd_slot    (line_rd_slot),
     .line_rd_data    (line_rd_data),

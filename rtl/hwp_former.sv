@@ -14,7 +14,10 @@ module hwp_former
   input  logic [NUM_BINS*COUNT_W-1:0]      bin_up_count,
   input  logic [NUM_BINS*COUNT_W-1:0]      bin_down_count,
   input  logic [NUM_BINS-1:0]              bin_line_valid,
+  input  logic [NUM_BINS-1:0]              bin_line_early,
   input  logic [NUM_BINS*SLOT_W-1:0]       bin_slot,
+  input  logic                             early_missed,
+  input  logic [BIN_W-1:0]                 early_bin,
 
   output logic                             line_rd_valid,
   output logic [SLOT_W-1:0]                line_rd_slot,
@@ -60,6 +63,8 @@ module hwp_former
 
   // read stage
   logic                   read_valid;
+  logic                   read_drop;
+  logic [NUM_BINS-1:0]    restore;
   logic [BIN_W-1:0]       read_bin;
   logic [NUM_BINS-1:0]    read_select;
   logic [COUNT_W-1:0]     read_up;
@@ -225,7 +230,9 @@ module hwp_former
     .rst         (rst),
     .close_valid (close_valid),
     .line_valid  (bin_line_valid),
+    .line_early  (bin_line_early),
     .bin_slot    (bin_slot),
+    .restore     (restore),
     .take        (take),
     .pick_valid  (pick_valid),
     .pick_bin    (pick_bin),
@@ -251,6 +258,11 @@ module hwp_former
       read_select <= pick_select;
     end
   end
+
+  // drop a bin taken on its early flag whose lookup missed
+  // Its line read is of no use, and the bin waits for its line again.
+  assign read_drop = read_valid && early_missed && read_bin == early_bin;
+  assign restore = read_drop ? read_select : '0;
 
   // read granules and counters
   assign gran_rd_bin = read_bin;
@@ -311,7 +323,7 @@ module hwp_former
     if (rst) begin
       group_valid <= 1'b0;
     end else begin
-      group_valid <= read_valid || (group_valid && !launch);
+      group_valid <= (read_valid && !read_drop) || (group_valid && !launch);
     end
   end
 

@@ -8,7 +8,9 @@ module hwp_former_order
 
   input  logic [NUM_BINS-1:0]  close_valid,
   input  logic [NUM_BINS-1:0]  line_valid,
+  input  logic [NUM_BINS-1:0]  line_early,
   input  logic [NUM_BINS*SLOT_W-1:0] bin_slot,
+  input  logic [NUM_BINS-1:0]  restore,
   input  logic                 take,
   output logic                 pick_valid,
   output logic [BIN_W-1:0]     pick_bin,
@@ -33,8 +35,10 @@ module hwp_former_order
   logic [NUM_BINS-1:0]          ahead;
 
   // A resident bin that closed last cycle and was not picked is not yet in the
-  // choice. Fresh closes wait one cycle then, so that they never pass it.
+  // choice, and neither is a waiting bin whose line has just become valid.
+  // Fresh closes wait for the choice then, so that they never pass either.
   logic                         recent;
+  logic                         eligible;
 
   logic [PAIRS-1:0]             older_next;
   logic [NUM_BINS-1:0]          fresh;
@@ -78,18 +82,18 @@ module hwp_former_order
     return index;
   endfunction
 
-  // bins that close with their line resident
-  assign fresh = close_valid & line_valid;
+  // bins that close with their line resident, or with their lookup under way
+  assign fresh = close_valid & line_early;
   assign fresh_first = lowest(fresh);
 
   // pick the bin chosen ahead, else the lowest fresh close
   assign take_ahead = take & ahead_valid;
-  assign take_fresh = take & !ahead_valid & !recent & (|fresh);
+  assign take_fresh = take & !ahead_valid & !recent & !eligible & (|fresh);
   assign pick_valid = take_ahead | take_fresh;
   assign ahead_bin = encode(ahead);
   assign fresh_bin = encode(fresh_first);
   assign pick_bin = ahead_valid ? ahead_bin : fresh_bin;
-  assign choice = ahead_valid ? ahead : (recent ? '0 : fresh_first);
+  assign choice = ahead_valid ? ahead : ((recent | eligible) ? '0 : fresh_first);
   assign taken = take ? choice : '0;
   assign fresh_more = |(fresh & ~fresh_first);
   assign pick_select = choice;
@@ -135,6 +139,7 @@ module hwp_former_order
 
   // oldest eligible pending bin
   assign candidates = pending & line_valid;
+  assign eligible = |candidates;
 
   always_comb begin
     for (int i = 0; i < NUM_BINS; i++) begin
@@ -160,7 +165,7 @@ module hwp_former_order
       ahead <= '0;
       recent <= 1'b0;
     end else begin
-      pending <= (pending | close_valid) & ~taken;
+      pending <= (pending | close_valid | restore) & ~taken;
       ahead_valid <= |candidates;
       ahead <= oldest;
       recent <= take_fresh ? fresh_more : (|fresh);
@@ -178,8 +183,9 @@ module hwp_former_order
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert ((close_valid & pending) == '0);
+      assert (((close_valid | pending) & restore) == '0);
       assert (!take_ahead || ((ahead & ~pending) == '0));
-      assert (!pick_valid || line_valid[pick_bin]);
+      assert (!pick_valid || line_early[pick_bin]);
       assert (!pick_valid || pick_slot == bin_slot[SLOT_W*pick_bin +: SLOT_W]);
       assert (!pick_valid || pick_select == (NUM_BINS'(1) << pick_bin));
     end

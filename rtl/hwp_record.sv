@@ -14,7 +14,10 @@ module hwp_record
   input  logic                   release_valid,
   input  logic [BIN_W-1:0]       release_bin,
   output logic [NUM_BINS-1:0]    bin_line_valid,
+  output logic [NUM_BINS-1:0]    bin_line_early,
   output logic [NUM_BINS*SLOT_W-1:0] bin_slot,
+  output logic                   early_missed,
+  output logic [BIN_W-1:0]       early_bin,
 
   input  logic                   line_rd_valid,
   input  logic [SLOT_W-1:0]      line_rd_slot,
@@ -52,6 +55,8 @@ module hwp_record
   logic [SLOTS-1:0]        lookup_match;
   logic                    lookup_same;
   logic                    lookup_flushed;
+  logic [NUM_BINS-1:0]     lookup_select;
+  logic [NUM_BINS-1:0]     open_select;
   logic                    lookup_clk;
 
   // lookup, second stage
@@ -90,6 +95,8 @@ module hwp_record
 
   // bins
   logic [NUM_BINS-1:0]     bin_active;
+  logic [NUM_BINS-1:0]     line_valid_next;
+  logic                    early_resident;
   logic [SLOT_W-1:0]       slot_map [NUM_BINS];
   logic                    release_pending;
   logic [SLOT_W-1:0]       release_slot;
@@ -179,6 +186,17 @@ module hwp_record
       lookup_valid <= open_valid;
       lookup_same <= open_valid && lookup_valid && !lookup_flushed && open_line == lookup_line;
       lookup_flushed <= flush;
+    end
+  end
+
+  // register the lookup bin one-hot, for the forward of its slot
+  assign open_select = {NUM_BINS{open_valid}} & (NUM_BINS'(1) << open_bin);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_select <= '0;
+    end else begin
+      lookup_select <= open_select;
     end
   end
 
@@ -298,23 +316,58 @@ module hwp_record
     marked_slot <= high_slot;
   end
 
+  // work out the next line flags
+  always_comb begin
+    for (int bin = 0; bin < NUM_BINS; bin++) begin
+      if (release_valid && release_bin == BIN_W'(bin)) begin
+        line_valid_next[bin] = 1'b0;
+      end else if (lookup_valid && lookup_bin == BIN_W'(bin)) begin
+        line_valid_next[bin] = hit_resident;
+      end else if (fill_marked && bin_active[bin] && slot_map[bin] == marked_slot) begin
+        line_valid_next[bin] = 1'b1;
+      end else begin
+        line_valid_next[bin] = bin_line_valid[bin];
+      end
+    end
+  end
+
+  // The early flags also mark the bin in the second cycle of its lookup, so
+  // that the former can take a bin that closed as it opened in the cycle its
+  // close arrives. The former drops that pick when the lookup reports below
+  // that the line was not resident before it.
   always_ff @(posedge clk) begin
     if (rst) begin
       bin_active <= '0;
       bin_line_valid <= '0;
+      bin_line_early <= '0;
     end else begin
       for (int bin = 0; bin < NUM_BINS; bin++) begin
         if (release_valid && release_bin == BIN_W'(bin)) begin
           bin_active[bin] <= 1'b0;
-          bin_line_valid[bin] <= 1'b0;
         end else if (lookup_valid && lookup_bin == BIN_W'(bin)) begin
           bin_active[bin] <= 1'b1;
-          bin_line_valid[bin] <= hit_resident;
-        end else if (fill_marked && bin_active[bin] && slot_map[bin] == marked_slot) begin
-          bin_line_valid[bin] <= 1'b1;
         end
       end
+      bin_line_valid <= line_valid_next;
+      bin_line_early <= line_valid_next | open_select;
     end
+  end
+
+  // report a lookup whose line was not resident in the cycle before it
+  // A line written in that cycle counts as missed too, since the flags of
+  // older bins on its slot rise only in the next cycle.
+  assign early_resident = hit_resident && !(fill_marked && marked_slot == hit_index);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      early_missed <= 1'b0;
+    end else begin
+      early_missed <= lookup_valid && !early_resident;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    early_bin <= lookup_bin;
   end
 
   // queue fills in request order
@@ -474,8 +527,12 @@ module hwp_record
   // The former looks up the slot of the bin it reads, from the map below.
   assign read_slot = line_rd_slot;
 
+  // forward the slot that a hit of the lookup maps
+  // The slot of a miss is not forwarded, which keeps the free-slot pick out of
+  // the line read address. The former drops a pick of a bin whose lookup
+  // missed.
   for (genvar bin = 0; bin < NUM_BINS; bin++) begin : g_map
-    assign bin_slot[SLOT_W*bin +: SLOT_W] = slot_map[bin];
+    assign bin_slot[SLOT_W*bin +: SLOT_W] = lookup_select[bin] ? hit_index : slot_map[bin];
   end
 
   for (genvar granule = 0; granule < GRANULES; granule++) begin : g_macro

@@ -165,7 +165,7 @@ Scan shift is off                                   all
 The binner opens only a free bin                    all
 The former releases only a bin whose line it read   all
 The L1 side sends no beat it was not asked for      all
-The former reads only the slot of a valid line      macro
+The former keeps only line reads of resident lines  macro
 The BIST enable changes only in reset               macro
 ==================================================  ================
 
@@ -232,12 +232,13 @@ writes, so only the stored words could differ. Four claims cover it:
   last reset.
 * ``u_idle_stored``: in an idle cycle after the first high beat, macro 2
   already holds that beat's granule at its slot.
-* ``u_read_written``: the former reads a slot only after a high beat has
-  been written to it since the last reset.
+* ``u_read_written``: a line read whose data the former keeps is of a slot
+  that has taken a high beat since the last reset. The former drops the read
+  of a bin whose lookup missed, which may find a slot never written.
 
 The extra writes in idle cycles after the first high beat therefore store
 the word already there. The extra writes before it go to a slot that takes a
-high beat before any read of it.
+high beat before any read of it whose data is kept.
 
 Results
 -------

@@ -14,6 +14,8 @@ module hwp_tb;
   localparam int BEATS = beats(LANES);
   localparam int BEAT_BITS = beat_width(LANES);
   localparam int PORT_TO_B2 = 8;
+  localparam int CLOSE_TO_BEAT = 6;
+  localparam int STREAM_HITS = 6;
   localparam real SUSTAINED_MIN = 0.75 * LANES;
   localparam real REG_PERIOD_NS = 5.0;
 
@@ -1430,15 +1432,156 @@ module hwp_tb;
     latency = first_beat.exists(serial) ? int'(first_beat[serial] - close_cycle) : 9999;
     $display("hwp_tb: bin of index %0d closed at cycle %0d, first beat after %0d cycles",
              index, close_cycle, latency);
+    check_latency($sformatf("full bin of index %0d", index), latency);
+  endtask
+
+  // hold a close-to-beat time of a resident bin to the limit
+  function automatic void check_latency(input string what, input int latency);
     if (latency < 0)
-      fail("first beat before the bin could have closed");
+      fail($sformatf("%s: first beat before the bin could have closed", what));
+    if (latency > CLOSE_TO_BEAT)
+      fail($sformatf("%s: first beat %0d cycles after the close, limit %0d", what, latency, CLOSE_TO_BEAT));
+  endfunction
+
+  // wait for the first beat of a hit's wave
+  task automatic wait_first_beat(input int serial, input int limit);
+    int waited;
+    waited = 0;
+    while (!first_beat.exists(serial) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!first_beat.exists(serial))
+      fail($sformatf("no wave with serial %0d after %0d cycles", serial, limit));
+  endtask
+
+  // close a bin of one hit on a resident line by its timeout and time its first beat
+  task automatic close_timeout(input int unsigned index, input int lane, input int timeout,
+                               output int latency);
+    int serial;
+    longint close_cycle;
+
+    // the first bin fetches the line and closes by the same timeout
+    send(lane, index);
+    wait_sent();
+    wait_out(300);
+    cycles(30);
+
+    serial = next_serial;
+    send(lane, index);
+    wait_sent();
+    close_cycle = outstanding_sent(serial) + PORT_TO_B2 + (timeout > 0 ? timeout : 1);
+    wait_first_beat(serial, 300);
+    latency = first_beat.exists(serial) ? int'(first_beat[serial] - close_cycle) : 9999;
+    $display("hwp_tb: BIN_TIMEOUT %0d on lane %0d, closed at cycle %0d, first beat after %0d cycles",
+             timeout, lane, close_cycle, latency);
+    check_latency($sformatf("BIN_TIMEOUT %0d", timeout), latency);
+  endtask
+
+  // Bins 1 to 8 wait open on resident lines while a stream of hits on a
+  // resident line opens bin 0 and a flush closes all nine. The hits that the
+  // flush leaves in bin 0 give the flush cycle, since every hit reaches B2
+  // PORT_TO_B2 cycles after its transfer. Bin 0 must leave first.
+  task automatic flush_trial(input int offset, output int after_open, output int latency);
+    int unsigned base;
+    int serial;
+    int others[$];
+    int in_bin;
+    longint open_cycle;
+    longint flush_cycle;
+
+    // fill and send bin 0, with bins 1 to 8 opened behind it
+    base = 300;
+    for (int i = 0; i < 31; i++)
+      send(i % LANES, base);
+    wait_sent();
+    for (int k = 1; k <= 8; k++) begin
+      others.push_back(next_serial);
+      send(k % LANES, base + k);
+    end
+    wait_sent();
+    send(0, base);
+    wait_sent();
+    wait_out(100);
+    cycles(60);
+
+    // start the stream a set number of cycles into the flush write
+    serial = next_serial;
+    @(negedge reg_clk);
+    fork
+      reg_write_value(REG_FLUSH, 1);
+      begin
+        cycles(offset);
+        for (int i = 0; i < STREAM_HITS; i++)
+          send(0, base);
+      end
+    join
+    wait_sent();
+    foreach (others[k])
+      wait_first_beat(others[k], 400);
+
+    // a bin 0 that the flush left open closes at the next one
+    drain();
+
+    // Hits that share the first beat of the first one were in its bin. A
+    // stream that is whole in one bin closed at the flush if that bin left
+    // ahead of the others, and at the drain if not.
+    in_bin = 1;
+    while (in_bin < STREAM_HITS && first_beat.exists(serial + in_bin)
+           && first_beat[serial + in_bin] == first_beat[serial])
+      in_bin++;
+    open_cycle = outstanding_sent(serial) + PORT_TO_B2;
+    flush_cycle = outstanding_sent(serial + in_bin - 1) + PORT_TO_B2;
+    latency = int'(first_beat[serial] - flush_cycle);
+    if (in_bin < STREAM_HITS)
+      after_open = int'(flush_cycle - open_cycle);
+    else
+      after_open = first_beat[serial] < first_beat[others[0]] ? STREAM_HITS : -1;
+    if (after_open < 0)
+      $display("hwp_tb: flush at offset %0d came before bin 0 was open", offset);
+    if (after_open == STREAM_HITS)
+      $display("hwp_tb: flush at offset %0d came after the stream", offset);
+    if (after_open >= 0 && after_open < STREAM_HITS) begin
+      $display("hwp_tb: flush at offset %0d in cycle %0d after the open of bin 0, first beat after %0d cycles",
+               offset, after_open, latency);
+      foreach (others[k])
+        if (first_beat[others[k]] < first_beat[serial])
+          fail($sformatf("bin of serial %0d sent before bin 0, which closed in the same cycle", others[k]));
+    end
+  endtask
+
+  // A bin waits for its line while a second bin of the same line opens
+  // around the time the fill lands, and both close by the timeout. The
+  // older bin must leave first.
+  task automatic fill_order(input int unsigned index, input int delay);
+    int older;
+    int younger;
+    l1_line_delay[line_at(index)] = 20;
+    older = next_serial;
+    send(0, index);
+    wait_sent();
+    while (cycle < outstanding_sent(older) + delay)
+      @(posedge clk);
+    younger = next_serial;
+    send(0, index);
+    wait_sent();
+    wait_first_beat(older, 400);
+    wait_first_beat(younger, 400);
+    if (first_beat.exists(older) && first_beat.exists(younger) && first_beat[younger] < first_beat[older])
+      fail($sformatf("bin of serial %0d (transferred at %0d) sent at %0d, ahead of the older bin of its line at %0d",
+                     younger, outstanding_sent(younger), first_beat[younger], first_beat[older]));
+    cycles(20);
   endtask
 
   task automatic run_latency();
     int latency;
     int worst;
     int serial;
-    watchdog_cycles = cycle + 20000;
+    int after_open;
+    int flushed[3];
+    int offset;
+    int wanted;
+    watchdog_cycles = cycle + 40000;
     configure_launcher(4, 1, 2);
     full_reset();
     configure_l1(100, 100, 10, 10);
@@ -1480,13 +1623,61 @@ module hwp_tb;
       @(posedge clk);
     latency = int'(first_beat[serial] - outstanding_sent(serial) - PORT_TO_B2);
     $display("hwp_tb: resident bin behind a filling one, first beat after %0d cycles", latency);
+    check_latency("resident bin behind a filling one", latency);
     worst = latency > worst ? latency : worst;
 
     // the filling bin follows once its line arrives
     wait_out(1500);
-    $display("FIGURE resident_wave_latency_cycles %0d", worst);
     drain();
     check_predicted_waves("latency");
+    predict_on = 0;
+
+    // bins of one hit on a resident line, closed by the shortest timeouts
+    $display("hwp_tb: latency of timeout closes");
+    for (int timeout = 0; timeout <= 2; timeout++) begin
+      reg_write_value(REG_TIMEOUT, timeout);
+      for (int lane = 0; lane < LANES; lane++) begin
+        close_timeout(400 + 2 * timeout + lane, lane, timeout, latency);
+        worst = latency > worst ? latency : worst;
+      end
+    end
+
+    // Flushes one and two cycles after the open of bin 0. The flush lands
+    // within a cycle or two of a set time after the write starts, so each
+    // trial moves the stream toward the flush cycle still missing.
+    $display("hwp_tb: latency and order of flush closes");
+    reg_write_value(REG_TIMEOUT, 16'hffff);
+    flushed = '{default: 0};
+    offset = 6;
+    for (int trial = 0; trial < 40 && (flushed[1] == 0 || flushed[2] == 0); trial++) begin
+      flush_trial(offset, after_open, latency);
+      wanted = flushed[1] == 0 ? 1 : 2;
+      if (after_open >= 0 && after_open < STREAM_HITS) begin
+        worst = latency > worst ? latency : worst;
+        check_latency($sformatf("flush in cycle %0d after the open", after_open), latency);
+        if (after_open < 3)
+          flushed[after_open]++;
+        offset += after_open - wanted;
+      end else if (after_open < 0) begin
+        offset--;
+      end else begin
+        offset += 3;
+      end
+      offset = offset < 0 ? 0 : offset;
+    end
+    for (int after = 1; after < 3; after++)
+      if (flushed[after] == 0)
+        fail($sformatf("no trial closed bin 0 by a flush in cycle %0d after its open", after));
+
+    // a younger bin of a line never leaves ahead of an older one
+    $display("hwp_tb: order of two bins of one line around its fill");
+    for (int timeout = 1; timeout <= 3; timeout += 2) begin
+      reg_write_value(REG_TIMEOUT, timeout);
+      for (int delay = 10; delay < 40; delay++)
+        fill_order(500 + 40 * timeout + delay, delay);
+    end
+    $display("FIGURE resident_wave_latency_cycles %0d", worst);
+    drain();
   endtask
 
   // the power workload

@@ -15,7 +15,10 @@ module macro_claim
   input logic [SLOT_W-1:0]     line_rd_slot,
   input logic [NUM_BINS-1:0]   bin_line_valid,
   input logic [SLOT_W-1:0]     slot_map [NUM_BINS],
-  input logic [SLOTS-1:0]      slot_resident
+  input logic [SLOTS-1:0]      slot_resident,
+  input logic                  lookup_valid,
+  input logic [SLOT_W-1:0]     hit_index,
+  input logic                  early_resident
 );
 
   logic                    settled;
@@ -29,7 +32,8 @@ module macro_claim
   logic                    beat_written;
   logic                    slot_written;
   logic                    stored;
-  logic [NUM_BINS-1:0]     reads_bin;
+  logic [NUM_BINS-1:0]     keeps_bin;
+  logic                    kept;
 
   formal_start u_start (
     .clk     (clk),
@@ -74,13 +78,6 @@ module macro_claim
   formal_assume u_bist_steady (.holds (rst || bist_en == bist_before));
 `endif
 
-  // the former reads the line at the slot of a bin whose line is valid
-  for (genvar bin = 0; bin < NUM_BINS; bin++) begin : g_bin
-    assign reads_bin[bin] = bin_line_valid[bin] && slot_map[bin] == line_rd_slot;
-  end
-
-  formal_assume u_read_valid (.holds (!line_rd_valid || reads_bin != '0));
-
   // Invariants
 
   logic quiet;
@@ -100,8 +97,18 @@ module macro_claim
   assign idle_stored = !settled || !(beat_written && !high_valid && high_slot == probe_slot && !bist_en)
                        || stored == high_data[probe_bit];
 
-  // A slot is read only after a high beat has been written to it.
-  assign read_written = !settled || !(line_rd_valid && line_rd_slot == probe_slot) || slot_written;
+  // The former keeps the data of a line read of a bin whose line is valid,
+  // and of the bin in its lookup when the lookup finds its line resident
+  // from before it. It drops the read of a bin whose lookup missed.
+  for (genvar bin = 0; bin < NUM_BINS; bin++) begin : g_bin
+    assign keeps_bin[bin] = bin_line_valid[bin] && slot_map[bin] == line_rd_slot;
+  end
+
+  assign kept = keeps_bin != '0 || (lookup_valid && early_resident && hit_index == line_rd_slot);
+
+  // A slot is read for data that is kept only after a high beat has been
+  // written to it.
+  assign read_written = !settled || !(line_rd_valid && kept && line_rd_slot == probe_slot) || slot_written;
 
   formal_invariant u_idle_stored (.clk (clk), .holds (idle_stored), .checked (idle_stored));
   formal_invariant u_read_written (.clk (clk), .holds (read_written), .checked (read_written));

@@ -82,7 +82,7 @@ declare -A needs=(
   [u_bist_quiet]=""
   [u_resident_written]=""
   [u_idle_stored]="u_bist_quiet u_high_room"
-  [u_read_written]="u_resident_written u_line_resident"
+  [u_read_written]="u_resident_written u_line_resident u_take_single"
 )
 
 # Yices stalls on the induction step of these claims, which z3 decides in
