@@ -17,6 +17,9 @@ PNR_EXE := $(shell command -v $(PNR_TOOL))
 # four-state simulation: $(call sim_run,FILE_LIST,TOP,PLUSARGS)
 sim_run = $(SIM_TOOL) sim -f $(1) --top $(2) $(3)
 
+# a macro definition on the simulator's command line: $(call sim_define,NAME,VALUE)
+sim_define = -D$(1)=$(2)
+
 # two-state build of a testbench from Verilator's options, for the scan shift and
 # power ratio checks: the simulator's Verilator-compatible front end
 verilate_cmd = $(SIM_TOOL) verilate
