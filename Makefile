@@ -13,7 +13,7 @@ SIGNOFF    ?= signoff
 include tools/tools.mk
 include tools/flow.mk
 
-.PHONY: all test ci lint bench synth early floorplan place cts grt route final check-route check-layout check-floorplan picture layout-picture ir ir-cts skew views signoff clean FORCE
+.PHONY: all test ci lint bench lanes synth early floorplan place cts grt route final check-route check-layout check-floorplan picture layout-picture ir ir-cts skew views signoff clean FORCE
 
 all: synth
 
@@ -34,6 +34,28 @@ lint:
 
 bench:
 	$(SIGNOFF) run signoff/hwp.toml --only lock,design,bench,mutants,coverage
+
+# lanes on lines of their own, started 0 to 17 cycles apart, at each lane
+# count that the requirements accept. The sign-off runs keep the design's
+# default lane count, so this build sets it with HWP_LANES.
+LANE_COUNTS ?= 2 3 4
+LANES_WORK  := build/lanes
+
+.PHONY: lanes
+lanes:
+	@mkdir -p $(LANES_WORK)
+	@printf '%s\n' $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  tb/macros/fakeregfile_128x64.sv tb/macros/fakeram7_64x256.sv $(RTL_FILES) $(BENCH_FILES) > $(LANES_WORK)/files.f
+	@status=0; for lanes in $(LANE_COUNTS); do \
+	  log=$(LANES_WORK)/staggered_$$lanes.log; \
+	  echo "lanes: $$lanes lanes, log $$log"; \
+	  $(call sim_run,$(LANES_WORK)/files.f,hwp_tb,$(call sim_define,HWP_LANES,$$lanes) +test=staggered) > $$log 2>&1; \
+	  grep -E "^(hwp_tb: [0-9] lanes|FIGURE|BENCH)" $$log; \
+	  if [ "$$(tail -n 1 $$log)" != "BENCH PASS" ] || grep -q "BENCH FAIL" $$log; then \
+	    tail -n 5 $$log; status=1; \
+	  fi; \
+	done; \
+	echo "lanes: $$([ $$status = 0 ] && echo pass || echo FAIL)"; exit $$status
 
 # proofs that the two surviving record buffer mutants change no output, not run in CI
 .PHONY: mutant-proofs

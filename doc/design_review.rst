@@ -291,10 +291,13 @@ Second review
        their own bin in step write the same port every cycle, and the stop
        holds throughput near one hit a cycle.
      - Serious
-     - Fixed. Position p of bin b goes to port (p + b) mod 8, so equal
-       positions of different bins spread over the ports.
-     - The sustained run (its section of bins filling in step) and the
-       backpressure run.
+     - Fixed. Position 0 of a new bin goes to a port that no other lane's
+       write of its group and no write in the write stage uses, and position
+       p to the p-th port after it, so lanes that fill bins in step keep to
+       different ports however far apart they start.
+     - The sustained run (its section of bins filling in step), the
+       backpressure run, and the staggered run at two, three and four lanes
+       (``make lanes``).
    * - S5
      - After a core reset alone, software sets ENABLE without programming the
        table again, and hits are addressed with base 0.

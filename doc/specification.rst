@@ -94,13 +94,14 @@ Net                   From, to                     Content
 ``open_*``            binner, record               bin and line of the bin opened
 ``close_valid``       binner, former               one bit per bin closed in B2
 ``release_*``         former, binner and record    bin sent and free again
+``bin_first_port``    binner, former               first staging port of each bin
 ``bin_line_valid``    record, former               one bit per bin whose line is resident
 ``bin_line_early``    record, former               also flags the bin in its lookup
 ``bin_slot``          record, former               slot of each bin, 6 bits per bin
 ``early_*``           record, former               lookup that found no resident line
 ``line_rd_slot``      former, record               slot of the line read
 ``gran_rd_select``    former, staging              one-hot bin of the granule read
-``row_rd_*``          former, staging              bin and beat of the row read
+``row_rd_*``          former, staging              bin, first port and beat of a row read
 ====================  ===========================  ========================================
 
 Lanes
@@ -210,24 +211,27 @@ timeout takes effect one cycle after its write. Bins that close in one cycle
 enter the former's list in bin-index order. A bin becomes free in the cycle
 after the former releases it.
 
+B2 also gives every write its staging port, and a bin that opens takes its
+first port then (see Staging buffer, First port).
+
 When the staging buffer raises ``wq_stop``, B2 adds no lane that cycle.
 Closes by timeout and flush still happen.
 
 Staging buffer
 ==============
 
-Position p of bin b is stored at port q = (p + b) mod 8, row 4b + p div 8.
-The eight ports are named by bank (q mod 4) and half (q div 4). Each port is
-three register files side by side, one for each 64-bit slice of the 192-bit
-attributes, read and written together at one row. Macro 3q + s holds slice s
-of port q.
+Position p of bin b is stored at port q = (p + f) mod 8, row 4b + p div 8,
+where f is the bin's first port, the port of its position 0, which the binner
+chooses when the bin opens. The eight ports are named by bank (q mod 4) and
+half (q div 4). Each port is three register files side by side, one for each
+64-bit slice of the 192-bit attributes, read and written together at one row.
+Macro 3q + s holds slice s of port q.
 
-The rotation by the bin index spreads hits of different bins at the same
-position over different ports. Bins that fill in step, the usual case when
-each lane works on its own line, would otherwise write one port every cycle.
 Within a row the eight positions of a bin fall on eight different ports, so
 a beat of consecutive positions reads a different port for each lane, each at
-its own row.
+its own row. The binner keeps the first port of every bin in a register and
+passes it to the former (``bin_first_port``), which sends it with the bin of
+each row read.
 
 The write stage is the binner's registered add. Each port has a head
 register, which writes the macros in the cycle after it is loaded, and one
@@ -238,6 +242,63 @@ therefore always comes from flops. The 2-bit granule of each position is kept
 in a flop array of 32 bins by 32 positions beside the former, written straight
 from the write stage. Being flops, it needs no queue, and the former reads a
 bin's granules without a trip to the staging rows.
+
+First port
+----------
+
+Bins that fill in step, each lane on a line of its own, are the usual case,
+and their writes must not meet on one port. Every lane then adds one hit to
+its own bin in each B2 group, so the port of each lane moves on by one port a
+group. Two lanes whose ports differ in one group therefore differ in every
+later group, until one of them opens a new bin. A stop holds every lane, so
+it keeps the differences as well. This holds whatever cycles the lanes
+started in, because it depends only on the ports in the group of the open.
+
+The first port of a new bin is therefore chosen free of:
+
+* the port of every other lane in the same group, which is the port that a
+  B2 lane of an open bin will write, or for a lane that has already left the
+  group the port of its write held in the write stage register,
+* the port of every write in the write stage.
+
+A lane that needs a bin leaves at most L - 1 other lanes with one port each,
+and the write stage holds at most L writes, so at most 2L - 1 ports are busy
+and one of the eight is always free up to four lanes. Lane i searches upward
+from port 2i, so lanes that open bins in the same group start apart. An
+assertion checks that an open never takes a busy port. The binner computes
+the port of every write in B2 and registers it in the write stage, so the
+staging buffer selects ports and forms ``wq_stop`` straight from flops.
+
+With the two records of a line in turn, a lane alternates between the upward
+run of its first record and the downward run of the other, and each run moves
+one port every other group, the two in opposite directions. When the new
+lane and another lane are in the same phase (upward in the same groups),
+their upward runs stay apart by the first rule. Their downward runs stay apart
+by the second, because the first downward write of the new bin lands one port
+below its first port and the next downward write of the other lane lands one
+port below its write in the write stage. Lanes in opposite phases pass each
+other, and each such pair meets on one port in two groups of every sixteen.
+Two writes on one port raise no stop while nothing waits there (see Queue size
+and stop level), so a meeting costs a cycle only when a third write reaches
+the port before the first two have drained.
+
+The staggered run of the testbench puts each lane on a line of its own,
+started 0 to 17 cycles after the lane below, with one and with two records a
+line (TABLE_STRIDE 64, BIN_TIMEOUT 65535, a launcher of 64 slots, L1 latency 3
+to 30 cycles). It measures the accepted hits per cycle per lane over 1,000
+cycles with every lane offering, and requires at least 0.75 at every spacing.
+``make lanes`` runs it at each lane count.
+
+=====  =============================  =============================
+Lanes  Lowest, one record a line      Lowest, two records a line
+=====  =============================  =============================
+2      0.970                          0.970
+3      0.942                          0.942
+4      0.916                          0.916
+=====  =============================  =============================
+
+The lowest figures come from lanes that start together. Their bins fill in
+the same group, and because one bin opens a cycle, that group takes L cycles.
 
 Queue size and stop level
 -------------------------
@@ -274,8 +335,8 @@ whether the entry is in the write stage in cycle C, waits at its port, is the
 head being written to the macro in cycle C, or has been written already. The
 head written in the read cycle is kept in a register for the cycle after, so
 the read never depends on the macro's read-during-write behaviour. The
-youngest write of a position wins (write stage, then waiting, then head),
-which matters when a released bin is reused before its old writes have
+youngest write to a row of the port wins (write stage, then waiting, then
+head), which matters when a released bin is reused before its old writes have
 drained. A closing bin therefore never waits for its own writes.
 
 The granule read takes the 32 positions of one bin in the cycle of the read,

@@ -80,6 +80,7 @@ module hwp
   logic [LANES-1:0]            add_valid;
   logic [LANES*BIN_W-1:0]      add_bin;
   logic [LANES*POS_W-1:0]      add_pos;
+  logic [LANES*PORT_W-1:0]     add_port;
   logic [LANES*GRANULE_W-1:0]  add_granule;
   logic [LANES*ATTR_W-1:0]     add_attr;
 
@@ -89,6 +90,7 @@ module hwp
   logic [NUM_BINS-1:0]         close_valid;
   logic [NUM_BINS*COUNT_W-1:0] bin_up_count;
   logic [NUM_BINS*COUNT_W-1:0] bin_down_count;
+  logic [NUM_BINS*PORT_W-1:0]  bin_first_port;
   logic                        release_valid;
   logic [BIN_W-1:0]            release_bin;
   logic [NUM_BINS-1:0]         bin_line_valid;
@@ -102,6 +104,7 @@ module hwp
   logic [LINE_BITS-1:0]        line_rd_data;
   logic                        row_rd_valid;
   logic [BIN_W-1:0]            row_rd_bin;
+  logic [PORT_W-1:0]           row_rd_first_port;
   logic [BEAT_W-1:0]           row_rd_beat;
   logic [LANES*ATTR_W-1:0]     row_rd_attr;
   logic [BIN_W-1:0]            gran_rd_bin;
@@ -240,6 +243,7 @@ module hwp
     .add_valid      (add_valid),
     .add_bin        (add_bin),
     .add_pos        (add_pos),
+    .add_port       (add_port),
     .add_granule    (add_granule),
     .add_attr       (add_attr),
     .open_valid     (open_valid),
@@ -248,6 +252,7 @@ module hwp
     .close_valid    (close_valid),
     .bin_up_count   (bin_up_count),
     .bin_down_count (bin_down_count),
+    .bin_first_port (bin_first_port),
     .release_valid  (release_valid),
     .release_bin    (release_bin),
     .idle           (binner_idle)
@@ -263,11 +268,13 @@ module hwp
     .add_valid      (add_valid),
     .add_bin        (add_bin),
     .add_pos        (add_pos),
+    .add_port       (add_port),
     .add_granule    (add_granule),
     .add_attr       (add_attr),
     .wq_stop        (wq_stop),
     .row_rd_valid   (row_rd_valid),
     .row_rd_bin     (row_rd_bin),
+    .row_rd_first_port (row_rd_first_port),
     .row_rd_beat    (row_rd_beat),
     .row_rd_attr    (row_rd_attr),
     .gran_rd_bin    (gran_rd_bin),
@@ -327,6 +334,7 @@ module hwp
     .close_valid     (close_valid),
     .bin_up_count    (bin_up_count),
     .bin_down_count  (bin_down_count),
+    .bin_first_port  (bin_first_port),
     .bin_line_valid  (bin_line_valid),
     .bin_line_early  (bin_line_early),
     .bin_slot        (bin_slot),
@@ -337,6 +345,7 @@ module hwp
     .line_rd_data    (line_rd_data),
     .row_rd_valid    (row_rd_valid),
     .row_rd_bin      (row_rd_bin),
+    .row_rd_first_port (row_rd_first_port),
     .row_rd_beat     (row_rd_beat),
     .row_rd_attr     (row_rd_attr),
     .gran_rd_bin     (gran_rd_bin),

@@ -22,6 +22,7 @@ module hwp_binner
   output logic [LANES-1:0]            add_valid,
   output logic [LANES*BIN_W-1:0]      add_bin,
   output logic [LANES*POS_W-1:0]      add_pos,
+  output logic [LANES*PORT_W-1:0]     add_port,
   output logic [LANES*GRANULE_W-1:0]  add_granule,
   output logic [LANES*ATTR_W-1:0]     add_attr,
 
@@ -31,6 +32,7 @@ module hwp_binner
   output logic [NUM_BINS-1:0]         close_valid,
   output logic [NUM_BINS*COUNT_W-1:0] bin_up_count,
   output logic [NUM_BINS*COUNT_W-1:0] bin_down_count,
+  output logic [NUM_BINS*PORT_W-1:0]  bin_first_port,
   input  logic                        release_valid,
   input  logic [BIN_W-1:0]            release_bin,
 
@@ -96,6 +98,7 @@ module hwp_binner
   logic [COUNT_W-1:0]   bin_down [NUM_BINS];
   logic [COUNT_W-1:0]   bin_room [NUM_BINS];
   logic [TIMEOUT_W-1:0] bin_age [NUM_BINS];
+  logic [PORT_W-1:0]    bin_port [NUM_BINS];
   logic [NUM_BINS-1:0]  bin_expired;
   logic                 free_any;
 
@@ -127,6 +130,7 @@ module hwp_binner
   logic [LANES-1:0]     b2_fit;
   logic [LANES-1:0]     b2_fills;
   logic [LANES-1:0]     b2_same [LANES];
+  logic [PORT_W-1:0]    b2_first_port [LANES];
 
   logic                 take;
   logic [LANES-1:0]     accept;
@@ -325,6 +329,54 @@ module hwp_binner
     end
   end
 
+  // staging port of each B2 lane
+  // A new bin puts position 0 on a port that no other lane uses in this
+  // group and no write in the write stage uses. The search starts at port
+  // 2i for lane i, so that lanes opening bins one after the other start
+  // apart. Lanes that fill bins of their own in step then keep to different
+  // ports, however far apart they started. A lane that has left B2 keeps the
+  // port of its last write in its write stage register.
+  logic [PORT_W-1:0]      pending_port [LANES];
+  logic [STAGE_PORTS-1:0] port_busy;
+  logic [PORT_W-1:0]      lane_first_port [LANES];
+  logic [PORT_W-1:0]      new_port;
+  logic [PORT_W-1:0]      write_port [LANES];
+
+  always_comb begin
+    port_busy = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      pending_port[lane] = b2_first_port[lane]
+                           + (b2_dir[lane] ? b2_offset[lane][PORT_W-1:0] : ~b2_offset[lane][PORT_W-1:0]);
+      if (b2_valid[lane] && b2_matched[lane]) begin
+        port_busy[pending_port[lane]] = 1'b1;
+      end
+      if (add_valid[lane] || !b2_valid[lane]) begin
+        port_busy[add_port[lane*PORT_W +: PORT_W]] = 1'b1;
+      end
+    end
+  end
+
+  // Each other lane marks at most one port of this group and each lane at
+  // most one write, so at most 2 x LANES - 1 ports are busy and up to four
+  // lanes some port is always free.
+  always_comb begin
+    new_port = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_first_port[lane] = PORT_W'(2 * lane);
+      for (int step = STAGE_PORTS - 1; step >= 0; step--) begin
+        logic [PORT_W-1:0] port;
+        port = PORT_W'(2 * lane + step);
+        if (!port_busy[port]) begin
+          lane_first_port[lane] = port;
+        end
+      end
+      new_port = new_port | ({PORT_W{first_need[lane]}} & lane_first_port[lane]);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_port[lane] = (b2_matched[lane] ? b2_first_port[lane] : new_port) + position[lane][PORT_W-1:0];
+    end
+  end
+
   // last accepted lane of each bin and direction
   logic [LANES-1:0]     last;
   logic [LANES-1:0]     last_up;
@@ -423,6 +475,33 @@ module hwp_binner
 
     assign bin_tag[bin] = tag;
     assign bin_first_granule[bin] = first_granule;
+  end
+
+  // keep the first port of each bin, written in the cycle after its open
+  // The open registers carry the port, so the choice of port does not fan out
+  // to every bin. A lane in B1 that matches the bin opened in the previous
+  // cycle takes the port from the open register.
+  logic [PORT_W-1:0]   open_port;
+  logic [NUM_BINS-1:0] just_opened;
+
+  always_ff @(posedge clk) begin
+    if (need_any) begin
+      open_port <= new_port;
+    end
+  end
+
+  always_comb begin
+    for (int bin = 0; bin < NUM_BINS; bin++) begin
+      just_opened[bin] = open_valid && open_bin == BIN_W'(bin);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bin = 0; bin < NUM_BINS; bin++) begin
+      if (just_opened[bin]) begin
+        bin_port[bin] <= open_port;
+      end
+    end
   end
 
   // count age from the first hit and compare one cycle ahead
@@ -531,6 +610,7 @@ module hwp_binner
   logic [COUNT_W-1:0]   b1_slack [LANES];
   logic [LANES-1:0]     b1_fit;
   logic [LANES-1:0]     b1_fills;
+  logic [PORT_W-1:0]    b1_first_port [LANES];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -559,6 +639,13 @@ module hwp_binner
       b1_closed[lane] = (|(b1_match[lane] & early_close)) || (|(b2_valid & fills & b1_cross[lane]));
       b1_room[lane] = b1_matched[lane] ? room : FULL_ROOM;
       b1_base[lane] = b1_dir[lane] ? up : down;
+      b1_first_port[lane] = '0;
+      for (int bin = 0; bin < NUM_BINS; bin++) begin
+        b1_first_port[lane] = b1_first_port[lane] | ({PORT_W{b1_match[lane][bin]}} & bin_port[bin]);
+      end
+      if (|(b1_match[lane] & just_opened)) begin
+        b1_first_port[lane] = open_port;
+      end
     end
   end
 
@@ -638,6 +725,7 @@ module hwp_binner
         b2_slack[lane] <= b1_slack[lane];
         b2_fit[lane] <= b1_fit[lane];
         b2_fills[lane] <= b1_fills[lane];
+        b2_first_port[lane] <= b1_joins[lane] ? new_port : b1_first_port[lane];
       end else begin
         b2_match[lane] <= (b2_match[lane] & ~close_now) | ({NUM_BINS{held_joins[lane]}} & free_first);
         b2_matched[lane] <= (b2_matched[lane] && !held_closed[lane]) || held_joins[lane];
@@ -646,6 +734,7 @@ module hwp_binner
         b2_slack[lane] <= slack[lane];
         b2_fit[lane] <= b2_matched[lane] ? b2_fit[lane] : 1'b1;
         b2_fills[lane] <= b2_matched[lane] && b2_fills[lane];
+        b2_first_port[lane] <= held_joins[lane] ? new_port : b2_first_port[lane];
       end
     end
   end
@@ -672,18 +761,21 @@ module hwp_binner
 
     logic [BIN_W-1:0]     bin;
     logic [POS_W-1:0]     pos;
+    logic [PORT_W-1:0]    port;
     logic [GRANULE_W-1:0] granule;
     logic [ATTR_W-1:0]    attr;
 
     always_ff @(posedge write_clock) begin
       bin <= bin_index(bin_select[lane]);
       pos <= position[lane];
+      port <= write_port[lane];
       granule <= b2_granule[lane];
       attr <= add_attr_next[lane];
     end
 
     assign add_bin[lane*BIN_W +: BIN_W] = bin;
     assign add_pos[lane*POS_W +: POS_W] = pos;
+    assign add_port[lane*PORT_W +: PORT_W] = port;
     assign add_granule[lane*GRANULE_W +: GRANULE_W] = granule;
     assign add_attr[lane*ATTR_W +: ATTR_W] = attr;
   end
@@ -706,10 +798,11 @@ module hwp_binner
     end
   end
 
-  // counters to the former
+  // counters and first ports to the former
   for (genvar bin = 0; bin < NUM_BINS; bin++) begin : g_count
     assign bin_up_count[bin*COUNT_W +: COUNT_W] = bin_up[bin];
     assign bin_down_count[bin*COUNT_W +: COUNT_W] = bin_down[bin];
+    assign bin_first_port[bin*PORT_W +: PORT_W] = bin_port[bin];
   end
 
   assign idle = !(|front_valid) && !(|back_valid) && !(|b1_valid) && !(|b2_valid) && !(|bin_open) && !(|bin_closed);
@@ -721,6 +814,7 @@ module hwp_binner
       assert (!(|(opened & ~bin_free)));
       assert (!(release_valid && !bin_closed[release_bin]));
       assert (free_any == (|bin_free));
+      assert (!open_fire || !port_busy[new_port]);
       for (int bin = 0; bin < NUM_BINS; bin++) begin
         assert ((bin_up[bin] + bin_down[bin]) <= FULL_ROOM);
         assert (bin_room[bin] == FULL_ROOM - bin_up[bin] - bin_down[bin]);
@@ -746,12 +840,14 @@ module hwp_binner
             assert (b2_offset[lane] == (b2_dir[lane] ? bin_up[bin] : bin_down[bin]) + lane_count(ahead[lane] & (b2_dir[lane] ? dir : ~dir)));
             assert (b2_fit[lane] == (b2_slack[lane] != '0 && b2_slack[lane] <= FULL_ROOM));
             assert (b2_fills[lane] == (b2_slack[lane] == COUNT_W'(1)));
+            assert (b2_first_port[lane] == (just_opened[bin] ? open_port : bin_port[bin]));
           end
         end
         if (accept[lane]) begin
           logic [BIN_W-1:0] bin;
           bin = bin_index(bin_select[lane]);
           assert (b2_matched[lane] ? bin_open[bin] : bin_free[bin]);
+          assert (!b2_matched[lane] || write_port[lane] == (just_opened[bin] ? open_port : bin_port[bin]) + PORT_W'(position[lane]));
           assert (COUNT_W'(position[lane]) >= bin_up[bin]);
           assert (COUNT_W'(position[lane]) <= FULL_ROOM - COUNT_W'(1) - bin_down[bin]);
           for (int other = 0; other < lane; other++) begin

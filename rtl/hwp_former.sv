@@ -13,6 +13,7 @@ module hwp_former
   input  logic [NUM_BINS-1:0]              close_valid,
   input  logic [NUM_BINS*COUNT_W-1:0]      bin_up_count,
   input  logic [NUM_BINS*COUNT_W-1:0]      bin_down_count,
+  input  logic [NUM_BINS*PORT_W-1:0]       bin_first_port,
   input  logic [NUM_BINS-1:0]              bin_line_valid,
   input  logic [NUM_BINS-1:0]              bin_line_early,
   input  logic [NUM_BINS*SLOT_W-1:0]       bin_slot,
@@ -25,6 +26,7 @@ module hwp_former
 
   output logic                             row_rd_valid,
   output logic [BIN_W-1:0]                 row_rd_bin,
+  output logic [PORT_W-1:0]                row_rd_first_port,
   output logic [beat_width(LANES)-1:0]     row_rd_beat,
   input  logic [LANES*ATTR_W-1:0]          row_rd_attr,
 
@@ -69,6 +71,7 @@ module hwp_former
   logic [NUM_BINS-1:0]    read_select;
   logic [COUNT_W-1:0]     read_up;
   logic [COUNT_W-1:0]     read_down;
+  logic [PORT_W-1:0]      read_first_port;
   logic [WAVE_LANES-1:0]  read_present;
   logic [WAVE_LANES-1:0]  read_first_position;
   logic [BEAT_W-1:0]      read_first_beat;
@@ -78,6 +81,7 @@ module hwp_former
   logic                   group_valid;
   logic                   group_clk;
   logic [BIN_W-1:0]       group_bin;
+  logic [PORT_W-1:0]      group_first_port;
   logic                   group_empty;
   logic [BEAT_W-1:0]      group_first_beat;
   logic [BEATS-1:0]       group_first_onehot;
@@ -108,6 +112,7 @@ module hwp_former
   logic                   send_valid;
   logic                   send_clk;
   logic [BIN_W-1:0]       send_bin;
+  logic [PORT_W-1:0]      send_first_port;
   logic [WAVE_LANES-1:0]  send_present;
   logic [GRANULES_W-1:0]  send_granule;
   logic [LINE_BITS-1:0]   send_line;
@@ -264,16 +269,18 @@ module hwp_former
   assign read_drop = read_valid && early_missed && read_bin == early_bin;
   assign restore = read_drop ? read_select : '0;
 
-  // read granules and counters
+  // read granules, counters and the staging port of position 0
   assign gran_rd_bin = read_bin;
   assign gran_rd_select = read_select;
 
   always_comb begin
     read_up = '0;
     read_down = '0;
+    read_first_port = '0;
     for (int b = 0; b < NUM_BINS; b++) begin
       read_up = read_up | (bin_up_count[COUNT_W*b +: COUNT_W] & {COUNT_W{read_select[b]}});
       read_down = read_down | (bin_down_count[COUNT_W*b +: COUNT_W] & {COUNT_W{read_select[b]}});
+      read_first_port = read_first_port | (bin_first_port[PORT_W*b +: PORT_W] & {PORT_W{read_select[b]}});
     end
   end
 
@@ -337,6 +344,7 @@ module hwp_former
 
   always_ff @(posedge group_clk) begin
     group_bin <= read_bin;
+    group_first_port <= read_first_port;
     group_empty <= !(|read_present);
     group_first_beat <= read_first_beat;
     group_first_onehot <= BEATS'(1) << read_first_beat;
@@ -523,6 +531,7 @@ module hwp_former
 
   always_ff @(posedge send_clk) begin
     send_bin <= group_bin;
+    send_first_port <= group_first_port;
     send_present <= group_present;
     send_granule <= group_granule;
     send_member <= member;
@@ -534,6 +543,7 @@ module hwp_former
   // row reads
   assign row_rd_valid = beat_go || launch_wave;
   assign row_rd_bin = send_valid ? send_bin : group_bin;
+  assign row_rd_first_port = send_valid ? send_first_port : group_first_port;
   assign row_rd_beat = send_valid ? beat : group_first_beat;
 
   // count wave credits

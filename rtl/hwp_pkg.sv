@@ -28,6 +28,7 @@ package hwp_pkg;
 
   // staging buffer
   localparam int STAGE_PORTS = 8;
+  localparam int PORT_W = 3;
   localparam int STAGE_SLICES = 3;
   localparam int SLICE_W = 64;
   localparam int ROW_W = 7;

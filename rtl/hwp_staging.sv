@@ -12,12 +12,14 @@ module hwp_staging
   input  logic [LANES-1:0]                    add_valid,
   input  logic [LANES*BIN_W-1:0]              add_bin,
   input  logic [LANES*POS_W-1:0]              add_pos,
+  input  logic [LANES*PORT_W-1:0]             add_port,
   input  logic [LANES*GRANULE_W-1:0]          add_granule,
   input  logic [LANES*ATTR_W-1:0]             add_attr,
   output logic                                wq_stop,
 
   input  logic                                row_rd_valid,
   input  logic [BIN_W-1:0]                    row_rd_bin,
+  input  logic [PORT_W-1:0]                   row_rd_first_port,
   input  logic [beat_width(LANES)-1:0]        row_rd_beat,
   output logic [LANES*ATTR_W-1:0]             row_rd_attr,
 
@@ -35,7 +37,6 @@ module hwp_staging
   output logic                                idle
 );
 
-  localparam int PORT_W = $clog2(STAGE_PORTS);
   localparam int ROW_SELECT_W = ROW_W - BIN_W;
   localparam int READ_POS_W = POS_W + 1;
   localparam int QUEUE_COUNT_W = $clog2(2 * LANES + 1);
@@ -92,17 +93,19 @@ module hwp_staging
     end
   endfunction
 
-  // find the port of each write
+  // take the port and row of each write
+  // The binner gives the port from flops, so the crossbar selects need no
+  // adder.
   assign write_valid = add_valid & {LANES{!bist_en}};
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [BIN_W-1:0] bin;
-    logic [POS_W-1:0] position;
+    logic [BIN_W-1:0]        bin;
+    logic [ROW_SELECT_W-1:0] row_select;
 
     assign bin = add_bin[lane*BIN_W +: BIN_W];
-    assign position = add_pos[lane*POS_W +: POS_W];
-    assign write_port[lane] = PORT_W'(bin) + PORT_W'(position);
-    assign write_row[lane*ROW_W +: ROW_W] = {bin, position[POS_W-1 -: ROW_SELECT_W]};
+    assign row_select = add_pos[lane*POS_W + PORT_W +: ROW_SELECT_W];
+    assign write_port[lane] = add_port[lane*PORT_W +: PORT_W];
+    assign write_row[lane*ROW_W +: ROW_W] = {bin, row_select};
     assign read_bin_hit[lane] = write_valid[lane] && (bin == row_rd_bin);
   end
 
@@ -145,17 +148,18 @@ module hwp_staging
   end
 
   // place the row read on the ports
-  // Port q holds the position of the read bin whose low bits are q - bin. It
-  // lies in the next row when those bits fall below the first position's.
+  // Port q holds the position of the read bin whose low bits are q less the
+  // bin's first port. It lies in the next row when those bits fall below the
+  // first position's.
   assign read_first = READ_POS_W'(LANES) * READ_POS_W'(row_rd_beat);
-  assign read_base = PORT_W'(row_rd_bin) + PORT_W'(read_first);
+  assign read_base = row_rd_first_port + PORT_W'(read_first);
 
   always_comb begin
     for (int port = 0; port < STAGE_PORTS; port++) begin
       logic [PORT_W-1:0] offset;
       logic [PORT_W-1:0] lane;
 
-      offset = PORT_W'(port) - PORT_W'(row_rd_bin);
+      offset = PORT_W'(port) - row_rd_first_port;
       lane = PORT_W'(port) - read_base;
       read_valid[port] = row_rd_valid && !bist_en && (int'(lane) < LANES);
       read_row_select[port] = ROW_SELECT_W'(read_first[READ_POS_W-1:PORT_W])

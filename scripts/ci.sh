@@ -33,6 +33,7 @@ step() {
 }
 
 step bench make bench
+step lanes make lanes
 step synth make synth
 step place make place
 step layout make check-layout

@@ -10,7 +10,12 @@ module hwp_tb;
   import hwp_ref::line_data_t;
   import hwp_ref::granule_t;
 
+  // The lane count is the design's default unless a build sets HWP_LANES.
+`ifdef HWP_LANES
+  localparam int LANES = `HWP_LANES;
+`else
   localparam int LANES = 2;
+`endif
   localparam int BEATS = beats(LANES);
   localparam int BEAT_BITS = beat_width(LANES);
   localparam int PORT_TO_B2 = 8;
@@ -68,7 +73,11 @@ module hwp_tb;
   logic                        bist_done;
   logic                        bist_fail;
 
+`ifdef HWP_LANES
+  hwp #(.LANES(LANES)) dut (.*);
+`else
   hwp dut (.*);
+`endif
 
   // run state
   string   test_name;
@@ -232,6 +241,7 @@ module hwp_tb;
   int     gen_left[64];
   int     lane_count[LANES];
   int     step_group[LANES];
+  longint lane_start[LANES];
 
   // counters, cleared by clear_counters
   longint accepted;
@@ -484,6 +494,13 @@ module hwp_tb;
         lane_queue[lane].push_back(make_hit(index, 1, k % 2));
         lane_count[lane]++;
       end
+      4: begin
+        // each lane on a line of its own, alternating between the line's records
+        line = gen_line_base + lane;
+        index = line * 2 + lane_count[lane] % gen_records;
+        lane_queue[lane].push_back(make_hit(index, 0, 0));
+        lane_count[lane]++;
+      end
       default: ;
     endcase
   endfunction
@@ -501,7 +518,7 @@ module hwp_tb;
         accept_hit(hit);
         taken = 1;
       end
-      if (gen_mode != 0 && present_new)
+      if (gen_mode != 0 && present_new && cycle >= lane_start[lane])
         while (lane_queue[lane].size() < 2)
           generate_hit(lane);
       if (!hit_valid[lane] || taken) begin
@@ -1408,6 +1425,61 @@ module hwp_tb;
     if (rate < SUSTAINED_MIN)
       fail($sformatf("sustained rate %0.3f hits a cycle is below %0.2f", rate, SUSTAINED_MIN));
     drain();
+  endtask
+
+  // lanes on lines of their own, each starting a fixed number of cycles after
+  // the lane below, with one and with two records a line
+  task automatic run_staggered();
+    localparam int SPACING_MAX = 17;
+    localparam int WARM_UP = 200;
+    localparam int WINDOW = 1000;
+    longint start_cycle;
+    longint start_accepted;
+    real rate;
+    real worst;
+    int below;
+    watchdog_cycles = cycle + 150000;
+    worst = real'(LANES);
+    below = 0;
+    for (int records = 1; records <= 2; records++) begin
+      for (int spacing = 0; spacing <= SPACING_MAX; spacing++) begin
+        configure_launcher(64, 1, 4);
+        full_reset();
+        configure_l1(100, 100, 3, 30);
+        program_table(48'h0000_5000_0000, 64, 16'hffff);
+        predict_on = 1;
+        clear_counters();
+
+        // start lane i at spacing x i cycles
+        for (int lane = 0; lane < LANES; lane++)
+          lane_start[lane] = cycle + 2 + lane * spacing;
+        start_traffic(4, 0, records, 3000 + 8 * spacing, 0, 0);
+        cycles(2 + (LANES - 1) * spacing + WARM_UP);
+
+        // measure with every lane offering
+        start_cycle = cycle;
+        start_accepted = accepted;
+        cycles(WINDOW);
+        rate = real'(accepted - start_accepted) / real'((cycle - start_cycle) * LANES);
+        $display("hwp_tb: %0d lanes, %0d record(s) a line, %2d cycles apart: %0.3f hits a cycle a lane",
+                 LANES, records, spacing, rate);
+        if (rate < worst)
+          worst = rate;
+        if (rate < 0.75)
+          below++;
+
+        // every accepted hit comes out at its predicted position
+        drain();
+        check_predicted_waves($sformatf("%0d records, spacing %0d", records, spacing));
+        predict_on = 0;
+      end
+    end
+    foreach (lane_start[lane])
+      lane_start[lane] = 0;
+    $display("FIGURE staggered_worst_hits_per_cycle_per_lane %0.3f", worst);
+    if (below > 0)
+      fail($sformatf("%0d of %0d spacings below 0.75 hits a cycle a lane, worst %0.3f",
+                     below, 2 * (SPACING_MAX + 1), worst));
   endtask
 
   // close a resident bin by its 32nd hit and time its first beat
@@ -2802,6 +2874,8 @@ module hwp_tb;
   // settings that a run may change, restored before the next run of a list
   task automatic run_defaults();
     valid_pct = 100;
+    foreach (lane_start[lane])
+      lane_start[lane] = 0;
     expect_ready_low = 0;
     gen_mode = 0;
     predict_on = 0;
@@ -2912,6 +2986,7 @@ module hwp_tb;
         "eviction": run_eviction();
         "strides": run_strides();
         "random": run_random();
+        "staggered": run_staggered();
         default: fail($sformatf("unknown run %s", test_name));
       endcase
     end
