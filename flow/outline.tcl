@@ -14,6 +14,12 @@ if {[info exists ::env(HWP_UTILIZATION)]} {
 }
 set ::hwp_lane_pins_width 16.0
 
+# box height at RTL freeze
+# The die area is a limit from the freeze on, so later netlists keep this box
+# and start above 60% when they grow. HWP_UTILIZATION sizes a trial outline
+# from the netlist instead.
+set ::hwp_frozen_height 213.300
+
 proc hwp_um {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
