@@ -587,8 +587,8 @@ Runs
      - `rc7 <rc7.rst>`__
    * - rc8
      - final report and GDS; rc7 with both reset synchronizers padded and
-       the SDC read again in the routed ECO (layout of record, sign-off runs
-       13 to 15)
+       the SDC read again in the routed ECO (layout of release 1.0, sign-off
+       runs 13 to 15)
      - +6.15
      - 0
      - +4.59
@@ -596,6 +596,36 @@ Runs
      - 0
      - 62.7%, 142,713 cells
      - `rc7 <rc7.rst>`__, `signoff <signoff.rst>`__
+   * - rc9a
+     - final report and GDS; rc8's flow on the RTL with the close latency,
+       close order and reset repairs, without the first-port map
+     - +5.61
+     - 0
+     - +7.18
+     - 63
+     - 0
+     - 62.9%, 143,418 cells
+     - `rc9 <rc9.rst>`__
+   * - rc9 box
+     - floorplan; the netlist with all five repairs sized a box of 76,236
+       µm², over the die area limit, and the run was stopped
+     -
+     -
+     -
+     -
+     -
+     - 356.508 x 213.840 µm
+     - `rc9 <rc9.rst>`__
+   * - rc9
+     - final report and GDS; all five repairs in the box of RTL freeze
+       (layout of record, sign-off run 16)
+     - +5.51
+     - 0
+     - +6.70
+     - 63
+     - 0
+     - 63.3%, 145,617 cells
+     - `rc9 <rc9.rst>`__, `signoff <signoff.rst>`__
 
 Records
 =======
@@ -621,3 +651,4 @@ Records
 * `DRC beyond one draw <drc.rst>`__
 * `Power grid and IR drop <ir.rst>`__
 * `Layouts rc7 and rc8: IDLE reset fix, hold margin in the ECO, reset pads <rc7.rst>`__
+* `Layout rc9: close latency, close order, port map and reset repairs <rc9.rst>`__
