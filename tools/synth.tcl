@@ -39,6 +39,9 @@ if {[info exists ::env(SYNTH_LANES)]} {
 }
 # keep each staging port whole, so that placement can hold it by its macros
 set_keep_hierarchy -in_place hwp_staging_port
+
+# keep the test-mode reset bypass as one gate
+set_keep_hierarchy -in_place hwp_reset_bypass
 read_slang -top hwp {*}$parameters {*}$rtl_files
 link_design hwp
 read_sdc -read_dir /opt/signoff constraints/hwp.sdc
