@@ -3,6 +3,7 @@
   "files": [
     "rtl/hwp_pkg.sv",
     "rtl/hwp_sync.sv",
+    "rtl/hwp_reset_bypass.sv",
     "rtl/hwp_reset_sync.sv",
     "rtl/hwp_clock_gate.sv",
     "rtl/hwp_regfile_128x64.sv",

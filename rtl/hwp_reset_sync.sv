@@ -8,6 +8,7 @@ module hwp_reset_sync (
 );
 
   logic [1:0] stages;
+  logic       bypass;
 
   // assert at once, release after two edges
   always_ff @(posedge clk or negedge rst_n) begin
@@ -19,6 +20,16 @@ module hwp_reset_sync (
   end
 
   // hand reset to the tester in test mode
-  assign rst = test_mode ? ~rst_n : stages[1];
+  // The bypass gate keeps a hierarchy of its own through synthesis, so that
+  // the raw pin meets test_mode in one gate that test_mode = 0 closes. Mapped
+  // together with the select, the pin also reached the output through a
+  // redundant term that case analysis cannot close.
+  hwp_reset_bypass u_bypass (
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .bypass    (bypass)
+  );
+
+  assign rst = bypass | (stages[1] & ~test_mode);
 
 endmodule
