@@ -507,7 +507,9 @@ no transfer takes place at the next rising edge of ``clk``. The delay from
 the pin through the synchronizer's asynchronous set to these outputs is not
 bounded by timing analysis, as for every asynchronous reset. A fall that
 comes within that delay of an edge may still let a transfer through at that
-edge, and the reset drops it like one taken before the fall.
+edge, and the reset drops it like one taken before the fall. With
+``test_mode`` at 1 the four outputs follow the core reset from the first
+``clk`` edge after the fall.
 
 A core reset alone (``rst_n``) frees all bins, empties the FIFOs and queues,
 invalidates the line slots, clears the credit count and returns the registers

@@ -571,7 +571,15 @@ synchronizers at once, so the four outputs are 0 from the fall. They release
 with the core's synchronizer, and a release one edge earlier or later only
 opens a gate in front of a flop that is still 0 or keeps an output at 0 one
 cycle longer. A copy for each group keeps the timed path from the
-synchronizer to the port short at that group's edge.
+synchronizer to the port short at that group's edge. In test mode the gates
+stay open, because the tester drives ``rst_n`` with half the shift period as
+its input delay, and the outputs follow the reset at the next edge.
+
+Each synchronizer takes its test-mode bypass (``test_mode`` and the inverted
+pin) from a gate in a hierarchy of its own (``hwp_reset_bypass``), which
+synthesis keeps. With ``test_mode`` at 0 the raw pin then reaches only the
+synchronizers' set pins, which a select mapped into one complex gate with
+the synchronized reset does not ensure.
 
 In shift mode the tester drives ``rst_n`` like a test input, so its release
 is checked for removal at the synchronizer's asynchronous set. The

@@ -170,10 +170,14 @@ module hwp
     .rst       (wave_reset)
   );
 
-  assign hit_ready    = lane_ready & {LANES{!hit_reset}};
-  assign l1_req_valid = request_valid && !l1_reset;
-  assign l1_rsp_ready = response_ready && !l1_reset;
-  assign wave_valid   = beat_valid && !wave_reset;
+  // open the gates in test mode
+  // The tester drives rst_n as a test input with half the shift period, so a
+  // path from the pin to these ports would leave no time. The flops behind
+  // them still take the reset at the next edge.
+  assign hit_ready    = lane_ready & {LANES{!(hit_reset && !test_mode)}};
+  assign l1_req_valid = request_valid && !(l1_reset && !test_mode);
+  assign l1_rsp_ready = response_ready && !(l1_reset && !test_mode);
+  assign wave_valid   = beat_valid && !(wave_reset && !test_mode);
 
   // hit lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
