@@ -649,9 +649,9 @@ At RTL freeze the synthesized netlist has 114,614 cells, of which 31,032 are
 registers. Every register reads its output through an inverter, because the
 kit's scan flops have only an inverted output and synthesis keeps each
 register's polarity, so about a quarter of the cells are these inverters.
-The RTL with the later repairs (see RTL freeze) synthesizes to 115,444
+The RTL with the later repairs (see RTL freeze) synthesizes to 115,887
 cells, and placement, the clock tree, hold repair and the routed-layout ECO
-bring the final layout of record, rc9, to 145,617 cells (the flow's final
+bring the final layout of record, rc10, to 149,048 cells (the flow's final
 report).
 
 Floorplan
@@ -671,17 +671,18 @@ At RTL freeze the netlist gives a box of 355.536 x 213.300 µm, and the notch
 runs from (177.768, 106.650) to the top-right corner. The bottom arm is
 106.65 µm thick and the left arm 177.77 µm wide. The die area is a limit
 from the freeze on, so the flow keeps this box for later netlists, which
-then start above 60% (60.1% for the netlist of rc9). The routed cell area
-and utilization below are those of layout rc9, from the flow's final report.
+then start above 60% (60.2% for the netlist of rc10). The routed cell area
+and utilization below are those of layout rc10, from the flow's final
+report.
 
 =====================================  =========================================
 Item                                   Area
 =====================================  =========================================
 24 fakeregfile_128x64                  24 x 8.36 x 33.6 µm = 6,741.5 µm²
 4 fakeram7_64x256                      4 x 33.25 x 46.8 µm = 6,224.4 µm²
-standard cells, routed                 21,479 µm²
+standard cells, routed                 21,889 µm²
 core area of the L                     53,819 µm²
-utilization, routed                    63.3%
+utilization, routed                    64.0%
 =====================================  =========================================
 
 Placement raises the cell area over the synthesized figure that sized the
@@ -761,16 +762,17 @@ Vt, but never moves a two-output full adder off the Vt that synthesis gave
 it, and the address units' index adders are strings of them. So a full adder
 on a path with under 20 ps of setup slack moves to the next faster Vt before
 the placement's repair, and one with under 10 ps after it, after the tree
-and after routing. The placed design then misses setup by 35.55 ps at SS
-(layout rc9, on one B1 match flop of the binner), 0.1 ps beyond 5% of the
-period, and the tree and routed repairs close it.
+and after routing. The placed design then misses setup by 129.9 ps at SS
+(layout rc10, at the former's output registers and the write masks of
+staging port 3), far beyond 5% of the period, and the tree and routed
+repairs close it.
 
 Global routing of this arrangement overflowed by 764 tracks at first (run
 fp3 j) and by 193 on rc5. With the pins on tracks clear of the straps and
 half of the M6 straps taken out over the staging macros, rc6 ends global
 routing with 85 tracks over, at the top of the channel that ports 5 and 6
 share, where the read words of every port meet the wave former (run record
-Global-route congestion of rc5 and rc6). The layout of record, rc9, ends
+Global-route congestion of rc5 and rc6). The layout of record, rc10, ends
 its first global route with 63 tracks over in the same place, and the
 detailed router ends with no violation.
 
@@ -892,8 +894,8 @@ After routing, every gate whose enable has under 10 ps of setup slack takes
 the SLVT cell of the same footprint, whose enable setup is about 35 ps at SS
 against 60 ps in RVT. In run rc5 these are the row-read gates of staging
 ports 0, 2, 3, 4 and 7 and one write-queue gate of port 2. Since rc7 the
-swap runs inside the routed ECO, after the tree is evened out, and in rc9
-it takes none. The tree has no
+swap runs inside the routed ECO, after the tree is evened out, and in rc10
+it takes ten. The tree has no
 explicit trunk, and its root sits at the notch's inner corner. A hand-built
 trunk into four regions was tried and spread the registers over 313 ps, so
 it was dropped. The register clock has a small tree of its own in the top
@@ -1043,6 +1045,7 @@ every later layout keeps that box.
 The changes since the freeze, each for a failing test, are the IDLE reset
 value, the early line flag and the held fresh close of the former (see
 Close-to-beat latency), the first port of each bin (see Staging buffer),
-the reset gates of the four handshake outputs, the register file's reset
-copy and the bridge's load cycle (see Registers and bridge). Layout rc9 has
-all of them and is routed at 63.3%.
+the reset gates of the four handshake outputs and the synchronizers'
+bypass gate (see Clocks, resets and modes), the register file's reset copy
+and the bridge's load cycle (see Registers and bridge). Layout rc10 has all
+of them and is routed at 64.0%.

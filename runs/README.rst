@@ -617,14 +617,25 @@ Runs
      - 356.508 x 213.840 µm
      - `rc9 <rc9.rst>`__
    * - rc9
-     - final report and GDS; all five repairs in the box of RTL freeze
-       (layout of record, sign-off run 16)
+     - final report and GDS; all five repairs in the box of RTL freeze,
+       failed sign-off run 16 (reset crossing, shift output setup)
      - +5.51
      - 0
      - +6.70
      - 63
      - 0
      - 63.3%, 145,617 cells
+     - `rc9 <rc9.rst>`__, `signoff <signoff.rst>`__
+   * - rc10
+     - final report and GDS; rc9 with the reset bypass gate kept whole and
+       the output gates open in test mode (layout of record, sign-off run
+       17)
+     - +5.30
+     - 0
+     - +6.68
+     - 63
+     - 0
+     - 64.0%, 149,048 cells
      - `rc9 <rc9.rst>`__, `signoff <signoff.rst>`__
 
 Records
@@ -651,4 +662,4 @@ Records
 * `DRC beyond one draw <drc.rst>`__
 * `Power grid and IR drop <ir.rst>`__
 * `Layouts rc7 and rc8: IDLE reset fix, hold margin in the ECO, reset pads <rc7.rst>`__
-* `Layout rc9: close latency, close order, port map and reset repairs <rc9.rst>`__
+* `Layouts rc9 and rc10: close latency, close order, port map, reset repairs <rc9.rst>`__

@@ -1,6 +1,6 @@
-=====================================================================
-Layout rc9: close latency, close order, port map and reset repairs
-=====================================================================
+==========================================================================
+Layouts rc9 and rc10: close latency, close order, port map, reset repairs
+==========================================================================
 
 Five RTL repairs went into one new layout after rc8:
 
@@ -81,3 +81,66 @@ of staging ports 5 and 6, and stays listed (``signoff/pending``).
 .. image:: congestion_rc9.png
    :width: 640
    :alt: congestion map of rc9, the overflow at the top of the shared channel of ports 5 and 6
+
+Sign-off run 16 on rc9, and layout rc10
+=======================================
+
+Sign-off run 16 (``make signoff SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record`` in a
+clean clone at commit e10ce3c) rebuilt rc9 with the DEF of the working
+build and failed two checks::
+
+   FAIL  crossings    8 of 9 items passed, 298 s
+           fail reset/rst_n: in mode bist, rst_n to u_binner.add_valid[0]: stage 1 of 2 (u_binner.add_valid[0]) must feed one flip-flop of its own clock and nothing else, ...
+   FAIL  slack        63 of 66 items passed, 1380 s
+           fail output_setup/shift/SS: -0.35082 ns (at least 0), rst_n to l1_req_valid; 5 of 1266 endpoints miss, by 1.66 ns in all
+
+Every other check that had ended by then passed, IR drop among them, and
+the run was stopped at 1,813 s, before DRC, routing, the mutants and the
+timing audit.
+
+* Crossings: synthesis had mapped the core synchronizer's test-mode select
+  (``rst = test_mode ? ~rst_n : stages[1]``) into an OA222 with the
+  redundant term ``~rst_n | stages[1]``, which ``test_mode = 0`` does not
+  close, so the raw pin had a timed path to 2,360 registers. The rc8 netlist
+  had an AND of ``rst_n`` and ``test_mode`` there. The bypass
+  ``test_mode & ~rst_n`` now comes from ``hwp_reset_bypass``, which synthesis
+  keeps whole. Timing the synthesized netlist from ``rst_n`` with
+  ``test_mode`` at 0 reached register data pins on rc9's netlist (slot
+  counters at 311 ps) and reaches only the eight set pins now.
+* Shift output setup: in test mode the port synchronizers hand ``rst_n``
+  straight to the four output gates, and the tester's half-period input
+  delay with the port's half-period output delay leaves no time for it. The
+  gates now open with ``test_mode``, and the flops behind them take the
+  reset at the next edge. With ``test_mode`` at 1 no path from ``rst_n``
+  reaches the four ports.
+
+Layout rc10 is rc9 with both changes, from synthesis on.
+
+=====================================  ================  ================
+Figure                                 rc9               rc10
+=====================================  ================  ================
+Cells after synthesis                  115,444           115,887
+Starting utilization                   60.1%             60.2%
+Placed WNS, TNS (ps)                   -35.55, -432      -129.93, -18,449
+Tree WNS (ps)                          -40.89            -42.25
+Global-route WNS (ps)                  -9.59             -15.56
+Global-route overflow (tracks)         63, then 60       63, then 39
+First detailed-route pass (markers)    14,965            14,933
+Router violations at the end           0                 0
+Clock gates swapped for SLVT           0                 10
+Final setup, hold (ps)                 +5.51, +6.70      +5.30, +6.68
+Cells, utilization when routed         145,617, 63.3%    149,048, 64.0%
+=====================================  ================  ================
+
+The new netlist maps 2,074 registers with a synchronous reset structure,
+against 6 in rc9's, and placement ends far shorter of setup, at the
+former's output registers and the write masks of staging port 3::
+
+   u_former.out_attr[200]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  641.19  771.12 -129.93 (VIOLATED)
+   u_staging.g_port[3].u_port/g_slice[1].u_macro.u_macro/wmask_in[0] (fakeregfile_128x64)  634.00  760.08 -126.08 (VIOLATED)
+
+The tree and routed repairs close it with 3,456 more buffers than rc9, and
+detailed routing needed three further passes on marked nets (81, 59 and 36
+violations left) before the routed ECO ended clean. The placed figure
+misses the design review's bound of 5% of the period by 94.5 ps. Its cause
+was not traced beyond the netlist's register mapping, and it is listed.

@@ -718,3 +718,25 @@ project's own checks that followed passed with the figures of run 13::
 The flow's skew report after global routing, before the routed ECO evens
 out the tree, read 32.9 ps for three port registers at SS. The routed tree
 that sign-off reads keeps them within 17.2 ps.
+
+Run 16: layout rc9, failed on the reset crossing and shift output setup
+=======================================================================
+
+A first attempt at commit e10ce3c with ``--release --record`` ended at once,
+since the command takes the record and the release bars only in separate
+runs. Run 16 (``make signoff SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record``) then
+ran in that clean clone on rc9, whose DEF equalled the working build's::
+
+   PASS  lock, size, placement, design, structure, grid, bench, equiv,
+         coverage, lvs, rtl, macros, power, parasitics, electrical, gatesim,
+         corners, ir
+   FAIL  crossings    8 of 9 items passed, 298 s
+           fail reset/rst_n: in mode bist, rst_n to u_binner.add_valid[0]: stage 1 of 2 (u_binner.add_valid[0]) must feed one flip-flop of its own clock and nothing else
+   FAIL  slack        63 of 66 items passed, 1380 s
+           fail output_setup/shift/SS: -0.35082 ns (at least 0), rst_n to l1_req_valid; 5 of 1266 endpoints miss, by 1.66 ns in all
+           fail output_setup/shift/TT: -0.26132 ns (at least 0), rst_n to l1_req_valid; 5 of 1266 endpoints miss, by 1.232 ns in all
+           fail output_setup/shift/FF: -0.21213 ns (at least 0), rst_n to l1_req_valid; 5 of 1266 endpoints miss, by 0.994 ns in all
+
+The run was stopped at 1,813 s, after its IR check, so DRC, routing, the
+mutants and the timing audit did not run on rc9. The causes and the fixes
+that made layout rc10 are in the record of layouts rc9 and rc10.
