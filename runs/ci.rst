@@ -65,3 +65,25 @@ CI reads its slack at the end of the route stage, with the route check's
 own extraction, and the final report of rc8, which only the full flow and
 ``make signoff`` reach, gives +6.15 ps and +4.59 ps. The mutant proofs are
 not among the CI steps.
+
+CI on layout rc10
+=================
+
+``.ci/run`` ran on a fresh clone of main at commit 9a2a96d with an empty
+home, while sign-off run 17 ran beside it. It ran the eleven steps, the
+staggered run at two to four lanes (``make lanes``, 21 s) among them, and
+passed every one in 20 minutes::
+
+   == PASS bench (246 s)
+   == PASS lanes (21 s)
+   == PASS route (429 s)
+   PASS router_violations: 0
+   PASS setup_slack: 5.53 ps after routing
+   PASS hold_slack: 7.11 ps after routing
+   == listed misses: 0
+   == failed steps: none
+   11 passed, 0 failed
+
+Its mutant step listed survivors 2 (a forwarding bit of staging port 7) and
+90 (the head valid reset of staging port 4) besides the two record mutants,
+27 of 30 caught and 19 of 20 in control logic.

@@ -2176,10 +2176,10 @@ module hwp_tb;
       drain();
     end
 
-    // A bin filled by position 1 while lane 0 opens the next bin, whose
-    // position 0 shares the port, so position 1 waits a cycle at the port
-    // and is written to the macros in the cycle that the first beat is read.
-    $display("hwp_tb: last write of a full bin in the cycle of its first row read");
+    // A bin filled by position 1 while lane 0 opens the next bin. The new
+    // bin takes a first port clear of position 1's, so position 1 is written
+    // at once, ahead of the first row read; the next block makes it wait.
+    $display("hwp_tb: last write of a full bin as the next bin opens");
     reg_write_value(REG_TIMEOUT, 16'hffff);
     configure_l1(100, 100, 2, 8);
     for (int round = 0; round < 16; round++) begin
@@ -2204,6 +2204,42 @@ module hwp_tb;
       wait_sent();
       cycles(30);
       drain();
+    end
+
+    // Bin B opens on lane 1 behind zero to three hits of lane 1 on bin A,
+    // while lane 0 adds to A, so B's first port moves with A's. A then takes
+    // zero to seven more hits before its next hit and the hit that fills B
+    // are binned together. When A's next position shares the port of B's
+    // position 1, B's write waits behind A's for a cycle and is still the
+    // port's head when the first beat of B is read.
+    $display("hwp_tb: last write of a full bin behind a write of another bin on its port");
+    for (int delay = 0; delay < 4; delay++) begin
+      for (int shift = 0; shift < 8; shift++) begin
+        int unsigned line_base;
+        bit value;
+        line_base = 52000 + 20 * (8 * delay + shift);
+        value = delay[1] ^ shift[0];
+        send(0, 2 * line_base);
+        wait_sent();
+        for (int i = 0; i < delay; i++)
+          send(1, 2 * line_base);
+        for (int i = 0; i < 3; i++)
+          send(0, 2 * line_base);
+        send_filled(1, 2 * (line_base + 1), value);
+        wait_sent();
+        for (int i = 0; i < 30; i++)
+          send_filled(1, 2 * (line_base + 1) + 1, value);
+        for (int i = 0; i < shift; i++)
+          send(0, 2 * line_base);
+        wait_sent();
+        cycles(12);
+        send(0, 2 * line_base);
+        send_filled(1, 2 * (line_base + 1), value);
+        wait_sent();
+        cycles(20);
+        reg_write_value(REG_FLUSH, 1);
+        wait_out(300);
+      end
     end
     configure_l1(80, 80, 5, 30);
 
