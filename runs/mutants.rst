@@ -317,3 +317,49 @@ a different word at the beat's slot. ``picker_bins64`` fails in the
 induction step rather than with a trace from reset, since holding 37 slots
 takes more cycles than a bounded run can reach. Its state keeps every
 invariant that the task takes as given and holds slots 0 to 36 at once.
+
+Mutants after the latency, port map and reset repairs
+=====================================================
+
+The RTL of rc10 changes the files that the draw reads, and the same draw now
+gives other mutants under the same numbers. CI's bench step at commit
+9a2a96d and a helper run of the mutant check (``--only
+lock,design,bench,mutants``, 410 s) both caught 27 of 30 over all modules
+and 19 of 20 in control logic, above the bars of 26 and 14::
+
+   note: survivor 2 (all): rtl/hwp_staging_port.sv:205: u_staging.g_port[7].u_port.last_attr[0] stuck at 0 ...
+   note: survivor 20 (all): rtl/hwp_record_first.sv:23: u_record.u_unused_pick.prefix[292] stuck at 1 ...
+   note: survivor 22 (all): rtl/hwp_record.sv:542: u_record.macro_ce[2] stuck at 1
+   note: survivor 90 (control): rtl/hwp_staging_port.sv:99: ... u_staging.g_port[4].u_port.head_valid
+
+Survivors 20 and 22 are the record mutants that ``make mutant-proofs``
+covers (18 and 1 above).
+
+Survivor 2 clears bit 0 of the last written word of staging port 7 where a
+row read forwards it. No run reached that forwarding path on any port,
+since bins take a first port clear of the ports in use. The flush_timeout
+run now has a block that makes a bin's filling write wait a cycle behind a
+write of another bin on its port, so that the bin's first beat takes it from
+the forwarding path, with attribute fields of all 0 and all 1. It reaches
+the path on ports 3 and 5, and a copy of the RTL with bit 0 of the forwarded
+word forced to 0 on every port fails it twice::
+
+   BENCH FAIL flush_timeout: attributes of serial 3430 changed (cycle 15470)
+
+Port 7 is not reached. With two lanes, lane 0 takes a first port from 0 to
+3 and lane 1 from 2 to 5, so positions 0 and 1 of a bin never lie on port 7,
+and only a write to position 2 or 3 that waited two cycles could be
+forwarded there. The bench cannot steer four bins onto one port without
+seeing their ports, and no test was built for it. Survivor 2 stays listed.
+
+Survivor 90 resets the head valid bit of staging port 4 to 1, as before, and
+the second-cycle STATUS read no longer sees it. The register file now takes
+the core reset through a flop of its own, so STATUS holds IDLE at its reset
+value through the core's first cycle out of reset, the only cycle in which
+the mutant's port reports a write. The mutant's other effect is a write of
+zeros (the head register loads zeros while its clock gate is forced on in
+reset) into row 0 of port 4, and every position that a valid wave lane
+reads is written by a hit taken after ENABLE is set, long after that
+cycle. BIST writes every row before it reads. By this argument, which is
+not proved, no port can show survivor 90, and no test was added. It stays
+listed.
