@@ -7,18 +7,17 @@ whose top-right quarter is left free for the traversal unit's ray-state
 storage. It has two asynchronous clocks, two resets, 2,312 signal pins on five
 edge segments and 22 supply bumps. These notes give what you need to place,
 power, time and test the block at the next level. The layout of record is
-rc8 (flow variant base), and every figure is of rc8 and names the run that
-gave it: the views of rc8 for what ``make views`` and ``make views-check``
-give, sign-off run 13 for what the whole sign-off gives, and the project's
-own checks that ran after sign-off run 13 on the same build. The release
-runs, sign-off runs 14 and 15, rebuilt rc8 and gave the same figures. The behaviour
+rc10 (flow variant base), and every figure is of rc10 and names the run that
+gave it: the views of rc10 for what ``make views`` and ``make views-check``
+give, sign-off run 17 for what the whole sign-off gives, and the project's
+own checks that ran after sign-off run 17 on the same build. The behaviour
 at the ports is specified in the interface document, and the design behind
 it in the specification.
 
 Hand-off views
 ==============
 
-``make views`` writes the views of rc8 from the routed layout into
+``make views`` writes the views of rc10 from the routed layout into
 ``build/hwp/base/views``, and ``make views-check`` reads them back as a top
 would take them (see Checking the views below).
 
@@ -79,7 +78,7 @@ routing layer over the L, so no wire of the top may cross it.
 
 No wire or via of the routed layout enters the notch, because the flow
 closes the strip along the notch edges before routing, on every layer but
-the pin layers of each edge (views of rc8). The GDS view has no shape on
+the pin layers of each edge (views of rc10). The GDS view has no shape on
 layer 31/0, since the notch's placement blockage is removed when the view
 is written.
 
@@ -135,7 +134,7 @@ and layer of each pin.
        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``bist_en``,
        ``bist_done``, ``bist_fail``
 
-The spans are those of the pin shapes in the LEF of rc8 (views of rc8).
+The spans are those of the pin shapes in the LEF of rc10 (views of rc10).
 The right edge and the notch corner carry no pins. The LEF marks ``clk`` and
 ``reg_clk`` as ``USE CLOCK``.
 
@@ -154,7 +153,7 @@ bumps whose centres lie over the L feed the block, and those over the notch
 belong to the neighbour. Each pad feeds the M9 straps of its rail under the
 part of it over the die, which the LEF gives as supply pins (0.40 µm straps
 every 1.08 µm, 323 VDD and 324 VSS shapes). The pads at x = 175 overhang the
-notch edge by 5.2 µm and reach 8 straps each (views of rc8).
+notch edge by 5.2 µm and reach 8 straps each (views of rc10).
 
 ====  ====  ====  ======  ====  ====  ====  ======
 x     y     Rail  Straps  x     y     Rail  Straps
@@ -175,12 +174,12 @@ x     y     Rail  Straps  x     y     Rail  Straps
 Each rail has 159 feed points, one where a strap of its rail passes under one
 of its pads. The sign-off IR analysis fed the rails at exactly these points
 (``signoff/hwp.sources.toml``, written by ``flow/bumps.tcl``). Sign-off
-run 13 found that list equal to the final grid of rc8, and the views check
-finds the same 159 a rail in the LEF of rc8.
+run 17 found that list equal to the final grid of rc10, and the views check
+finds the same 159 a rail in the LEF of rc10.
 
 The block draws nothing above M9, so the LEF leaves the Pad layer free over
 the whole outline, and every bump site lies over M9 supply pins of its rail
-(views of rc8). Land the bumps on the Pad layer and drop V9 vias onto those
+(views of rc10). Land the bumps on the Pad layer and drop V9 vias onto those
 pins. Note that the LEF also obstructs M9 over the whole L, pins included,
 and no bump connection has yet been routed through it at a top.
 
@@ -190,10 +189,10 @@ Power and static drop
 ============================================  =========  ======================================
 Load                                          Power      Run
 ============================================  =========  ======================================
-virus run, whole block at TT                  126.1 mW   sign-off run 13
-of which the macros (estimate)                46.9 mW    sign-off run 13
-virus run, standard cells at SS               72.9 mW    power ratio check after sign-off run 13
-sustained run, standard cells at SS           49.9 mW    power ratio check after sign-off run 13
+virus run, whole block at TT                  125.0 mW   sign-off run 17
+of which the macros (estimate)                46.6 mW    sign-off run 17
+virus run, standard cells at SS               73.5 mW    power ratio check after sign-off run 17
+sustained run, standard cells at SS           51.1 mW    power ratio check after sign-off run 17
 ============================================  =========  ======================================
 
 The macro power rests on the specification's estimate (1.4 mW for each register
@@ -211,17 +210,18 @@ power is 1.2 times the measured drop.
 ====  ===================  ===================  ==========  ====================
 Rail  Block, virus power   Block, 1.2 times     Limit       Left to the chip
 ====  ===================  ===================  ==========  ====================
-VDD   10.44 mV, 1.492%     12.53 mV, 1.790%     21 mV, 3%   8.47 mV, 1.210%
-VSS   8.26 mV, 1.179%      9.91 mV, 1.415%      21 mV, 3%   11.09 mV, 1.585%
+VDD   9.70 mV, 1.385%      11.64 mV, 1.663%     21 mV, 3%   9.36 mV, 1.337%
+VSS   8.52 mV, 1.217%      10.22 mV, 1.460%     21 mV, 3%   10.78 mV, 1.540%
 ====  ===================  ===================  ==========  ====================
 
-The block's drop is from sign-off run 13 (static, at 0.70 V, with ideal
+The block's drop is from sign-off run 17 (static, at 0.70 V, with ideal
 supplies at the 159 feed points of each rail under the bumps), on the grid
-of rc8, which has every second M6 strap pair taken out over the staging
-macros. The worst VDD drop lies at (326.1, 103.4) µm, at the right end of
-the bottom arm below the notch, and the worst VSS drop at (332.5, 34.0) µm.
+of rc10, which has every second M6 strap pair taken out over the staging
+macros. The worst VDD drop lies at (315.5, 102.9) µm, near the right end of
+the bottom arm just below the notch, and the worst VSS drop at (252.2,
+103.1) µm, along the same edge of the notch.
 The chip grid, the bumps and the package together must therefore keep their
-drop at the block's feed points within 8.47 mV on VDD and 11.09 mV on VSS
+drop at the block's feed points within 9.36 mV on VDD and 10.78 mV on VSS
 at 1.2 times the block's virus current. The run record Power grid and IR
 drop describes the virus run and gives the block's drop before and after
 each change of its grid.
@@ -242,34 +242,34 @@ reg_clk    5.0 ns     5.0 ns     5.0 ns
 =========  =========  =========  =========
 
 The insertion delay runs from the block's clock pin to the clock pins of its
-registers. The table gives the project's skew check on rc8 (``make skew
-STAGE=6_final``, which ran after sign-off run 13, log ``skew_6_final.log``
+registers. The table gives the project's skew check on rc10 (``make skew
+STAGE=6_final``, which ran after sign-off run 17, log ``skew_6_final.log``
 among the flow's logs), with the flow's parasitics and without derating.
 The registers on port paths are held within 30 ps of the mean arrival,
 because the port budgets count from it.
 
 ================================  ===================  ===================
-Figure (skew check on rc8)        SS                   FF
+Figure (skew check on rc10)       SS                   FF
 ================================  ===================  ===================
-``clk`` insertion delay           300.3 to 345.5 ps    170.6 to 206.0 ps
-``clk`` mean arrival              322.0 ps             185.2 ps
-``clk`` skew, 30,943 registers    45.2 ps              35.4 ps
-``clk`` port registers (2,743)    within 17.2 ps       within 10.5 ps
+``clk`` insertion delay           313.7 to 368.8 ps    178.5 to 214.5 ps
+``clk`` mean arrival              335.1 ps             193.2 ps
+``clk`` skew, 31,139 registers    55.1 ps              36.0 ps
+``clk`` port registers (2,747)    within 21.5 ps       within 18.1 ps
                                   of the mean          of the mean
-``reg_clk`` insertion delay       111.4 to 113.9 ps    64.5 to 66.9 ps
-``reg_clk`` port registers (85)   within 1.4 ps        within 1.3 ps
+``reg_clk`` insertion delay       108.7 to 110.7 ps    57.5 to 59.3 ps
+``reg_clk`` port registers (86)   within 1.0 ps        within 1.0 ps
 ================================  ===================  ===================
 
-Sign-off run 13 gives the mean arrival of each clock on its own extraction,
+Sign-off run 17 gives the mean arrival of each clock on its own extraction,
 and how far from it the registers on port paths of mode func lie at most:
 
 =================================  ==============  ==============  ==============
-Figure (sign-off run 13)           SS              TT              FF
+Figure (sign-off run 17)           SS              TT              FF
 =================================  ==============  ==============  ==============
-``clk`` mean arrival               319.6 ps        233.3 ps        184.4 ps
-``clk`` port registers (2,731)     within 18.2 ps  within 11.1 ps  within 11.2 ps
-``reg_clk`` mean arrival           113.8 ps        83.8 ps         66.5 ps
-``reg_clk`` port registers (85)    within 1.6 ps   within 1.6 ps   within 1.5 ps
+``clk`` mean arrival               332.3 ps        242.8 ps        192.2 ps
+``clk`` port registers (2,735)     within 23.4 ps  within 18.3 ps  within 17.3 ps
+``reg_clk`` mean arrival           111.6 ps        78.2 ps         59.7 ps
+``reg_clk`` port registers (86)    within 0.9 ps   within 0.9 ps   within 1.2 ps
 =================================  ==============  ==============  ==============
 
 The Liberty view carries the insertion delay as clock tree path arcs on
@@ -279,8 +279,11 @@ Resets and start-up
 ===================
 
 Both resets are active low, asserted asynchronously and released through
-their own two-flop synchronizer. Each leaves its domain two rising edges of
-its clock after the pin rises. Hold each reset low for at least two cycles of
+two-flop synchronizers, one for the register port and four for the core
+(the core itself and the output gates of the hit, L1 and wave ports). Each
+leaves its domain two rising edges of its clock after the pin rises, and the
+fall of ``rst_n`` closes ``hit_ready``, ``l1_req_valid``, ``l1_rsp_ready``
+and ``wave_valid`` at once. Hold each reset low for at least two cycles of
 its clock with that clock running, and keep ``test_mode``, ``scan_en`` and
 ``bist_en`` at 0 in normal operation. The interface document, section
 Resets, says what a reset of one domain alone does at each port.
@@ -338,9 +341,9 @@ Each port budget is the time that the logic outside the block may take,
 counted from the mean arrival of the port's clock at the block's registers.
 The SDC of each view places that mean on a reference register, the one
 nearest it at both corners among the registers that no clock gate feeds
-(``u_binner.front_line[0][2][24]`` for ``clk``, 0.13 ps off the mean, and
-``u_reg_reset.stages[1]``, the second flop of the register reset's
-synchronizer, for ``reg_clk``, views of rc8). Every mode has the same
+(``u_record.g_slot[14].u_slot.filling`` for ``clk``, 0.12 ps off the mean,
+and ``u_bridge.reg_rdata[28]``, a read data register of the bridge, for
+``reg_clk``, views of rc10). Every mode has the same
 reference registers. Sign-off places its own reference on the mean of each
 corner, and its port figures differ from those of the views (see Margins).
 The minimum outside delay is 0 ps on every port, each input is driven by a
@@ -368,102 +371,103 @@ block at 709 ps with ``set_max_delay`` and have no hold check.
 Margins
 -------
 
-Sign-off run 13 times the block on its own extraction at SS, TT and FF,
+Sign-off run 17 times the block on its own extraction at SS, TT and FF,
 with propagated clocks, the derates and uncertainty above, and every
 register clocked in every mode. Its worst slack in mode func, at the ports
 and inside the block:
 
 ==============================  =========  =========  =========
-Worst slack (sign-off run 13)   SS         TT         FF
+Worst slack (sign-off run 17)   SS         TT         FF
 ==============================  =========  =========  =========
-setup, inputs to registers      32.66 ps   114.40 ps  150.99 ps
-setup, registers to outputs     58.43 ps   135.25 ps  174.62 ps
-setup, inside the block         15.29 ps   129.11 ps  186.56 ps
-recovery of the resets          344.44 ps  466.98 ps  533.48 ps
-hold, inputs to registers       13.91 ps   8.89 ps    3.97 ps
-hold, registers to outputs      107.98 ps  72.31 ps   52.99 ps
-hold, inside the block          16.24 ps   10.79 ps   3.90 ps
+setup, inputs to registers      9.54 ps    107.32 ps  162.35 ps
+setup, registers to outputs     52.88 ps   132.34 ps  174.88 ps
+setup, inside the block         9.67 ps    120.79 ps  177.59 ps
+recovery of the resets          394.17 ps  501.84 ps  560.01 ps
+hold, inputs to registers       26.45 ps   12.36 ps   6.77 ps
+hold, registers to outputs      118.73 ps  75.23 ps   51.56 ps
+hold, inside the block          18.97 ps   13.53 ps   7.57 ps
 ==============================  =========  =========  =========
 
-The worst setup inside the block at SS ends at the enable of a staging
-port's last-word clock gate (``u_staging.g_port[3].u_port/u_last_gate``),
-and at TT and FF it starts at a staging macro's read data. The worst hold at
-FF inside the block runs from ``u_staging.granule_store[16][28]`` to
-``u_former.group_granule[5]``. At the inputs it starts at ``scan_in[5]`` at
-FF and at ``l1_rsp_data[186]`` at SS and TT. Mode bist has the same figures
-but for setup inside the block at SS, 16.39 ps. In mode shift every path has
-at least 392.69 ps of setup at SS (the crossings), hold is that of mode func
-at every corner, and the resets keep 92.94 ps of removal at SS, 56.66 ps at
-TT and 36.84 ps at FF.
+The worst setup at the inputs runs from ``l1_rsp_valid`` to the enable of
+the record buffer's clock gate ``u_record.u_high_gate`` at every corner.
+The worst setup inside the block starts at a staging macro's read data at
+every corner (at SS from staging port 2 to ``u_former.out_attr[306]``). The
+worst hold at FF inside the block runs from ``u_record.last_alloc[6]`` to
+``u_record.g_slot[7].u_slot.stale``. At the inputs it starts at
+``reg_wdata[2]`` at FF and at ``reg_wdata[7]`` at SS and TT. Mode bist has
+the same figures. In mode shift every path has at least 476.43 ps of setup
+at SS (the crossings), hold is that of mode func at every corner, and the
+resets keep 111.73 ps of removal at SS, 70.11 ps at TT and 47.36 ps at
+FF.
 
-The flow repairs hold to a margin of 5 ps, and sign-off run 13 leaves
-3.90 ps inside the block and 3.97 ps at the inputs, both at FF. When you
+The flow repairs hold to a margin of 5 ps, and sign-off run 17 leaves
+7.57 ps inside the block and 6.77 ps at the inputs, both at FF. When you
 time the block flat in the chip, expect the hold inside the block to read
 4 to 6 ps worse than in the block alone, an effect that no run of this
 project has measured. That is more than the margin, so check hold inside
 the instance at FF in the chip's own timing and repair what fails there.
-Setup inside the block keeps 15.29 ps at SS in sign-off run 13 and 6.54 ps
+Setup inside the block keeps 9.67 ps at SS in sign-off run 17 and 6.20 ps
 in the views (see below).
 
 The views check times the hand-off netlist, SPEF and SDC with the open
-timer and the kit's libraries (views of rc8, ``make views-check``). Its
+timer and the kit's libraries (views of rc10, ``make views-check``). Its
 worst slack of each path group in mode func, with setup at SS and hold at
 SS and FF, is the following. Input groups run from the ports to the first
 register, output groups from the last register to the ports.
 
 ====================================  ==========  =========  =========
-Paths (views of rc8)                  Setup SS    Hold SS    Hold FF
+Paths (views of rc10)                 Setup SS    Hold SS    Hold FF
 ====================================  ==========  =========  =========
-hit inputs                            68.49 ps    34.13 ps   7.37 ps
-L1 inputs                             31.47 ps    19.46 ps   7.09 ps
-``wave_credit``                       105.13 ps   42.08 ps   27.04 ps
-register port inputs                  1816.49 ps  25.12 ps   5.33 ps
-test inputs                           30.69 ps    15.39 ps   6.77 ps
-resets, to the 709 ps bound           333.71 ps
-``hit_ready``                         143.49 ps   172.55 ps  85.47 ps
-L1 outputs                            91.34 ps    139.21 ps  72.43 ps
-wave outputs                          48.19 ps    114.76 ps  55.66 ps
-register port outputs                 2172.45 ps  145.48 ps  64.80 ps
-test outputs                          67.73 ps    109.24 ps  53.34 ps
-``clk`` register to register          6.54 ps     16.20 ps   4.97 ps
-macro outputs to registers            16.37 ps    132.43 ps  157.59 ps
-registers to macro inputs             16.45 ps    84.81 ps   7.18 ps
-``reg_clk`` register to register      4226.65 ps  53.41 ps   19.03 ps
-crossings, to the 709 ps bound        382.36 ps
+hit inputs                            36.92 ps    56.14 ps   19.44 ps
+L1 inputs                             10.03 ps    36.32 ps   20.62 ps
+``wave_credit``                       94.33 ps    46.16 ps   27.41 ps
+register port inputs                  1913.58 ps  26.95 ps   7.33 ps
+test inputs                           22.90 ps    48.16 ps   15.37 ps
+resets, to the 709 ps bound           380.71 ps
+``hit_ready``                         148.92 ps   157.45 ps  75.43 ps
+L1 outputs                            72.37 ps    155.62 ps  76.77 ps
+wave outputs                          47.98 ps    122.60 ps  52.11 ps
+register port outputs                 2153.53 ps  143.77 ps  64.24 ps
+test outputs                          53.36 ps    119.37 ps  50.26 ps
+``clk`` register to register          11.16 ps    18.73 ps   7.70 ps
+macro outputs to registers            6.20 ps     146.76 ps  167.92 ps
+registers to macro inputs             16.24 ps    73.99 ps   9.17 ps
+``reg_clk`` register to register      4272.57 ps  58.27 ps   19.77 ps
+crossings, to the 709 ps bound        471.97 ps
 ====================================  ==========  =========  =========
 
 Mode bist gives the same figures but for registers to macro inputs, which
-the BIST stages drive in this mode: 63.84 ps of setup and 89.11 and
-8.63 ps of hold. The views check reads the kit's libraries as they are, so
-in mode shift it times only the 9,408 registers on ``clk`` that no clock
+the BIST stages drive in this mode: 54.36 ps of setup and 70.67 and
+11.54 ps of hold. The views check reads the kit's libraries as they are, so
+in mode shift it times only the 9,592 registers on ``clk`` that no clock
 gate feeds (see Timing with the netlist). There every group has at least
-1.59 ns of setup but the crossings, which keep 382.36 ps, and the resets
-keep 99.34 ps of removal at SS and 39.45 ps at FF.
+1.43 ns of setup but the crossings, which keep 471.97 ps, and the resets
+keep 118.26 ps of removal at SS and 50.80 ps at FF.
 
 The two runs set the worst figures of mode func side by side as follows.
-The flow's own final report on rc8 gives +6.15 ps of setup and +4.59 ps of
+The flow's own final report on rc10 gives +5.30 ps of setup and +6.68 ps of
 hold.
 
 ===========================  ======================  ===============
-Worst slack in mode func     Sign-off run 13         Views of rc8
+Worst slack in mode func     Sign-off run 17         Views of rc10
 ===========================  ======================  ===============
-setup, SS                    15.29 ps                6.54 ps
-setup at the outputs, SS     58.43 ps                48.19 ps
-recovery of the resets, SS   344.44 ps               333.71 ps
-hold, SS                     13.91 ps                15.39 ps
-hold at the outputs, SS      107.98 ps               109.24 ps
-hold, FF                     3.90 ps                 4.97 ps
-hold at the outputs, FF      52.99 ps                53.34 ps
+setup, SS                    9.54 ps                 6.20 ps
+setup at the outputs, SS     52.88 ps                47.98 ps
+recovery of the resets, SS   394.17 ps               380.71 ps
+hold, SS                     18.97 ps                18.73 ps
+hold at the outputs, SS      118.73 ps               119.37 ps
+hold, FF                     6.77 ps                 7.33 ps
+hold at the outputs, FF      51.56 ps                50.26 ps
 ===========================  ======================  ===============
 
-Hold agrees within 1.5 ps, and sign-off reads 9 to 11 ps more setup at SS.
-Each run places the budgets' reference register on the mean arrival of its
-own extraction, and on the views' worst path inside the block
-(``u_binner.b1_granule[0][1]`` to ``u_binner.b2_offset[0][3]``) sign-off
-reads 17.4 ps, with 23.5 ps of clock reconvergence pessimism removed. The
-difference inside the block was not looked into further, so take the views'
-6.54 ps as the setup margin inside the block when you time it with the
-views.
+Hold agrees within 1.3 ps, and sign-off reads 3 to 5 ps more setup at SS
+and 13.5 ps more recovery. Each run places the budgets' reference register
+on the mean arrival of its own extraction. The views' worst path inside the
+block (staging port 2's macro read data to ``u_former.out_attr[306]``) is
+also sign-off's at SS, where sign-off reads 9.67 ps with 6.1 ps of clock
+reconvergence pessimism removed. The difference inside the block was not
+looked into further, so take the views' 6.20 ps as the setup margin inside
+the block when you time it with the views.
 
 Timing with the netlist
 -----------------------
@@ -482,8 +486,8 @@ rising edge. While ``scan_en`` is held at 1, the condition ``(ENA) + (!ENA *
 SE)`` of one falling arc is always true, and the open timer then disables
 the arc without a condition, so no register behind a clock gate gets a
 rising clock. Remove that condition from the arc in your copy of the
-libraries, as the block's sign-off does, or the paths of 21,563 of the
-30,971 registers on ``clk`` stay untimed in shift (views of rc8). The ports
+libraries, as the block's sign-off does, or the paths of 21,575 of the
+31,167 registers on ``clk`` stay untimed in shift (views of rc10). The ports
 keep their budgets either way, because the reference registers of the SDC
 views have no clock gate.
 
@@ -498,34 +502,36 @@ The Liberty view is a model of mode func only. In a top that instantiates
 * Derate the model by 5% (``set_timing_derate -early 0.95 -late 1.05``),
   as you derate the top's cells. Its arcs carry no on-chip variation, so
   without the derate its outputs read more slack than the block has. The
-  views of rc8 were not read without the derate, so these notes give no
+  views of rc10 were not read without the derate, so these notes give no
   figure for that error.
 * Give each input the budget plus the reference register's arrival as its
   maximum input delay and that arrival as its minimum, and each output the
   budget less the arrival as its maximum output delay and the negative
   arrival as its minimum. The arrivals, with the 5% derate, are in the table
-  below (views of rc8).
+  below (views of rc10).
 
 ===========  ======================  ======================
 Clock        SS, early to late       FF, early to late
 ===========  ======================  ======================
-``clk``      298.92 to 345.04 ps     172.63 to 197.92 ps
-``reg_clk``  104.23 to 120.71 ps     61.30 to 70.43 ps
+``clk``      311.53 to 358.81 ps     180.18 to 205.95 ps
+``reg_clk``  101.94 to 117.28 ps     54.82 to 62.81 ps
 ===========  ======================  ======================
 
 Set up this way, the model gives the flat block's slack at every interface
-within 2.35 ps (views of rc8). Where it is looser than the block, mostly at
-hold, it is so by at most 1.68 ps at SS (hit inputs) and 1.42 ps at FF
-(test inputs). The model's minimum period of ``clk`` is 702.85 ps at SS,
-which leaves 6.15 ps against the flat 6.54 ps inside the block.
+within 5.71 ps (views of rc10). The largest difference is at the hit
+inputs' setup at SS, where the model is the tighter. Where it is looser than
+the block, mostly at hold, it is so by at most 1.03 ps at SS (test inputs)
+and 0.99 ps at FF (register port outputs). The model's minimum period of
+``clk`` is 703.17 ps at SS, which leaves 5.83 ps against the flat 6.20 ps
+inside the block.
 
 Note what the model leaves out:
 
 * The model writer drops exceptions given with ``-to`` or ``-through``,
   which here are the crossing bounds between ``clk`` and ``reg_clk``. An arc that such a bound
-  relaxes is modelled tighter than the block, never looser. On rc8 no port
-  arc is affected (register port inputs 1816.03 ps in the model against
-  1816.49 ps flat at SS, views of rc8), and the crossings themselves lie inside
+  relaxes is modelled tighter than the block, never looser. On rc10 no port
+  arc is affected (register port inputs 1914.15 ps in the model against
+  1913.58 ps flat at SS, views of rc10), and the crossings themselves lie inside
   the block, where the model keeps only each clock's minimum period.
 * ``rst_n`` and ``reg_rst_n`` carry only a setup arc against their clock.
   Bound them at the top as asynchronous inputs, with no hold check.
@@ -550,9 +556,9 @@ Scan
 ----
 
 The block has 17 chains, chain i from ``scan_in[i]`` to ``scan_out[i]``.
-Chains 0 to 15 are on ``clk`` and hold 1,933 flops (chains 0, 4 and 8) or
-1,934 flops (the others). Chain 16 is on ``reg_clk`` and holds 87 flops, for
-31,028 in all (views of rc8, the stitch's chain order). Every stage takes its
+Chains 0 to 15 are on ``clk`` and hold 1,945 flops (chains 0, 2, 4, 8 and
+12) or 1,946 flops (the others). Chain 16 is on ``reg_clk`` and holds 88
+flops, for 31,219 in all (views of rc10, the stitch's chain order). Every stage takes its
 scan input from the previous flop's inverted output, so each stage inverts
 the shifted data.
 ``hwp_scan_chains.tsv`` gives the order your patterns must follow. Position 0
@@ -565,12 +571,12 @@ high unless a pattern asks for a reset. The two flops of each reset synchronizer
 macros are in no chain.
 
 #. Set ``test_mode`` to 1 and run both clocks at 200 MHz.
-#. With ``scan_en`` at 1, shift for 1,934 cycles, the longest chain.
+#. With ``scan_en`` at 1, shift for 1,946 cycles, the longest chain.
 #. Set ``scan_en`` to 0 for the capture cycle, then shift out while the next
    pattern shifts in.
 
 The project's scan shift check (``make scan-shift``, which ran after
-sign-off run 13) shifted 2,134 cycles through the routed netlist of rc8 and
+sign-off run 17) shifted 2,146 cycles through the routed netlist of rc10 and
 passed every chain.
 
 Memory BIST
@@ -610,5 +616,5 @@ mode shift it times only the registers that no clock gate feeds. Run it
 after every ``make views`` to refresh the figures in these notes. Its
 timing step passes once every path group is timed, whatever the slack, so
 read the figures as well as the verdict. The run record Hand-off views read
-back gives its runs from rc5 to rc8 and what they found. On rc8 every step
+back gives its runs from rc5 to rc10 and what they found. On rc10 every step
 passes and no path group reads a negative slack.

@@ -862,19 +862,20 @@ routed run rc3, 0.40/1.08, sign-off run 2  1.34%     1.09%
 routed run rc4, 0.40/1.08, sign-off run 5  1.34%     1.09%
 routed run rc5, 0.40/1.08, sign-off run 9  1.42%     1.21%
 routed rc8, M6 thinned, sign-off run 13    1.49%     1.18%
+routed rc10, M6 thinned, sign-off run 17   1.39%     1.22%
 =========================================  ========  ========
 
 The first two rows are the flow's own analysis with M8 and M9 straps of
-2.0 µm every 5.4 µm, the last four are the sign-off command's analysis of the
+2.0 µm every 5.4 µm, the last five are the sign-off command's analysis of the
 routed layouts, fed at the 159 feed points of each rail under the bumps over
 the L. The placed design drops more because each clock gate drives its
 registers alone before the tree is built, which concentrates the clock
 current at the gates. The limit applies to the design with its clock tree.
 Run rc5 is the first with the virus lines that leave each bin as one wave,
 which draws 127.8 mW in all at the power corner, against 114.9 mW before.
-Layout rc8 draws 126.1 mW, and every second M6 strap pair over the staging
+Layout rc10 draws 125.0 mW, and every second M6 strap pair over the staging
 macros is taken out in its grid. At 1.2 times the virus power its routed
-drop is 1.79% on VDD and 1.42% on VSS, against 3%.
+drop is 1.66% on VDD and 1.46% on VSS, against 3%.
 
 Clock tree
 ==========

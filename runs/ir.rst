@@ -10,7 +10,7 @@ supply pins (specification, section Power grid and bumps). The M5 to M7
 straps are laid at the dense pitch, and every second pair is taken out over
 the record block, where the virus current is low. Since rc6 the grid also
 takes every second M6 pair out over the 24 staging macros, whose own current
-comes in on M5, and the layout of record, rc8, keeps that grid.
+comes in on M5, and rc8 and the layout of record, rc10, keep that grid.
 
 Virus test
 ==========
@@ -43,8 +43,9 @@ record line reads           0.375           bins sent
 ==========================  ==============  ===============================
 
 These are the virus run's figures in sign-off run 10 on rc5, on the RTL and
-on the final netlist alike, and in the activity run of sign-off run 13 on
-the final netlist of rc8. Lines from the latter::
+on the final netlist alike, and in the activity runs of sign-off run 13 on
+the final netlist of rc8 and of sign-off run 17 on that of rc10. Lines from
+the latter::
 
    hwp_tb: virus 3750 hits, 1876 beats, 938 waves, 1875 L1 beats in 2500 cycles
    hwp_tb: staging writes per port per cycle 0.188
@@ -184,6 +185,12 @@ record gives no figure.
      - 1.49% (10.44 mV)
      - 1.18% (8.26 mV)
      - `Whole sign-off runs <signoff.rst>`__
+   * - rc10, sign-off run 17
+     - none
+     - 125.02 mW
+     - 1.39% (9.70 mV)
+     - 1.22% (8.52 mV)
+     - `Whole sign-off runs <signoff.rst>`__
 
 The rows up to route t1 come from the flow's own analysis (``flow/ir.tcl``)
 of the placed design or the design with its clock tree, at the slow corner, with an
@@ -251,26 +258,47 @@ and from the IR map drawn after it::
    ir_map: VDD: worst drop 10.44 mV = 1.49% of 0.7 V at (326.2, 103.4) um (limit 2.5%)  ok
    ir_map: VSS: worst drop 8.26 mV = 1.18% of 0.7 V at (332.5, 34.0) um (limit 2.5%)  ok
 
+Layout rc10 keeps the grid of rc8 with a new netlist, placement and clock
+tree (record Layouts rc9 and rc10). Sign-off run 17 measured 1.39%
+(9.70 mV) on VDD and 1.22% (8.52 mV) on VSS at 125.02 mW, against 1.49%
+and 1.18% on rc8. Lines from its IR report::
+
+   Net              : VDD
+   Total power      : 1.25e-01 W
+   Supply voltage   : 7.00e-01 V
+   Worstcase IR drop: 9.70e-03 V
+   Percentage drop  : 1.39 %
+
+   Net              : VSS
+   Worstcase IR drop: 8.52e-03 V
+   Percentage drop  : 1.22 %
+
+and from the IR map drawn after it::
+
+   ir_map: VDD: worst drop 9.70 mV = 1.39% of 0.7 V at (315.5, 102.9) um (limit 2.5%)  ok
+   ir_map: VSS: worst drop 8.52 mV = 1.22% of 0.7 V at (252.2, 103.1) um (limit 2.5%)  ok
+
 Maps
 ====
 
 ``make ir-map`` draws the map of each rail from the node voltages of the
 whole sign-off run, the worst drop in each 2 µm cell, red at the limit, and
 gives the worst point against the limit. The maps ``ir_VDD.png`` and
-``ir_VSS.png`` beside this record are those of rc8, drawn by ``make ir-map``
-after sign-off run 13. The worst VDD drop lies at the right end of the
-bottom arm below the notch, far from the bumps over the L, at the macro
-clock buffer of staging port 0. The worst VSS drop lies further down at the
-right end of the bottom arm, at the macro clock buffer of staging port 2,
-where on rc5 it lay by the record block at the lower left.
+``ir_VSS.png`` beside this record are those of rc10, drawn by ``make
+ir-map`` after sign-off run 17. The worst VDD drop lies near the right end
+of the bottom arm, just below the notch edge and far from the bumps over
+the L, at a repair buffer (``rebuffer13930``). The worst VSS drop lies along
+the same edge further left, at the macro clock buffer of staging port 1. On
+rc8 both lay at the right end of the bottom arm, at the macro clock buffers
+of staging ports 0 and 2.
 
 .. image:: ir_VDD.png
    :width: 360
-   :alt: VDD drop map of rc8, sign-off run 13
+   :alt: VDD drop map of rc10, sign-off run 17
 
 .. image:: ir_VSS.png
    :width: 360
-   :alt: VSS drop map of rc8, sign-off run 13
+   :alt: VSS drop map of rc10, sign-off run 17
 
 Not analysed
 ============

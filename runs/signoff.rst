@@ -740,3 +740,77 @@ ran in that clean clone on rc9, whose DEF equalled the working build's::
 The run was stopped at 1,813 s, after its IR check, so DRC, routing, the
 mutants and the timing audit did not run on rc9. The causes and the fixes
 that made layout rc10 are in the record of layouts rc9 and rc10.
+
+Run 17: layout rc10 from an empty build folder, signed off
+==========================================================
+
+Run 17 (``make signoff SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record``) ran in a
+clean clone at commit 9a2a96d with an empty build folder. It rebuilt layout
+rc10 (the flow took 8.5 minutes: 149,048 cells, +5.30 ps setup and +6.68 ps
+hold in the flow's final report, 0 router violations) with a DEF equal to
+that of the project's working build, found the bump feed points equal to
+the final grid's, and ran the whole sign-off in 74 minutes. Every check
+passed::
+
+   PASS  lock, size, placement, design, structure, grid, bench, equiv,
+         coverage, crossings, lvs, parasitics, electrical, corners
+   PASS  rtl          7 of 7 items passed, 1089 s
+           note: not a full proof: 41 of 100239 compare points rest on 20000 random cycles
+   PASS  power        4 of 4 items passed, 1416 s
+   PASS  slack        66 of 66 items passed, 1426 s
+   PASS  gatesim      24 of 24 items passed, 1556 s
+   PASS  ir           2 of 2 items passed, 2421 s
+   PASS  routing      6 of 6 items passed, 3195 s
+   PASS  drc          3 of 3 items passed, 3284 s
+           note: the deck ran on 159 of the die's 792 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 3353 s
+   PASS  exceptions, constrained, clocks, sdc (4,434 s)
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS hwp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst slack of each kind, over the modes and corners::
+
+   setup/func/SS     0.009545 ns  l1_rsp_valid to u_record.u_high_gate.u_cell/ENA (bist the same)
+   hold/func/FF      0.006766 ns  reg_wdata[2] to u_bridge.xfer_wdata[2]$_DFFE_PP_/D
+   recovery/func/SS  0.39417 ns   rst_n to u_l1_reset.stages[1]$_DFF_PN1_/SETN
+   removal/shift/FF  0.047362 ns  rst_n to u_hit_reset.stages[1]$_DFF_PN1_/SETN
+   output_setup/func/SS 0.052883 ns  u_record.fill_queue[17][3]$_DFFE_PP_/QN to scan_out[0]
+   output_hold/func/FF  0.051564 ns  u_former.wave_shader_id[12]$_DFF_P_/QN to wave_shader_id[12]
+
+========================  ======================  ======================
+Figure                    run 13 (rc8)            run 17 (rc10)
+========================  ======================  ======================
+setup slack               +15.293 ps              +9.545 ps
+hold slack                +3.904 ps (FF)          +6.766 ps (FF)
+power, virus workload     126.13 mW               125.02 mW
+IR drop, VDD / VSS        1.49% / 1.18%           1.39% / 1.22%
+wire                      1,421,250 µm            1,415,640 µm
+cell area                 21,147 µm²              21,889 µm²
+cells after synthesis     114,731                 115,859
+mutants, all / control    28 / 20                 27 / 19
+lines, branches covered   99.8% / 98.8%           99.7% / 98.2%
+========================  ======================  ======================
+
+The mutant draw reads the changed RTL, and its survivors are in the mutant
+record. The project's own checks ran after it on the same build and all
+passed::
+
+   PASS utilization: 61.6 % of the L core (cells 20580, macros 12966, L 54438 um2; 55 to 70 %)
+   PASS scan_chains: 17 chains stitched scan_in to scan_out, 0 flops left out, 0 twice; broken:
+   Skew: clk      slow   31139 registers  latency   313.7 to   368.8, mean   335.1  skew   55.1 ps (limit 60.0 ps)  ok
+   Skew: clk      slow    2747 port registers, worst   21.5 ps off the mean (limit 30.0 ps), 0 over  ok
+   Skew: clk      fast   31139 registers  latency   178.5 to   214.5, mean   193.2  skew   36.0 ps (limit 60.0 ps)  ok
+   Skew: clk      fast    2747 port registers, worst   18.1 ps off the mean (limit 30.0 ps), 0 over  ok
+   scan_shift: PASS (17 chains, 31219 flops)
+   xcheck: PASS (rtl, netlist)
+   vt_share: PASS (SLVT 8.76% of 149048 cells, limit 25%)
+   power_ratio: PASS (virus / sustained = 1.438, at least 1.2)
+   ir_map: VDD: worst drop 9.70 mV = 1.39% of 0.7 V at (315.5, 102.9) um (limit 2.5%)  ok
+   ir_map: VSS: worst drop 8.52 mV = 1.22% of 0.7 V at (252.2, 103.1) um (limit 2.5%)  ok
+   equiv layout: PASS (47 s)
+
+The flow's skew report after global routing, before the routed ECO evens
+out the tree, read 75.1 ps over the core and 31.5 ps at 11 port registers
+at SS. The routed tree that sign-off reads keeps them within 55.1 ps and
+21.5 ps.

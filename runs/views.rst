@@ -7,8 +7,8 @@ views-check`` reads them back as a top takes them. OpenROAD places the LEF
 abstract in an empty floorplan under a generated top, the open timer times
 the routed netlist with its SPEF and the SDC of each mode and then links the
 Liberty model into the top, and KLayout reads the GDS. The check ran on the
-views of rc5, of variant rc6, of rc6, of rc7 and of rc8, the layout of
-record. Its logs and tables are in ``build/views_check`` unless a run names
+views of rc5, of variant rc6, of rc6, of rc7, of rc8, the layout of
+release 1.0, and of rc10, the layout of record. Its logs and tables are in ``build/views_check`` unless a run names
 another folder, and each run there replaces those of the one before.
 
 Views of rc5
@@ -194,8 +194,8 @@ shift), and the run was stopped. The record Layout rc7 gives the two fixes
 that make rc8. The views and logs of rc7 were then replaced by those of
 rc8.
 
-Views of rc8 (layout of record)
-===============================
+Views of rc8 (layout of release 1.0)
+====================================
 
 Layout rc8 is variant base, complete through its final stage in
 ``build/flow/results/asap7/hwp/base`` (record Layout rc7, last section).
@@ -354,24 +354,149 @@ Not checked in the views of rc7 and rc8
   the clock gate's condition removed was made.
 * The model was not read without the top's derate.
 
+Views of rc10 (layout of record)
+================================
+
+Layout rc10 is variant base, complete through its final stage in
+``build/flow/results/asap7/hwp/base`` (record Layouts rc9 and rc10, last
+section). Its DEF has the same checksum as that of the build of sign-off
+run 17. ``make views`` wrote its views into ``build/hwp/base/views`` over
+those of rc8, and ``make views-check`` read them back into
+``build/views_check`` with the kit's libraries as they are. Both took
+11 minutes together. Every step passed, and no path group reads negative:
+
+=============  ============================  ============================
+Step           Views of rc8                  Views of rc10
+=============  ============================  ============================
+abstract       16 of 16 pass                 16 of 16 pass
+timing, func   8 of 8 pass                   8 of 8 pass
+timing, shift  8 of 8 pass                   8 of 8 pass
+timing, bist   8 of 8 pass                   8 of 8 pass
+model          5 of 5 pass at each corner    5 of 5 pass at each corner
+GDS            7 of 7 pass                   7 of 7 pass
+=============  ============================  ============================
+
+The ``clk`` pick of the router's timer again sat behind a clock gate, on a
+staging port's wait register, and was moved. The ``reg_clk`` pick is now a
+read data register of the bridge, where on rc8 it was the second flop of
+the register reset's synchronizer, and no clock gate feeds it, so it was
+kept. Every link of the scan chain order was traced::
+
+   Views: clk reaches 9592 of 31167 registers through no clock gate
+   Views: clk reference u_staging.g_port[3].u_port/g_wait[0].attr[23]$_DFF_P_/CLK is behind a clock gate, moved to u_record.g_slot[14].u_slot.filling$_SDFF_PP0_/CLK, 0.12 ps off the mean (335.12 ps at slow, 193.19 ps at fast)
+   Views: reg_clk reaches 90 of 90 registers through no clock gate
+   Views: reg_clk reference u_bridge.reg_rdata[28]$_SDFFE_PP0P_/CLK is kept, no clock gate feeds it
+   Views: 17 scan chains of 31219 flops traced in 6_final through 12965 buffers and 1060 inverters
+   Pins: 1 placement blockage shapes removed from layer 31/0
+
+Lines of each step
+------------------
+
+The abstract gave the same lines as on rc8, since the outline, pins, grid
+and bumps did not change::
+
+   PASS pin_order: 2312 rows of hwp_pins.tsv against 2312 pins of the LEF; differing:
+   PASS supply_layers: VDD 323 and VSS 324 shapes on M9
+   PASS feed_points: straps under the bumps: VDD 159, VSS 159; listed in hwp.sources.toml: VDD 159 VSS 159
+   PASS top: u_hwp placed at (20.000, 20.000) to (375.536, 233.300) um in a 395.536 x 253.300 um top, 2312 of 2312 signal pins connected
+   16 passed, 0 failed
+
+The timing of mode func::
+
+   PASS spef_nets: 152912 nets in each corner's SPEF
+   PASS annotation: 4 unannotated drivers, 4 on dangling nets; on loaded nets:
+   PASS paths_slow_setup: 16 path groups timed
+   PASS paths_slow_hold: 14 path groups timed
+   PASS paths_fast_hold: 14 path groups timed
+   8 passed, 0 failed
+
+Modes shift and bist timed 16, 15 and 15 and 16, 14 and 14 groups, as on
+rc8. The model of each corner::
+
+   PASS clock_arcs: minimum period of clk 703.16559 ps and of reg_clk 727.41895 ps
+   PASS looser: model within 2.5 ps of the flat block or tighter; looser:
+   5 passed, 0 failed
+   PASS clock_arcs: minimum period of clk 533.62775 ps and of reg_clk 359.84619 ps
+   PASS looser: model within 2.5 ps of the flat block or tighter; looser:
+   5 passed, 0 failed
+
+The GDS::
+
+   PASS notch: no shape in the notch from (177.768, 106.650); entering: []
+   PASS labels: 2312 ports of hwp_pins.tsv labelled on their metal; unlabelled or elsewhere: []
+   7 passed, 0 failed
+   views-check: pass, logs in build/views_check
+
+Changes from rc8
+----------------
+
+=====================================  =======================  =======================
+Figure of the views                    rc8                      rc10
+=====================================  =======================  =======================
+``clk`` registers, without a clock     9,408 of 30,971          9,592 of 31,167
+gate
+flops in the scan chain order          31,028                   31,219
+nets in the SPEF                       146,567                  152,912
+``clk`` mean arrival, SS and FF        322.00, 185.17 ps        335.12, 193.19 ps
+``clk`` reference, off the mean        0.13 ps                  0.12 ps
+``reg_clk`` reference register         ``stages[1]`` of         ``reg_rdata[28]`` of
+                                       ``u_reg_reset``          ``u_bridge``
+worst setup inside the block           6.54 ps (``clk``         6.20 ps (macro outputs
+                                       register to register)    to registers)
+``clk`` register to register, setup    6.54 ps                  11.16 ps
+``clk`` register to register, hold FF  4.97 ps                  7.70 ps
+worst input hold, FF                   5.33 ps (register port)  7.33 ps (register port)
+test inputs, hold FF                   6.77 ps                  15.37 ps
+resets' removal in shift, SS and FF    99.34, 39.45 ps          118.26, 50.80 ps
+worst output setup, SS (wave)          48.19 ps                 47.98 ps
+crossings, to the 709 ps bound         382.36 ps                471.97 ps
+model's minimum period of ``clk``, SS  702.85 ps                703.17 ps
+model looser than the block, at most   1.68 ps SS, 1.42 ps FF   1.03 ps SS, 0.99 ps FF
+model tighter than the block, at most  2.35 ps (test inputs,    5.71 ps (hit inputs,
+                                       setup SS)                setup SS)
+=====================================  =======================  =======================
+
+Setup at SS and hold in mode func unless the row says otherwise.
+
+The model is looser than the block at most by 1.03 ps at SS (test inputs,
+hold) and 0.99 ps at FF (register port outputs, hold). At the hit inputs'
+setup at SS it is 5.71 ps tighter, because its worst port is
+``hit_valid[0]`` at 31.21 ps where the flat block's worst is
+``hit_valid[1]`` at 36.92 ps. The flat slack of ``hit_valid[0]`` was not
+read, so how the 5.71 ps divides between the two ports and the model is
+not known. At the register port inputs the model reads 1914.15 ps against
+1913.58 ps flat at SS, so no port arc is affected by the crossing bounds
+that the model writer leaves out.
+
+Not checked in the views of rc10
+--------------------------------
+
+As on rc7 and rc8, mode shift was read only with the kit's libraries, and
+the model was not read without the top's derate.
+
 Open points
 ===========
 
 * The timing step of the views check does not judge slack, and it passed
   the two negative groups of rc7.
 * The reference registers of the views are not those of sign-off, which
-  places its own on the mean of each corner (on rc8 ``u_former.group_line[187]``,
-  ``u_staging.granule_store[31][12]`` and ``u_former.group_line[196]`` for
-  ``clk`` at SS, TT and FF). Port figures of the two runs differ on rc8 by
-  up to 10.73 ps (recovery of the resets at SS) and 10.24 ps at the outputs
-  (setup at SS, 58.43 ps in sign-off run 13 against 48.19 ps in the views).
-  How much of that the reference registers account for was not looked
-  into.
-* Inside the block sign-off run 13 reads 15.29 ps of setup at SS where the
-  views read 6.54 ps. The cause was not looked into.
+  places its own on the mean of each corner (on rc10
+  ``u_staging.g_port[5].u_port/g_wait[1].attr[37]``,
+  ``u_binner.g_order[21].g_pair[24].row_first`` and
+  ``u_record.g_slot[42].u_slot.tag[39]`` for ``clk`` at SS, TT and FF).
+  Port figures of the two runs differ on rc10 by up to 13.46 ps (recovery
+  of the resets at SS, 394.17 ps in sign-off run 17 against 380.71 ps in
+  the views) and 4.90 ps at the outputs (setup at SS, 52.88 ps against
+  47.98 ps). How much of that the reference registers account for was not
+  looked into.
+* On the worst path inside the block, the same in both (staging port 2's
+  macro read data to ``u_former.out_attr[306]``), sign-off run 17 reads
+  9.67 ps of setup at SS where the views read 6.20 ps. Sign-off removes
+  6.1 ps of clock reconvergence pessimism on it. The cause of the
+  difference was not looked into further.
 * No bump was connected at a top, so V9 vias onto the M9 supply pins, which
   the M9 obstruction also covers, are untried.
 * The scan chain order was not simulated against the views.
 * The GDS was not checked for DRC or LVS here, nor merged into a top.
-* The notch's placement blockage on layer 31/0 is fixed: the views of rc7
-  and rc8 carry no 31/0 layer.
+* The notch's placement blockage on layer 31/0 is fixed: the views of rc7,
+  rc8 and rc10 carry no 31/0 layer.
