@@ -104,6 +104,9 @@ First review
        registered.
      - Placed timing at SS in the placed run of the timing round, with the
        binner's worst paths in the run record, within 5% of the period.
+       Layout rc10 misses it at placement (-129.9 ps, at the former's
+       output registers), and the repairs after the tree close it; the
+       miss is listed.
    * - R9
      - One bump per 5,000 µm² of each rail at about 2 W/mm² scales the
        reference grid's 1.3% to about 3.2% at the virus power, against 2.5%.
