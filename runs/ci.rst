@@ -87,3 +87,9 @@ passed every one in 20 minutes::
 Its mutant step listed survivors 2 (a forwarding bit of staging port 7) and
 90 (the head valid reset of staging port 4) besides the two record mutants,
 27 of 30 caught and 19 of 20 in control logic.
+
+CI ran again at commit 41a7cf3, the commit of release 1.1 with the new
+flush_timeout block and run 17's record, on a fresh clone with an empty
+home while release run 18 ran beside it. It passed the eleven steps in 19
+minutes, with the same slack after routing (+5.53 ps setup, +7.11 ps hold)
+and the same survivors.
