@@ -628,8 +628,8 @@ Runs
      - `rc9 <rc9.rst>`__, `signoff <signoff.rst>`__
    * - rc10
      - final report and GDS; rc9 with the reset bypass gate kept whole and
-       the output gates open in test mode (layout of record, sign-off run
-       17)
+       the output gates open in test mode (layout of record and of release
+       1.1, sign-off runs 17 and 18)
      - +5.30
      - 0
      - +6.68

@@ -814,3 +814,32 @@ The flow's skew report after global routing, before the routed ECO evens
 out the tree, read 75.1 ps over the core and 31.5 ps at 11 port registers
 at SS. The routed tree that sign-off reads keeps them within 55.1 ps and
 21.5 ps.
+
+Run 18: release run on rc10
+===========================
+
+Run 18 (``make signoff SIGNOFF_JOBS=7 SIGNOFF_ARGS=--release``) ran in a
+clean clone at commit 41a7cf3, which holds the record of run 17 and the new
+flush_timeout block, from an empty build folder, with a CI run beside it
+for its first 19 minutes. It rebuilt rc10 with the same DEF as the working
+build and passed every check, the record among them::
+
+   PASS  ir           2 of 2 items passed, 2787 s
+   PASS  drc          3 of 3 items passed, 3347 s
+           note: the deck ran on 159 of the die's 792 windows; --seed draws others
+   PASS  routing      6 of 6 items passed, 3386 s
+   PASS  mutants      2 of 2 items passed, 3431 s
+   PASS  exceptions   3 of 3 items passed, 4397 s
+   PASS  clocks       24 of 24 items passed, 4398 s
+   PASS  constrained  26 of 26 items passed, 4398 s
+   PASS  sdc          33 of 33 items passed, 4400 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS hwp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal run 17's: setup +9.545 ps, hold +6.766 ps, 125.02 mW,
+115,859 cells after synthesis, 149,048 placed, and the same four mutant
+survivors. The project's own checks that followed passed with the figures
+of run 17 (skew 55.1 and 36.0 ps, port registers 21.5 and 18.1 ps, 31,219
+flops shifted through 17 chains, SLVT 8.76%, power ratio 1.438, IR 1.39%
+and 1.22%), and the final netlist was proved equal to the RTL in 29 s.
