@@ -323,7 +323,7 @@ Mutants after the latency, port map and reset repairs
 
 The RTL of rc10 changes the files that the draw reads, and the same draw now
 gives other mutants under the same numbers. CI's bench step at commit
-9a2a96d and a helper run of the mutant check (``--only
+9a2a96d and a separate run of the mutant check (``--only
 lock,design,bench,mutants``, 410 s) both caught 27 of 30 over all modules
 and 19 of 20 in control logic, above the bars of 26 and 14::
 
