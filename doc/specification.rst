@@ -198,7 +198,8 @@ to a bin that the former has taken. A bin closes when:
 * its age, counted in cycles from the B2 cycle that opened it, reaches
   BIN_TIMEOUT (a value of 0 counts as 1), so lowering the timeout closes
   older bins at once,
-* a flush arrives, which closes all open bins,
+* a flush arrives, which closes the bins open before its cycle; a bin that
+  opens in its cycle stays open,
 * a lane needs a new bin, none is free and all 32 bins are open. The oldest
   open bin then closes. This close is skipped in a cycle with a flush or a
   timeout close, and it happens once for that need, because the closed bin
@@ -399,9 +400,10 @@ rise only a cycle later.
 
 A flush marks all valid and filling slots stale. Lookups skip stale slots,
 and a stale slot becomes invalid once its count is 0 and its fill is done.
-A bin opened after a flush therefore sees records fetched after it. An open
-in the same cycle as a flush is taken as the older event, so its lookup sees
-the slots as they were and a slot it takes starts stale.
+A bin opened after a flush therefore sees records fetched after it. The
+lookup of a bin opened in the cycle before a flush, which that flush closes,
+is taken as the older event, so it sees the slots as they were and a slot it
+takes starts stale.
 
 At most 32 bins are open or closed, and each maps one slot, so at most 32
 slots have a non-zero count. A filling slot always has a count, because a bin
@@ -640,10 +642,12 @@ review records the decision as R10.
 
 The RTL also runs at three and four lanes in the simulator. The staggered
 run meets the goal there (``make lanes``), but the sustained run, whose 16
-active lines are shared by all lanes, gives 2.47 hits a cycle at three lanes
-(0.82 a lane) and 2.71 at four (0.68 a lane), short of the goal and of the
-requirements' 3 hits a cycle at four lanes. The block is built, laid out and
-signed off at two lanes only.
+active lines are shared by all lanes, gives 2.30 to 2.55 hits a cycle at
+three lanes (0.77 to 0.85 a lane) and 2.51 to 2.82 at four (0.63 to 0.71 a
+lane) over simulator seeds 1 to 16 (run record First synthesis and the lane
+count, section Sustained run at three and four lanes), so four lanes fall
+short of the goal and of the requirements' 3 hits a cycle. The block is
+built, laid out and signed off at two lanes only.
 
 At RTL freeze the synthesized netlist has 114,614 cells, of which 31,032 are
 registers. Every register reads its output through an inverter, because the
@@ -1028,10 +1032,8 @@ between the second and third ``clk`` edges after ``rst_n`` rises, at least a
 fifth of a period from either. A core whose staging port reports a write in
 its second cycle out of reset then reads IDLE as 0.
 
-The first-cycle read failed on the frozen RTL, which reset the IDLE copy of
-the units' idle flags to 0 and so returned 0x00000000 where the register map
-gives 0x00000001. The resets run reported it, and the IDLE flop now resets
-to 1.
+The IDLE flop resets to 1, so the first-cycle read returns 0x00000001 as
+the register map gives.
 
 RTL freeze
 ==========

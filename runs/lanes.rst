@@ -69,3 +69,29 @@ allowed.
 The estimated miss is a figure of synthesis alone (wires, clock tree and port
 buffers estimated). The placed runs are the ones that count, starting with
 the record First two-lane placement.
+
+Sustained run at three and four lanes
+=====================================
+
+The testbench run ``sustained`` (workload in the specification, section
+Verification), built with ``HWP_LANES`` at 2, 3 and 4 from the RTL of
+release 1.1 (commit 41a7cf3; the RTL is unchanged since), at simulator
+seeds 1 to 16, one run each, on 2026-12-24. Hits a cycle over the measured
+2,300 cycles:
+
+=====  =========================================================  ===========
+Lanes  Seeds 1 to 16                                              Range
+=====  =========================================================  ===========
+2      1.922 1.931 1.953 1.889 1.902 1.959 1.895 1.924             1.84-1.98
+       1.938 1.975 1.843 1.933 1.881 1.890 1.941 1.953
+3      2.470 2.467 2.507 2.396 2.301 2.499 2.370 2.416             2.30-2.55
+       2.362 2.546 2.353 2.503 2.390 2.371 2.450 2.457
+4      2.710 2.626 2.708 2.510 2.602 2.737 2.690 2.812             2.51-2.82
+       2.572 2.821 2.682 2.630 2.605 2.610 2.600 2.663
+=====  =========================================================  ===========
+
+The testbench checked the data of every wave against the reference model,
+and no run reported a data error. The runs at two and three lanes pass (at
+least 0.75 a lane: 0.92 and 0.77 at their lowest). All 16 runs at four lanes
+fail only on the rate, which stays below the 3.0 hits a cycle of the goal
+(0.63 to 0.71 a lane). The sign-off bench's draw at two lanes gives 1.948.
