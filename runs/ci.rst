@@ -93,3 +93,11 @@ flush_timeout block and run 17's record, on a fresh clone with an empty
 home while release run 18 ran beside it. It passed the eleven steps in 19
 minutes, with the same slack after routing (+5.53 ps setup, +7.11 ps hold)
 and the same survivors.
+
+CI ran again at commit 218ddff (documents and the lane-count run record
+changed since 41a7cf3), on a fresh clone with an empty home and nothing
+running beside it. It passed the eleven steps in 14 minutes, with the same
+slack after routing (+5.53 ps setup, +7.11 ps hold) and 0 router
+violations. The clock skew read at global route (75.1 ps, 11 port registers
+over 30 ps, slow corner) misses as in the earlier runs, and the routed
+reading after the flow's later steps passes (55.1 ps).
