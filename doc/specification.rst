@@ -959,8 +959,11 @@ flush_timeout              timeouts of 1 and 0, flushes in flight, a record
 backpressure               throttled L1, a one-slot launcher, eight bins on
                            one staging port
 registers                  register map, access rules, staged base
-bist                       March C- on clean macros, then normal traffic
-bist, fault_macro=all      a stuck bit in every macro, all 28 fail bits
+bist                       March C- on clean macros, ``bist_done`` at the
+                           1,290th rising ``clk`` edge after ``rst_n``
+                           rises, then normal traffic
+bist, fault_macro=all      a stuck bit in every macro, all 28 fail bits,
+                           ``bist_done`` at the same edge
 eviction, latency          all bins open, slot reuse and order, the close
                            to first beat latency of every kind of close,
                            same-cycle closes and two bins of a line around

@@ -363,3 +363,65 @@ reads is written by a hit taken after ENABLE is set, long after that
 cycle. BIST writes every row before it reads. By this argument, which is
 not proved, no port can show survivor 90, and no test was added. It stays
 listed.
+
+BIST address mutant: a test
+===========================
+
+A one-line fault in the BIST controller passed every test in CI at commit
+65b406d. At each change of March element it loads the address with all
+ones, where the RTL loads all zeros for the elements that count up::
+
+   rtl/hwp_bist.sv:75
+   old: address <= (element == UP_R1_W0 || element == DN_R0_W1) ? '1 : '0;
+   new: address <= (element == UP_R1_W0 || element == DN_R0_W1) ? '1 : '1;
+
+The first element, up(w0), starts from the reset address 0 and runs in
+full. The three later up elements, up(r0,w1), up(r1,w0) and up(r0), then
+start at their last address and run at address 127 alone, so the
+controller sends 645 commands in place of 1,280 and ``bist_done`` rises at
+the 655th rising ``clk`` edge after ``rst_n`` rises in place of the
+1,290th. On clean macros every read still finds what was written, and the
+two down elements still read every word as all zeros and as all ones, so a
+stuck bit is found and ``bist_fail`` and the fail mask were right in both
+BIST runs. The bench waited for ``bist_done`` without checking when it rose.
+
+The two BIST runs (``bist`` and ``bist`` with ``fault_macro=all``) now count
+the rising ``clk`` edges from the rise of ``rst_n``, sampling between
+edges, and fail unless ``bist_done`` rises at the 1,290th, as the
+specification gives in section Memory BIST. On the RTL both pass with the
+count at 1,290. On a copy of the RTL with the fault applied, both runs fail
+in the simulator and in Verilator::
+
+   BENCH FAIL bist: bist_done rose at rising clk edge 655 after rst_n rose, expected 1290 (cycle 680)
+
+and the bench of commit 65b406d passes both runs on the same copy in the
+simulator.
+
+The macro models give stuck bits only, so the bench shows the length of the
+march and that it finds stuck bits, not that it finds the transition and
+coupling faults that March C- is for. For example, a cell that cannot
+change from 1 to 0 below address 127 is found by the full march in
+down(r0,w1), after up(r1,w0) wrote it to 0. The faulty controller writes it
+to 0 only in down(r1,w0), and its up(r0) reads address 127 alone, so it
+finds such a cell only if the cell held 1 before up(w0). No model of such
+faults was built, and a controller fault that kept the count of 1,280
+commands but weakened the march in that way could pass the bench. This
+stays listed.
+
+The sign-off command ran the bench, coverage and mutant checks on the new
+bench with six jobs, into a folder of its own::
+
+   signoff run signoff/hwp.toml --only lock,design,bench,mutants,coverage -j 6 --out <folder>
+
+   PASS  bench        16 of 16 items passed, 103 s
+   PASS  coverage     3 of 3 items passed, 114 s
+   PASS  mutants      2 of 2 items passed, 468 s
+     all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+     control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+The survivors are 2, 20, 22 and 90, as above; the draw does not hold the
+BIST address mutant. Coverage reads 99.7% of lines (1,310 of 1,314) and
+98.5% of branches (448 of 455), the same as the bench of commit 65b406d in
+the same partial run (``--only lock,design,bench,coverage``) in a clean
+clone. The new check has not yet run in a whole sign-off run, which also
+runs the bench on each netlist.

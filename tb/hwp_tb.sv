@@ -2476,6 +2476,7 @@ module hwp_tb;
     string fault_macro;
     bit faulted;
     logic [31:0] mask;
+    longint released;
     watchdog_cycles = cycle + 20000;
     faulted = $value$plusargs("fault_macro=%s", fault_macro);
     drop_bench_state();
@@ -2484,19 +2485,23 @@ module hwp_tb;
     bist_en = 1'b1;
     repeat (3) @(posedge reg_clk);
     release_core_reset();
+    // rst_n rose at this falling edge; the next rising edge is the first after it
+    released = cycle;
     release_reg_reset();
     send(0, 77);
 
     $display("hwp_tb: BIST running");
     reg_expect(REG_BIST_RESULT, 0);
-    waited = 0;
-    while (!bist_done && waited < 8000) begin
-      @(posedge clk);
-      waited++;
-    end
+    // sampled between edges, so the count names the rising edge that set bist_done
+    while (!bist_done && cycle - released < 8000)
+      @(negedge clk);
     if (!bist_done)
       fail("bist_done never rose");
-    $display("hwp_tb: BIST done after about %0d cycles", waited);
+    waited = int'(cycle - released);
+    $display("hwp_tb: bist_done rose at rising clk edge %0d after rst_n rose", waited);
+    // the edge that the specification gives (Memory BIST): 1,280 commands and the drain
+    if (waited != 1290)
+      fail($sformatf("bist_done rose at rising clk edge %0d after rst_n rose, expected 1290", waited));
     if (bist_fail !== faulted)
       fail($sformatf("bist_fail %b with faults %s", bist_fail, faulted ? fault_macro : "none"));
     reg_expect(REG_BIST_RESULT, {30'd0, faulted, 1'b1});
