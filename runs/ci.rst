@@ -101,3 +101,19 @@ slack after routing (+5.53 ps setup, +7.11 ps hold) and 0 router
 violations. The clock skew read at global route (75.1 ps, 11 port registers
 over 30 ps, slow corner) misses as in the earlier runs, and the routed
 reading after the flow's later steps passes (55.1 ps).
+
+CI ran again at commit 87ed0bb, which adds the BIST runs' check of the edge
+at which ``bist_done`` rises (testbench, specification's run table and run
+records; no RTL, constraint or flow change), on a fresh clone with an empty
+home and nothing running beside it. It passed the eleven steps in 25
+minutes, with the same slack after routing, 0 router violations and the
+same survivors (2, 20, 22 and 90)::
+
+   == PASS bench (309 s)
+   == PASS early (414 s)
+   == PASS route (469 s)
+   PASS router_violations: 0
+   PASS setup_slack: 5.53 ps after routing
+   PASS hold_slack: 7.11 ps after routing
+   == failed steps: none
+   11 passed, 0 failed
